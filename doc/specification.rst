@@ -1,0 +1,876 @@
+.. ============================================================================
+.. specification.rst: delivery-rate sampler specification
+.. ============================================================================
+
+=========================================
+drs Delivery-Rate Sampler: Specification
+=========================================
+
+The delivery-rate sampler ``drs`` keeps one record for every packet in
+flight on up to 256 QUIC connections of one 200G port of the SmartNIC. The
+transmit scheduler appends a record with each send event. The ACK parser
+passes decoded ACK ranges, and for each range the sampler reads the range's
+records, reduces them and emits one bandwidth sample to the
+congestion-control engine, which does the divide. A 528-bit transmit bus
+from the packet scheduler to the crypto engine crosses the block through
+exactly two register stages.
+
+The block is one flat level in ASAP7 with one clock ``clk`` of 889 ps
+(1.125 GHz), 18 SRAM macros and about 50,000 standard cells. The bit-level
+behaviour at the ports is given in the interface document (*drs
+Delivery-Rate Sampler: Interface*). The main figures are listed below.
+
+======================================  ==========================================
+Figure                                  Value
+======================================  ==========================================
+Clock                                   ``clk``, 889 ps (1.125 GHz), one domain
+Connections                             256
+Record slots                            2,048 (8 banks of 256 rows)
+Reduction lanes ``LANES``               8 planned, 4 to 8 legal
+Retire rate                             ``LANES`` records per cycle
+ACK-to-sample latency                   10 cycles at ``LANES`` = 8, limit 12
+Output queue                            16 samples
+Pending-write queue                     8 records
+Visibility bound                        48 cycles
+Minimum reset length                    4 cycles
+SRAM macros                             16 x ``fakeram_256x64``, 2 x ``fakeram_256x128``
+Standard cells                          about 50,000 (estimate)
+Core                                    about 290 x 145 um (estimate)
+Power                                   about 75 mW (estimate)
+======================================  ==========================================
+
+
+1. Function
+===========
+
+1.1 Normal operation
+--------------------
+
+Three kinds of work share the block. A send event from the transmit
+scheduler carries a connection, a packet number, a size, a send time and two
+flags. The sampler takes a snapshot of the connection's state word, packs it
+with the send time and size into a record, protects the record with a
+SEC-DED code and writes it to the slot of that packet number in the
+connection's segment of the record store.
+
+An ACK range from the ACK parser names a connection, a first packet number
+and a count of 1 to 2,048 records. The sampler reads the slot of every
+packet number in the range, corrects single-bit errors, and checks that each
+record carries the tag of the expected packet number. Records that pass are
+retired. Their sizes are summed, and the newest retired record is kept. The
+connection's state word is then updated once for the whole range, and one
+sample is queued for the congestion-control engine. The sample carries the
+delivered-bytes delta and the interval, from which the engine computes the
+delivery rate, with the application-limited mark, a round-start flag, a
+loss-round flag and counts of what the walk found.
+
+The ACK stream also carries loss reports from the loss detector beside the
+ACK parser, which add to the connection's lost-packet count, and
+configuration packets, which open, move and close a connection's segment and
+arm error injection. Every item of both input ports enters one slot stream,
+in the order in which the ports accepted them, so every item sees the effect
+of every item ahead of it.
+
+Times are 20-bit ticks of the outside time base that arrives with each send
+event and ACK item, so the sampler owns no time counter. All time and byte
+arithmetic is modulo the width of its field.
+
+1.2 Size parameter
+------------------
+
+The size parameter is ``LANES``, the number of reduction lanes. It is 8 by
+default and legal from 4 to 8, and the retire rate equals ``LANES`` records
+per cycle. ``LANES`` is fixed from the first synthesis: it is set within its
+range to bring the cell count nearest 50,000. The throughput goal then
+follows ``LANES`` (section 6).
+
+1.3 Units
+---------
+
+The units, their modules and their planned sizes at ``LANES`` = 8 are
+listed below. All cell counts are estimates until the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 46 12
+
+   * - Unit
+     - Module
+     - Function
+     - Cells (estimate)
+   * - Range walker
+     - ``drs_range_walker``
+     - arbitrates items, scrub slots and write slots into the slot stream,
+       turns a range into walk cycles with bank rows and lane masks, and
+       holds the barrier and its drain
+     - 3,500
+   * - Configuration decoder
+     - ``drs_config_decoder``
+     - format checks, configuration opcodes, scrub sequence, injection arm
+     - 1,200
+   * - Segment table
+     - ``drs_segment_table``
+     - 256 entries of 13 bits in flops, one read port
+     - 6,800
+   * - Bank arbiter and append path
+     - ``drs_bank_arbiter``, ``drs_append``
+     - walk reads, scrub and append writes to the 8 banks, SEC-DED encode,
+       the 8-entry pending-write queue
+     - 5,000
+   * - ECC and read rotator
+     - ``drs_ecc_decode``, ``drs_read_rotator``
+     - per-bank syndrome, correction, rotation into range order, lane masks
+     - 15,000
+   * - Reduction
+     - ``drs_reduction``
+     - sums sizes, counts outcomes, selects the newest retired record,
+       carries all of it across walk cycles
+     - 3,500
+   * - Sample arithmetic
+     - ``drs_sample_arith``, ``drs_conn_state``
+     - accumulator with bypass, round and loss decisions, deltas and
+       interval, the 1R1W connection-state store
+     - 5,000
+   * - Output queue
+     - ``drs_sample_queue``
+     - 16 samples with credits
+     - 4,500
+   * - Transmit bus stages
+     - ``drs_through_bus``
+     - two 528-bit register stages
+     - 1,600
+   * - Wrappers
+     - ``drs_sram_256x64``, ``drs_sram_256x128``, ``drs_clock_gate``
+     - SRAM and clock-gate wrappers
+     - small
+
+Flip-flops number about 13,000 (estimate). They include 1,056 in the
+transmit bus, 3,328 in the segment table (256 x 13), 2,560 in the output
+queue (16 x 160), 1,088 in the bank read registers (8 x 136, a 128-bit row
+and its 8-bit syndrome) and 256 in the location table. Port buffers, repair,
+hold buffers at the SRAM inputs, scan and the clock tree bring the total to
+about 50,000 cells (estimate).
+
+
+2. Record Store and Formats
+===========================
+
+2.1 Slot mapping and segment table
+----------------------------------
+
+The record store holds 2,048 slots in 8 banks of 256 rows. Slot ``s`` lives
+in bank ``s mod 8``, row ``s div 8``. A bank is two ``fakeram_256x64``
+macros: the low macro holds row bits [63:0] and the high macro bits
+[127:64].
+
+Each connection owns a segment of the store, held in a segment table of 256
+entries in flops. An entry is 13 bits: a valid bit, a base of 8 bits in
+units of 8 slots (so the base is a row number) and a size code ``z`` of 4
+bits. The segment holds ``8 << z`` slots (8 to 2,048), and the base must be
+a multiple of ``1 << z``. Packet number ``pn`` maps to
+
+    slot(pn) = base * 8 + (pn mod (8 << z))
+
+Because a segment starts on a row boundary and holds whole rows,
+consecutive packet numbers land in consecutive banks, also where the
+mapping wraps inside the segment. ``LANES`` consecutive records therefore
+sit in ``LANES`` different banks, and one walk cycle reads them all.
+
+2.2 Record word
+---------------
+
+A record is 114 bits of data and a 6-bit tag, 120 data bits in all. The
+record word ``d[119:0]`` is laid out as follows.
+
+=========  ===========================================================
+Bits       Field
+=========  ===========================================================
+19:0       send time
+33:20      size in bytes (0 to 16,383)
+59:34      delivered snapshot (bytes, modulo 2^26)
+79:60      delivered-time snapshot
+99:80      first-sent-time snapshot
+112:100    lost snapshot (packets, modulo 2^13)
+113        app-limited
+118:114    tag packet-number bits, ``pn[z+7:z+3]``
+119        tag valid
+=========  ===========================================================
+
+The tag holds the five packet-number bits above the segment index, so a
+record of packet ``pn`` and one of ``pn + 2^(z+8)`` share a slot and differ
+in their tag only across a full wrap of the tag. While one packet is in
+flight at most 4,094 other records of its connection can be delivered
+(2,047 sent before it and 2,047 after), and 4,094 x 16,383 bytes is below
+2^26, so the 26-bit delivered delta never wraps within one sample.
+
+The scrub record is the all-zero data word, so its tag valid bit is clear.
+It is encoded like any record, which gives the row ``{8'hFF, 120'h0}``.
+
+2.3 SEC-DED code
+----------------
+
+The 120 data bits are protected by an extended Hamming code (128,120),
+which fills the 128 bits of a bank row exactly. Data bit ``i`` (0 to 119)
+sits at Hamming position ``h(i)``, the (i+1)-th integer from 3 upward that
+is not a power of two. So ``h(0)`` = 3, ``h(1)`` = 5, ``h(2)`` = 6,
+``h(3)`` = 7, ``h(4)`` = 9 and ``h(119)`` = 127. Check bits 0 to 6 take the
+positions 1, 2, 4 to 64, and check bit 7 takes position 0.
+
+Check bit ``k`` (0 to 6) is the XOR of every ``d[i]`` for which bit ``k`` of
+``h(i)`` is set. Check bit 7 is the XOR of all 120 data bits and check bits
+0 to 6. The check bits are stored inverted, so the stored row is
+``{~check[7:0], d[119:0]}``. Inverting them makes the all-zero and all-one
+rows uncorrectable, so a row that was never written cleanly cannot decode
+as a record.
+
+A row is decoded as follows:
+
+1. The received checks are ``c' = ~row[127:120]``.
+2. The syndrome ``s`` is the check computed from the received data, bits
+   6 to 0, XOR ``c'[6:0]``.
+3. The parity ``p`` is the XOR of all 120 received data bits and all 8 bits
+   of ``c'``.
+4. With ``s`` = 0 and ``p`` = 0 the row is clean.
+5. With ``p`` = 1 there is a single error, which is corrected. With ``s`` =
+   0 the overall check bit 7 was wrong, with ``s`` a power of two that check
+   bit was wrong, and otherwise the data bit at Hamming position ``s`` is
+   flipped back.
+6. With ``s`` not 0 and ``p`` = 0 the row is uncorrectable.
+
+Every one of the 128 positions is used, so every single error is
+correctable and every double error is detected.
+
+2.4 Connection-state word
+-------------------------
+
+Each connection has one 128-bit state word in the connection-state store.
+Its fields are listed below.
+
+=========  =========================  ===========================================
+Bits       Field                      Meaning
+=========  =========================  ===========================================
+25:0       ``delivered``              bytes delivered, modulo 2^26
+45:26      ``delivered_time``         ack time of the last retiring range
+65:46      ``first_sent_time``        send time of the newest retired record
+78:66      ``lost``                   packets declared lost, modulo 2^13
+104:79     ``next_round_delivered``   delivered mark that ends the round
+117:105    ``round_lost``             ``lost`` at the start of the round
+118        ``loss_in_round``          a loss was reported in this round
+119        ``open``                   set by open, cleared by close
+127:120    ``round_count``            rounds started, modulo 256
+=========  =========================  ===========================================
+
+State words are not reset. A word is written in full by the open of its
+connection, and it is read only while the connection's segment is valid.
+The segment valid bit decides whether a connection is open. The ``open``
+bit only follows it.
+
+
+3. Segments: Open, Move and Close
+=================================
+
+A configuration packet on the ACK stream opens, moves or closes one
+connection's segment. Open and move are barriers in the slot stream. Close
+is not.
+
+An open or a move runs in four steps:
+
+1. Barrier. The item holds the slot stream. No later item of either port
+   enters it until the barrier is done, and ``ack_ready`` is low meanwhile.
+2. Drain. Every append ahead of the barrier leaves the pipeline and the
+   pending-write queue, so each earlier record is in its bank. During the
+   drain the walker issues a write slot in every cycle that the queue holds
+   a record.
+3. Scrub. The segment entry is loaded with ``{0, base, z}``, and scrub slots
+   run back to back, one per row from ``base`` to ``base + (1 << z) - 1``,
+   each writing the scrub record into that row of all 8 banks at once.
+4. The segment valid bit is set. An open also writes the connection's state
+   word (the interface document, section 8.4, gives its value). A move leaves
+   the state word as it is.
+
+The drain takes at most 40 cycles. The last earlier append is issued at most
+one cycle before the barrier and reaches the queue 8 cycles after its
+issue. The queue holds at most 8 records, which leave one per cycle and
+reach their banks 2 cycles after their write slots are issued. That gives
+about 20 cycles (estimate), and the bound leaves the rest for the latency
+reserve. The
+scrub takes ``1 << z`` slots, 256 for a segment of 2,048 slots, so an open
+holds the stream for at most about 300 cycles, or 0.27 us.
+
+The barrier settles two hazards. A send event for the connection that is
+accepted after the open waits in its port register instead of finding the
+segment invalid and being dropped, so no send event is lost to an open in
+progress. And no append that was issued before the scrub can land in the
+freshly scrubbed rows, so no record of the previous owner of those slots
+survives into the new segment.
+
+Close clears the segment valid bit and the ``open`` bit of the state word.
+It needs no scrub and no barrier, because nothing is read from a segment
+that is not valid, and every later open or move scrubs what it takes. A
+close of a closed connection has no effect. A move of a connection whose
+segment is not valid is malformed and dropped.
+
+Segments of different connections must not overlap. This is the rule of the
+software that configures the block. A scrub overwrites whatever rows it
+covers, and the records carry no connection number, so an overlap lets one
+connection retire another's records.
+
+
+4. Pipeline
+===========
+
+4.1 Stages
+----------
+
+The slot stream carries one slot per cycle: an item from a port, a walk
+cycle of a range, a scrub slot or a write slot. One port register per input
+port is loaded by the accepting edge. An arbiter moves one item per cycle
+from the port registers into the slot register S0 in acceptance order, and
+items accepted at the same edge go ACK item first. Scrub and write slots are
+inserted by the walker and never change the order of port items. Each later
+stage is registered on the following edge. The stages are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - Stage
+     - Work
+     - Place
+   * - P
+     - port registers of ``send_data`` and ``ack_data``
+     - south pins
+   * - S0
+     - arbitration into the slot register, credit taken by a range
+     - controller
+   * - S1
+     - type decode, format check, segment lookup, first slot and walk count
+     - controller
+   * - S2
+     - bank rows and lane masks, macro inputs registered
+     - fans out to all banks
+   * - S3
+     - macro read and SEC-DED syndrome into the bank read registers
+     - each bank's channel mouth
+   * - S4
+     - correction, rotation into range order, masking of lanes outside the
+       range
+     - middle band, center
+   * - S5
+     - reduction 8 to 4
+     - middle band, center
+   * - S6
+     - reduction 4 to 1, carry across walk cycles, connection-state address
+     - middle band to controller
+   * - S7
+     - connection-state read, bypass, accumulate, round and loss
+       decisions, state write
+     - connection-state channel
+   * - S8
+     - deltas and interval, record encode into the pending-write queue
+     - controller
+   * - S9
+     - output queue entry, shown on ``sample_valid``
+     - north pins
+
+4.2 Walk and reduction
+----------------------
+
+A range of ``n`` records takes ``ceil(n / LANES)`` walk cycles, each reading
+up to ``LANES`` consecutive slots, one per bank. S4 rotates the bank outputs
+into range order and masks the lanes outside the range. S5 and S6 reduce the
+lanes to one partial result: the byte sum, the counts of retired,
+mismatched, corrected and uncorrectable slots, and the newest retired record
+with its position in the range.
+
+A range is atomic. S6 carries the partial result across the range's walk
+cycles, so the newest retired record, the counts and the flags of an early
+walk cycle survive a later one that retires nothing. S7 makes one state
+update for the whole range on its last walk cycle. The round-start decision
+compares the newest record's delivered snapshot with the mark as it stood
+before the range, and the new mark is set once from the final delivered
+count. A range that is split into cycles gives the same sample and the same
+state as the same records in one cycle.
+
+4.3 Connection-state store and bypass
+-------------------------------------
+
+The connection-state store is one 1R1W store of 256 words of 128 bits,
+built from two ``fakeram_256x128`` copies and a location table of 256 bits
+in flops. A read goes to the copy that the table names for its connection.
+A write goes to the copy that the read at the same edge does not use (copy 0
+when there is no read), and the written connection's entry is set to that
+copy. A read of a connection at the edge on which that connection is written
+returns the old word.
+
+S7 reads the state word once per slot and writes it once, which the store
+allows every cycle. The whole 128-bit word of the slot ahead is bypassed to
+the next slot of the same connection, whatever the type of either slot. One
+bypass level is enough, because a write lands on the edge of the next read
+and the location table sends every later read to the new copy. Back-to-back
+ranges on one connection, and a send event right behind a range, therefore
+stall nothing and see the updated word.
+
+Every state update is decided in S7 and written with the word, including
+the round-start and loss-round decisions and their marks. The accumulator
+loop (register, bypass, 26-bit add, register) closes in one cycle.
+
+
+5. Latency
+==========
+
+The latency of a range is counted from the edge that accepts it to the first
+edge at which ``sample_valid`` shows its sample, with ``sample_ready`` high
+and no other traffic. At accepting edge ``a`` the range is loaded into the
+port register. It enters S0 at ``a+1``, and each stage adds one edge, so S9
+shows the sample after edge ``a+10``. A range of ``n`` records ends its walk
+``ceil(n / LANES) - 1`` cycles later, so the latency is
+``9 + ceil(n / LANES)`` cycles.
+
+At ``LANES`` = 8 a range of up to 8 records takes 10 cycles from any bank.
+The specification's limit is 12, and the two cycles in reserve are held for
+wire to the farthest bank (section 11.3). At ``LANES`` below 8 an 8-record
+range takes two walk cycles, which spends one reserve cycle. The
+congestion-control loop is timed on the limit, and the testbench measures
+the worst case over every bank.
+
+
+6. Throughput and Credits
+=========================
+
+6.1 Retire rate
+---------------
+
+Back-to-back ranges of ``LANES`` records enter the stream one per cycle, so
+the block retires ``LANES`` records per cycle, 9.0 G records/s at
+``LANES`` = 8. The goal is ``LANES - 0.1`` records per cycle (7.9 at
+``LANES`` = 8) over the append-free window of the sustained workload, where
+the 0.1 covers the start and end of the window.
+
+Each append takes one slot of the stream. At 200G, 64-byte frames arrive at
+297.6 M/s, which is 26.5% of the 1.125 G slots per second. Ranges then keep
+73.5% of the slots, or about 5.9 records per cycle at ``LANES`` = 8, against
+at most 0.26 records per cycle that the same traffic acknowledges.
+
+6.2 Output queue and credits
+----------------------------
+
+The output queue holds 16 samples, and its entries are counted by credits.
+A range takes a credit when it enters S0 and the credit returns when its
+sample leaves the queue. Only ranges take credits. Configuration packets,
+loss reports, send events, scrub slots and write slots take none. Since no
+range enters the pipeline without a place in the queue, ``sample_ready`` low
+never stalls the pipeline. It only stops new ranges at S0.
+
+A credit is out of use for ``L + 2`` cycles, where ``L`` is the latency:
+``L`` to the sample, one edge for it to leave the queue, and one edge for
+the counter to see it again. That is 12 cycles at ``L`` = 10 and 14 with the
+full reserve at ``L`` = 12. Back-to-back ranges sustain ``min(1, 16 / (L +
+2))`` per cycle, so with ``sample_ready`` high they never wait for a credit
+while ``L`` stays at or below 14. A 12-entry queue would give 12/14 of the
+rate at ``L`` = 12, or 6.9 records per cycle. The 16 entries leave two of
+margin at the limit and cost 2,560 flops.
+
+
+7. Pending-Write Queue and Visibility
+=====================================
+
+An append reads its connection's snapshot in S7, in order behind every item
+ahead of it, and S8 encodes the record into an 8-entry queue of pending
+writes. The queue is written to the banks in order:
+
+* Any slot that leaves the target bank of the oldest pending record idle
+  writes that record. An append slot, an idle slot and a walk cycle of fewer
+  than 8 records do so.
+* When the queue is full, or its oldest record has waited 16 cycles, the
+  walker inserts a write slot ahead of the next walk cycle or item.
+
+In steady state each append costs one bank cycle of the walk. No append is
+ever lost or reordered, and two appends to one slot leave the later one.
+
+An item is issued when it moves from S0 into S1. With no earlier item
+holding the stream (a range that is still walking, a barrier, a range that
+waits for a credit or an inserted write slot) this happens two edges after
+its acceptance. A range finds a record once the record has reached its
+bank. The record is in its bank at most about 27 cycles after its send
+event was issued: 8 cycles to the queue, at most 16 cycles of waiting, one
+cycle for the walker to insert the write slot and 2 cycles for it to reach
+the bank. A range reads its banks 2 cycles after it is issued. Both figures
+are estimates. The bound is set at 48 cycles, and a range issued 48 or more
+cycles after the send event was issued always finds the record. With no
+earlier item holding the stream, the bound is also 48 cycles between the
+two acceptances. A range issued earlier reads either the record or what the
+slot held before, and may see a tag mismatch. The ACK parser acknowledges
+each packet number at most once, and retiring a record does not clear its
+slot.
+
+
+8. Reset
+========
+
+8.1 Reset tree
+--------------
+
+``rst_n`` is synchronous to ``clk`` and active low. It comes from the chip's
+reset controller on ``clk``. It is captured by one port register next to its
+pin (``reset_port <= !rst_n``) and distributed through a registered tree of
+two stages (``reset_tree[0] <= reset_port``, ``reset_tree[1] <=
+reset_tree[0]``). Stage 1 may be duplicated for fanout. Every reset register
+uses the last stage as its synchronous reset. Only ``reset_port`` is a port
+register, so only it must sit near the mean clock arrival. A synchronous
+reset also suits the ASAP7 scan flops, which have no asynchronous reset.
+
+A reset clears the following and nothing else:
+
+* every valid bit and handshake register
+* the segment table's valid bits, so every segment becomes invalid
+* the location table of the connection-state store
+* the pending-write queue, the barrier and the injection arm
+* the ``sequence`` and ``dropped`` counters
+* the credit counter, which is loaded with 16
+
+Data registers, the macros and the connection-state words are not reset.
+The two transmit bus stages are never reset, so the bus keeps its two-cycle
+delay through a reset of the sampler.
+
+8.2 Reset of the clock domain
+-----------------------------
+
+The block has one clock domain, and a reset of it resets the whole sampler
+apart from the transmit bus. There is no crossing between clocks. Let
+``rst_n`` be sampled low first at edge ``t`` and high again first at edge
+``u``. Then ``reset_port`` is set from ``t`` to ``u``, ``reset_tree[0]``
+from ``t+1`` to ``u+1`` and ``reset_tree[1]`` from ``t+2`` to ``u+2``, and
+every reset register is cleared at each edge from ``t+3`` to ``u+2``.
+
+No port accepts a transfer while the logic behind it is in reset.
+``send_ready`` and ``ack_ready`` are low while any reset stage is set and in
+the first cycle after, so no transfer happens at edges ``t+1`` to ``u+3``
+and the first transfer can be accepted at ``u+4``. An item accepted at edge
+``t`` is discarded. Earlier ranges whose samples have not left the queue by
+edge ``t+3`` are lost with their samples. ``sample_valid`` is low from edge
+``t+3``, the edge after the reset reaches the queue, until new samples
+arrive. After a reset every
+segment is invalid, so connections must be opened, and scrubbed, again.
+Records from before the reset are never retired.
+
+8.3 Minimum length
+------------------
+
+The minimum reset is 4 cycles of ``rst_n`` low. It is enough for the
+following reasons:
+
+* Every reset register is cleared at every edge from ``t+3`` to ``u+2``,
+  which is at least 4 edges. One is enough for the logic, because all reset
+  registers take the same tree stage and are cleared together.
+* No multi-cycle operation keeps state outside the reset registers. A walk,
+  a drain, a scrub and the pending writes are all held in valid bits,
+  counters and the barrier, which the first clearing edge ends.
+* Both ready outputs are low from ``t+1`` to ``u+3``, so nothing enters a
+  pipeline that is being cleared. The first item at ``u+4`` finds every
+  stage empty, 16 credits and every segment invalid.
+* The item accepted at edge ``t`` may reach S1 by ``t+2``. Anything that it
+  sets by then (a segment, the barrier, a counter, the injection arm) is
+  cleared at ``t+3``, and what it writes into a macro is never read, because
+  every segment is scrubbed before it becomes valid again.
+
+The transmit bus needs no reset length, because it is not reset.
+
+
+9. Clocking and Modes
+=====================
+
+There is one clock, ``clk``, at 1.125 GHz (889 ps), entering on the south
+edge. Setup uncertainty is 30 ps and hold uncertainty 10 ps. Timing closes
+at SS (0.63 V, 100 C) with 5% OCV on cells and nets, and hold also closes at
+FF. Budgets are measured from the mean clock arrival at the registers.
+Minimum input and output delays are 0 ps. The external driver is
+``BUFx2_ASAP7_75t_R`` and the external load is 5 fF on every port.
+
+The block has two modes. In ``func`` the clock runs at 889 ps. In ``shift``
+the same port ``clk`` runs at 100 MHz, and every port has a 4.0 ns budget.
+Hold closes at FF in both. ``scan_en`` is held at 0 in ``func`` and at 1 in
+``shift`` only in the sign-off mode files. The flow's own constraints leave
+``scan_en`` free at its port budget, because a clock gate whose test enable
+is held at 1 passes no edge in the flow's timer, and shift paths through
+gated registers would then get no hold repair.
+
+
+10. Memories
+============
+
+The memories use the kit's ``fakeram_256x64`` (16.72 x 42.0 um) and
+``fakeram_256x128`` (16.72 x 84.0 um). Their pins are ``clk``, ``ce_in``,
+``we_in``, ``addr_in[7:0]``, ``wd_in[W-1:0]`` and ``rd_out[W-1:0]``, all on
+the left edge on M4, and their supply pins are M4 straps across the macro.
+A read returns its data one edge after the address is taken. Each macro is
+instantiated behind a wrapper (``drs_sram_256x64``, ``drs_sram_256x128``)
+with its own simulation model, because the kit's model ORs a write into the
+array. The wrappers assert that no macro sees a read and a write in one
+cycle. The memories are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Store
+     - Macros
+     - Organization
+   * - Record banks
+     - 16 x ``fakeram_256x64``
+     - 8 banks of two macros, 128 bits x 256 rows each, slot ``s`` in bank
+       ``s mod 8`` at row ``s div 8``
+   * - Connection state
+     - 2 x ``fakeram_256x128``
+     - one 1R1W store of 256 x 128 bits from two copies and a 256-bit
+       location table
+
+The macro area is 16 x 702.2 + 2 x 1,404.5 = 14,045 um2.
+
+
+11. Floorplan
+=============
+
+11.1 Outline
+------------
+
+The outline is 2:1 with the long side east-west, at a starting utilization
+of 52% counted over the whole core, macros included. The core area is
+
+    core area = (standard-cell area + 14,045 um2) / 0.52
+
+The cell area is an estimate until the first synthesis: 13,000 scan flops
+at 0.3645 um2 give about 4,740 um2, and the other 37,000 cells, at about
+0.085 um2 each, about 3,200 um2, which is about 7,900 um2 in all. The core is
+then about 42,200 um2, or about 290 x 145 um (estimate). The area is
+recomputed from the first synthesis and fixed at RTL freeze. Standard cells
+then fill about 28% of the area left beside the macros (estimate). The
+flow's floorplan check measures utilization over the whole core and in each
+region below, and no region may exceed 65% after global placement.
+
+11.2 Bank field
+---------------
+
+The record banks form a field in the west part of the core. Four banks form
+a north row flush with the north edge, and four form a south row flush with
+the south edge. A bank's two macros face each other across a 10 um pin
+channel, the low half mirrored (MY) and the high half R0, so every macro pin
+opens onto a channel and each channel opens onto the middle band. A bank is
+therefore 43.4 um wide, and a row of four with small gaps is about 178 um.
+The two rows of 42 um and a middle band of 61 um fill the 145 um height.
+Macros are R0 or MY only. Strips about 12 um wide are left along the west
+and east edges of the core. The order of the banks within the field changes
+neither function nor latency. The floorplan script fixes it and the
+floorplan note records it.
+
+The banks return 1,024 bits of row data per cycle (8 x 128), which must
+meet at the rotator. The bank read registers and syndrome logic therefore
+sit at each channel mouth in the middle band, which splits the macro read
+(S3) from the wire to the rotator (S4). The rotator and reduction sit at the
+middle band's center, so no lane travels more than about 90 um to the
+rotator (estimate).
+
+11.3 Controller
+---------------
+
+The controller occupies the east part of the core, about 88 um wide. The
+connection-state pair stands in it, 84 um tall and about 16 um below the
+north edge, its two macros facing a 14 um channel that holds the accumulator
+loop. The output queue and the sample pins lie north and east of the pair.
+The port registers, arbiter, walker, configuration decoder and append path
+lie in the south-east corner, next to the ACK and send pins. The segment
+table stands at the east end of the middle band, next to the walker.
+
+Bank commands flow west from the controller across the field, and bank data
+returns east. The reduced record travels about 120 um east to the
+accumulator. The farthest bank is about 300 um of wire from the walker
+(estimate), which S2 covers in one cycle. If placement shows otherwise, one
+reserve cycle adds a bank-command register at the field.
+
+11.4 Pin edges
+--------------
+
+The pins are placed by edge as listed below. Pitches assume the pins spread
+evenly along the stated span.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 10 36
+
+   * - Edge
+     - Ports
+     - Pins
+     - Span and pitch
+   * - South
+     - ``clk``, ``rst_n``, ``send_*``, ``ack_*``, ``scan_*``
+     - 231
+     - east of the south bank row, about 100 um, 0.43 um on M5 and M7
+   * - North
+     - ``sample_*``
+     - 162
+     - over the output queue, about 88 um, 0.54 um on M5 and M7
+   * - West
+     - ``txbus_in``
+     - 528
+     - 145 um, 0.27 um on M4 and M6
+   * - East
+     - ``txbus_out``
+     - 528
+     - 145 um, 0.27 um on M4 and M6
+
+The west and east pitch is about five M4 tracks (48 nm) per pin, so the bus
+pins fit with room to spare.
+
+11.5 Transmit bus route
+-----------------------
+
+The first bus stage stands in the west strip next to the ``txbus_in`` pins
+and the second in the east strip next to the ``txbus_out`` pins. Both are
+port registers, which keeps the 400 ps port budgets easy. A stage of 528
+scan flops is about 190 um2 in a strip of about 1,740 um2.
+
+The wires between the stages, about 265 um, cross the core on M6 in two
+halves of 264 bits, one over each row of macros, since the macros block only
+M1 to M4. At the 64 nm M6 pitch a half takes about 17 um of the 42 um height
+of its row. The wires continue through the controller with repeaters there.
+This keeps the bus out of the middle band, where bank data runs east on M4
+and M6.
+
+
+12. Clock Tree
+==============
+
+The clock enters on the south edge. The tree is built for the register and
+macro sinks together, with the 18 macro clock pins hung on the register
+tree after it is built, because a separate macro tree arrives early and
+costs hold buffers at every macro input.
+
+Port registers sit at four edges: the two bus stages about 265 um apart, the
+south port registers and the north queue head. The tree must bring all of
+them within the sign-off port skew bound of the mean arrival. The reset
+port register is one of the south port registers. The reset tree's
+registers are not port registers.
+
+
+13. Power Grid and IR Drop
+==========================
+
+Signal routing uses M1 to M7. The supply uses an M8 and M9 mesh at a pitch
+of 40 um or less, M1 and M2 for the cell rails, and M5 straps over each
+macro to reach its M4 supply pins. The block's supply pins are its M9
+straps. Over a 290 x 145 um core the mesh holds at least 8 M9 and 4 M8
+straps per net.
+
+The static drop limit is 3% per rail, 21 mV at the typical 0.7 V. This is
+the block's own share, and the drop in the chip grid above its M9 pins is
+budgeted at the chip level. For the analysis the macros draw 2.0 mW per
+``fakeram_256x64`` and 3.5 mW per ``fakeram_256x128``, 39 mW together. The
+block draws about 75 mW in all (estimate), about 107 mA at 0.7 V. The drop
+reaches about 24 mV at a 50 um mesh pitch, and scaled with the pitch it is
+about 19 mV at 40 um, 2 mV below the limit (estimate). The sign-off IR check
+uses the activity of the sustained workload.
+
+
+14. Cell Libraries and Vt
+=========================
+
+SLVT cells are at most 32% of all cells, about 16,000 at 50,000 cells. S1,
+S4 and S7 use LVT cells where they need them. SLVT is kept for the last few
+paths, because the SEC-DED decoders alone are about a fifth of the cells
+(estimate).
+
+
+15. Scan and Clock Gating
+=========================
+
+Full scan uses 8 chains stitched by location after placement, on
+``scan_in[7:0]`` and ``scan_out[7:0]``. The transmit bus registers are in
+the chains. At about 13,000 flops a chain is about 1,625 flops long, and a
+load at 100 MHz takes about 16 us (estimate). In the RTL ``scan_out`` is
+tied low. Scan insertion after synthesis connects ``scan_in`` and drives
+``scan_out`` from the chains.
+
+Clock gates (``ICGx*_ASAP7_75t_*``) are instantiated behind the wrapper
+``drs_clock_gate`` on the data registers of pipeline stages that hold a
+valid bit, enabled by that valid bit. ``scan_en`` is their test enable.
+Reset registers are either ungated or carry the reset in the gate enable,
+so that they see their clearing edges.
+
+
+16. Timing Budgets
+==================
+
+The 889 ps period, less 30 ps of setup uncertainty and the 5% OCV derate,
+leaves about 845 ps for a path between registers (estimate, because the OCV
+share depends on the clock branches of the built tree). Port paths carry
+the full derate, about 44 ps, on their one clocked end.
+
+The binding paths are planned as follows, with RVT and LVT cell delays read
+from the SS Liberty. The macro's clock-to-data of 218 ps comes from a
+typical-only view and is derated by 10%, so every figure that rests on it is
+an estimate, and all of them are estimates until placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 58 22 20
+
+   * - Path
+     - Estimate at SS
+     - Margin
+   * - S1: slot register, 256-entry segment lookup, slot arithmetic
+     - 700 ps
+     - 145 ps
+   * - S3: macro clock to data (218 ps + 10%) and syndrome
+     - 600 ps
+     - 245 ps
+   * - S4: correction, up to 90 um of wire, 8-to-1 rotation, mask
+     - 650 ps
+     - 195 ps
+   * - S7: state read, location select, bypass, 26-bit add, mark select,
+       macro write setup
+     - 730 ps with LVT
+     - 115 ps
+   * - Accumulator loop: register, bypass, 26-bit add, register
+     - 450 ps
+     - 395 ps
+   * - Bus stage 1 to stage 2, about 265 um on M6 with repeaters
+     - 300 ps
+     - 545 ps
+
+The port budgets leave the following time inside the block, after 30 ps of
+uncertainty and 44 ps of OCV.
+
+============================================  =========  =================
+Port path                                     Outside    Inside (estimate)
+============================================  =========  =================
+``ack_data`` to port register                 445 ps     370 ps
+``send_data`` and ``rst_n`` to port register  400 ps     415 ps
+``txbus_in`` to bus stage 1                   400 ps     415 ps
+Bus stage 2 to ``txbus_out``                  400 ps     415 ps
+Queue head to ``sample_data``                 355 ps     460 ps
+============================================  =========  =================
+
+``send_ready`` and ``ack_ready`` take the budget of their own interface and
+``sample_ready`` that of the samples, because they travel the same wires to
+the same neighbour.
+
+Long paths found at placement are fixed in the RTL by moving logic between
+stages within the two-cycle latency reserve. S7 is the exception: its read,
+add and write must close in one cycle for the one-level bypass to hold.
+
+
+17. Sign-off Names and Figures
+==============================
+
+The sign-off configuration ``signoff/drs.toml`` includes the limits in
+``signoff/drs.limits.toml``, which are locked and never edited. The names that the limits use are the level ``drs``, the
+clock ``clk``, the modes ``func`` and ``shift``, and the port prefixes
+``send_``, ``ack_``, ``sample_``, ``txbus_`` and ``scan_``.
+
+The testbench prints two figures:
+
+* ``FIGURE records_per_cycle X``, over the append-free window of
+  back-to-back ranges of ``LANES`` records in the sustained workload, with
+  the goal ``X >= 7.9`` at ``LANES`` = 8
+* ``FIGURE ack_to_sample_cycles N``, the worst uncontended latency over all
+  banks for ranges of up to 8 records, with the goal ``N <= 12``
