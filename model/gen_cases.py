@@ -1,0 +1,948 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# gen_cases.py: test vectors for the sampler testbench
+# ------------------------------------------------------------------------------
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from drs_model import (KIND_RANGE, KIND_LOSS, Model, TIME_MASK, close_word, config_word,
+                       field, inject_word, loss_word, move_word, open_word, range_word,
+                       send_word)
+
+END, SEND, ACK, RESET, DRAIN, MARK = 0, 1, 2, 3, 4, 5
+MARK_OPEN, MARK_CLOSE, MARK_HOLD = 1, 2, 3
+TAG_END, TAG_SAMPLE, TAG_RESET = 0, 1, 2
+PAIR = 1 << 19
+
+# A record is found by any range accepted this many cycles after its send event.
+APPEND_DISTANCE = 48
+
+# Walk cycles are estimated at the narrowest legal LANES, so every case except
+# the throughput window is the same for each LANES.
+ESTIMATE_LANES = 4
+DRAIN_BOUND = 40
+SAMPLE_LATENCY = 10
+
+
+# ------------------------------------------------------------------------------
+# Case builder
+# ------------------------------------------------------------------------------
+
+class Case:
+    """Feeds items to the model and keeps the .stim and .exp lines in step.
+
+    Acceptance is tracked two ways: the plain count of items and idle cycles,
+    and an estimate that lets a port wait for its previous item to enter the
+    slot stream. Ranges are padded with idle cycles until every slot they read
+    was last appended at least APPEND_DISTANCE cycles earlier on both counts.
+    """
+
+    def __init__(self, name, seed=1):
+        self.name = name
+        self.model = Model()
+        self.random = random.Random(seed)
+        self.stim = []
+        self.exp = []
+        self.count = 0
+        self.accept = 0
+        self.stream = 0
+        self.port_free = {SEND: 0, ACK: 0}
+        self.range_end = 0
+        self.appends = {}
+        self.window = False
+
+    # timing
+    def now(self, offset=0):
+        return (self.accept * 4 + 4000 + offset) & TIME_MASK
+
+    def advance(self, port, idle, occupancy, same_cycle=False):
+        if not same_cycle:
+            self.count += 1 + idle
+            self.accept += 1 + idle
+        self.accept = max(self.accept, self.port_free[port])
+        start = max(self.accept + 1, self.stream)
+        self.stream = start + occupancy
+        self.port_free[port] = start
+        return start
+
+    def padding(self, word):
+        """Idle cycles a range needs ahead of it."""
+        conn = field(word, 2, 8)
+        if field(word, 0, 2) != KIND_RANGE or self.model.segments[conn] is None:
+            return 0
+        first, count = field(word, 30, 16), field(word, 46, 11) + 1
+        needed = 0
+        for offset in range(count):
+            slot = self.model.slot(conn, (first + offset) & 0xFFFF)
+            if slot in self.appends:
+                plain, start = self.appends[slot]
+                needed = max(needed, plain + APPEND_DISTANCE - self.count - 1,
+                             start + APPEND_DISTANCE - self.accept - 1)
+        return needed
+
+    def occupancy(self, word):
+        kind = field(word, 0, 2)
+        if kind == KIND_RANGE:
+            return -(-(field(word, 46, 11) + 1) // ESTIMATE_LANES)
+        if kind == 2 and field(word, 30, 4) in (0, 1) and field(word, 42, 4) <= 8:
+            return DRAIN_BOUND + (1 << field(word, 42, 4)) + 2
+        return 1
+
+    def line(self, command, argument, payload):
+        assert 0 <= argument < 1 << 20 and 0 <= payload < 1 << 112
+        self.stim.append(command << 132 | argument << 112 | payload)
+
+    # items
+    def send(self, word, idle=0, same_cycle=False, argument_flags=0):
+        conn, pn = field(word, 0, 8), field(word, 8, 16)
+        dropped = self.model.dropped
+        slot = None if self.model.segments[conn] is None else self.model.slot(conn, pn)
+        start = self.advance(SEND, idle, 1, same_cycle)
+        self.line(SEND, idle | argument_flags, word)
+        self.model.send_event(word)
+        if self.model.dropped == dropped:
+            self.appends[slot] = (self.count, start)
+        return start
+
+    def ack(self, word, idle=0, argument_flags=0, exact=False):
+        extra = self.padding(word)
+        if extra > idle:
+            assert not (self.window or exact), f"{self.name}: range would need idle cycles"
+            idle = extra
+        barrier = field(word, 0, 2) == 2 and self.occupancy(word) > 1
+        self.advance(ACK, idle, self.occupancy(word))
+        if barrier:
+            self.port_free[ACK] = self.stream
+        self.line(ACK, idle | argument_flags, word)
+        dropped = self.model.dropped
+        sample = self.model.ack_item(word)
+        if barrier and self.model.dropped == dropped:
+            self.appends = {}
+        if sample is not None:
+            self.exp.append(TAG_SAMPLE << 160 | sample)
+            self.range_end = self.stream
+        return sample
+
+    def pair(self, ack_word, send_word_, idle=0):
+        """ACK item and send event presented in the same cycle."""
+        assert field(ack_word, 0, 2) in (KIND_RANGE, KIND_LOSS)
+        assert field(ack_word, 2, 8) != field(send_word_, 0, 8)
+        swapped = self.model.snapshot()
+        dropped = self.model.dropped
+        sample = self.ack(ack_word, idle, argument_flags=PAIR)
+        start = self.send(send_word_, same_cycle=True)
+        swapped.send_event(send_word_)
+        assert swapped.ack_item(ack_word) == sample
+        assert swapped.dropped == self.model.dropped == dropped
+        assert swapped.rows == self.model.rows and swapped.states == self.model.states
+        return sample, start
+
+    def reset(self, length=4):
+        assert length >= 4
+        self.line(RESET, length, 0)
+        self.exp.append(TAG_RESET << 160)
+        self.model.reset()
+        self.count += length + 4
+        self.accept = max(self.accept, self.stream) + length + 4
+        self.stream = self.accept
+        self.port_free = {SEND: 0, ACK: 0}
+        self.appends = {}
+
+    def drain(self, idle=0):
+        self.line(DRAIN, idle, 0)
+        self.count += idle
+        self.accept = max(self.accept, self.range_end + SAMPLE_LATENCY) + idle
+
+    def mark(self, argument):
+        self.line(MARK, argument, 0)
+        if argument == MARK_OPEN:
+            self.window = True
+        elif argument == MARK_CLOSE:
+            self.window = False
+
+    def wait(self, cycles):
+        """Let appends settle; a drain is the only way to pass time alone."""
+        self.drain(cycles)
+
+    # shorthands
+    def open(self, conn, base, size_code, idle=0):
+        return self.ack(open_word(conn, base, size_code, self.now()), idle)
+
+    def move(self, conn, base, size_code, idle=0):
+        return self.ack(move_word(conn, base, size_code, self.now()), idle)
+
+    def close(self, conn, idle=0):
+        return self.ack(close_word(conn, self.now()), idle)
+
+    def packet(self, conn, pn, size, time=None, app_limited=0, restart=0, idle=0):
+        time = self.now() if time is None else time
+        return self.send(send_word(conn, pn, size, time, app_limited, restart), idle)
+
+    def range(self, conn, first, count, time=None, idle=0, exact=False):
+        time = self.now() if time is None else time
+        return self.ack(range_word(conn, first, count, time), idle, exact=exact)
+
+    def loss(self, conn, lost, time=None, idle=0):
+        time = self.now() if time is None else time
+        return self.ack(loss_word(conn, lost, time), idle)
+
+    def write(self, folder):
+        stim = [f"{word:034x}" for word in self.stim] + [f"{END << 132:034x}"]
+        exp = [f"{word:041x}" for word in self.exp] + [f"{TAG_END << 160:041x}"]
+        for suffix, lines in ((".stim", stim), (".exp", exp)):
+            with open(os.path.join(folder, self.name + suffix), "w") as handle:
+                handle.write("\n".join(lines) + "\n")
+
+    def cycles(self):
+        return max(self.accept, self.stream) + SAMPLE_LATENCY
+
+
+# ------------------------------------------------------------------------------
+# Traffic of open connections
+# ------------------------------------------------------------------------------
+
+class Flow:
+    def __init__(self, conn, base, size_code, first_pn=0):
+        self.conn = conn
+        self.base = base
+        self.size_code = size_code
+        self.capacity = 8 << size_code
+        self.next_pn = first_pn
+        self.in_flight = {}
+
+    def room(self):
+        return len(self.in_flight) < self.capacity
+
+
+def packet_size(rng):
+    pick = rng.random()
+    if pick < 0.4:
+        return rng.randint(1200, 1500)
+    if pick < 0.7:
+        return rng.randint(64, 200)
+    if pick < 0.9:
+        return rng.randint(0, 16383)
+    return rng.randint(16000, 16383)
+
+
+class Traffic:
+    def __init__(self, case, flows):
+        self.case = case
+        self.rng = case.random
+        self.flows = flows
+
+    def next_send(self, flow):
+        return send_word(flow.conn, flow.next_pn, packet_size(self.rng), self.case.now(),
+                         int(self.rng.random() < 0.1), int(not flow.in_flight))
+
+    def sent(self, flow, start):
+        flow.in_flight[flow.next_pn] = (self.case.count, start)
+        flow.next_pn = (flow.next_pn + 1) & 0xFFFF
+
+    def send(self, flow, idle=0):
+        self.sent(flow, self.case.send(self.next_send(flow), idle))
+
+    def settled(self, flow, pn, idle=0):
+        plain, start = flow.in_flight[pn]
+        return (self.case.count + 1 + idle - plain >= APPEND_DISTANCE
+                and self.case.accept + 1 + idle - start >= APPEND_DISTANCE)
+
+    def run(self, flow, limit, idle=0, skip=False, settled_only=True):
+        """Consecutive packets in flight, oldest first."""
+        pending = [pn for pn in flow.in_flight
+                   if not settled_only or self.settled(flow, pn, idle)]
+        if not pending:
+            return None
+        first = pending[1] if skip and len(pending) > 1 else pending[0]
+        count = 1
+        while count < limit and (first + count) & 0xFFFF in flow.in_flight \
+                and (not settled_only or self.settled(flow, (first + count) & 0xFFFF, idle)):
+            count += 1
+        return first, count
+
+    def acknowledge(self, flow, limit, idle=0, skip=False, settled_only=True, emit=True):
+        found = self.run(flow, limit, idle, skip, settled_only)
+        if found is None:
+            return None
+        first, count = found
+        word = range_word(flow.conn, first, count, self.case.now(1 + idle))
+        if emit:
+            self.case.ack(word, idle)
+        for offset in range(count):
+            del flow.in_flight[(first + offset) & 0xFFFF]
+        return word
+
+    def declare_lost(self, flow, idle=0):
+        if not flow.in_flight:
+            return False
+        lost = min(len(flow.in_flight), self.rng.randint(1, 3))
+        for pn in list(flow.in_flight)[:lost]:
+            del flow.in_flight[pn]
+        self.case.loss(flow.conn, lost, idle=idle)
+        return True
+
+    def step(self, send_weight=0.5, loss_weight=0.03, limit=16, idle=0):
+        rng = self.rng
+        pick = rng.random()
+        if pick < loss_weight:
+            flow = rng.choice(self.flows)
+            if self.declare_lost(flow, idle):
+                return
+        if pick < send_weight:
+            senders = [flow for flow in self.flows if flow.room()]
+            if senders:
+                weights = [flow.capacity ** 0.5 for flow in senders]
+                self.send(rng.choices(senders, weights)[0], idle)
+                return
+        ackers = [flow for flow in self.flows if self.run(flow, 1, idle)]
+        if ackers:
+            flow = rng.choice(ackers)
+            self.acknowledge(flow, rng.randint(1, limit), idle, skip=rng.random() < 0.1)
+        else:
+            senders = [flow for flow in self.flows if flow.room()]
+            if senders:
+                self.send(rng.choice(senders), idle)
+
+    def settle_all(self, loss_weight=0.1):
+        """Acknowledge or declare lost every packet in flight."""
+        for flow in self.flows:
+            while flow.in_flight:
+                if self.rng.random() < loss_weight:
+                    self.declare_lost(flow)
+                else:
+                    self.acknowledge(flow, self.rng.randint(4, 24), settled_only=False)
+
+
+def allocate(size_codes):
+    """Bases for segments placed largest first, so each is aligned."""
+    bases, next_row = [], 0
+    for size_code in size_codes:
+        assert next_row % (1 << size_code) == 0
+        bases.append(next_row)
+        next_row += 1 << size_code
+    assert next_row <= 256
+    return bases
+
+
+# ------------------------------------------------------------------------------
+# Cases
+# ------------------------------------------------------------------------------
+
+def workload(lanes):
+    case = Case("workload", seed=11)
+    conns = [3, 17, 42, 64, 77, 99, 128, 130, 150, 171, 200, 201, 222, 240, 254, 255]
+    size_codes = [6, 5, 5, 4, 4, 4, 3, 3, 3, 3, 2, 2, 1, 1, 0, 0]
+    flows = []
+    for conn, size_code, base in zip(conns, size_codes, allocate(size_codes)):
+        case.open(conn, base, size_code)
+        first_pn = 65500 if conn == 64 else case.random.randint(0, 65535)
+        flows.append(Flow(conn, base, size_code, first_pn))
+    traffic = Traffic(case, flows)
+
+    # sustained mixed traffic
+    for _ in range(5000):
+        traffic.step()
+    traffic.settle_all()
+
+    # records for the window, then settle the appends
+    batch = {}
+    for flow in flows:
+        batch[flow.conn] = (flow.next_pn, min(flow.capacity, 64))
+    for index in range(64):
+        for flow in flows:
+            if index < batch[flow.conn][1]:
+                traffic.send(flow)
+    case.drain(APPEND_DISTANCE + 12)
+
+    # append-free window of back-to-back ranges
+    # A separate generator keeps the rest of the case the same for every LANES.
+    window = random.Random(12)
+    case.mark(MARK_OPEN)
+    for index in range(1024):
+        flow = flows[window.randrange(len(flows))]
+        first, length = batch[flow.conn]
+        start = window.randrange(length - lanes + 1)
+        case.range(flow.conn, (first + start) & 0xFFFF, lanes)
+    case.mark(MARK_CLOSE)
+    for flow in flows:
+        flow.in_flight.clear()
+
+    # traffic with pauses, so connections restart
+    for round_index in range(5):
+        for _ in range(450):
+            traffic.step(send_weight=0.55)
+        traffic.settle_all(loss_weight=0.05)
+        case.wait(200)
+    case.drain()
+    return case
+
+
+def latency():
+    case = Case("latency")
+    conn = 7
+    case.open(conn, 0, 7)
+    ranges = []
+    for index in range(64):
+        bank, count = index % 8, index // 8 + 1
+        first = 16 * index + bank
+        ranges.append((first, count))
+        for pn in range(first, first + count):
+            case.packet(conn, pn, 1000 + pn)
+    for first, count in ranges:
+        case.drain(4)
+        case.range(conn, first, count)
+    case.drain()
+    return case
+
+
+def reset_case():
+    case = Case("reset", seed=3)
+    layout = [(30, 0, 4), (31, 16, 3), (32, 24, 3)]
+    flows = []
+    for conn, base, size_code in layout:
+        case.open(conn, base, size_code)
+        flows.append(Flow(conn, base, size_code))
+    traffic = Traffic(case, flows)
+    for _ in range(600):
+        traffic.step()
+
+    # reset behind back-to-back ranges and sends
+    traffic.acknowledge(flows[0], 8, settled_only=False)
+    traffic.acknowledge(flows[1], 8)
+    traffic.send(flows[2])
+    traffic.send(flows[0])
+    early = {flow.conn: list(flow.in_flight) for flow in flows}
+    case.reset(4)
+
+    # first items after the reset: nothing is open
+    case.packet(30, 1000, 100)
+    case.range(31, 0, 1)
+    case.loss(32, 1)
+
+    # reopen, then ACK packets sent before the reset
+    for conn, base, size_code in layout:
+        case.open(conn, base, size_code)
+    for flow in flows:
+        for pn in early[flow.conn][:12]:
+            case.range(flow.conn, pn, 1)
+        case.range(flow.conn, early[flow.conn][0], 8)
+        flow.in_flight.clear()
+        flow.next_pn = (flow.next_pn + 100) & 0xFFFF
+    for _ in range(600):
+        traffic.step()
+
+    # longer reset, again in mid-traffic
+    case.range(32, flows[2].next_pn, 2)
+    case.reset(20)
+    case.open(31, 0, 5)
+    flows = [Flow(31, 0, 5, 500), Flow(30, 32, 3, 9)]
+    case.open(30, 32, 3)
+    traffic = Traffic(case, flows)
+    for _ in range(600):
+        traffic.step()
+    traffic.settle_all()
+    case.drain()
+    return case
+
+
+def ecc():
+    case = Case("ecc")
+    conn, other = 5, 6
+    case.open(conn, 0, 4)
+    case.open(other, 16, 3)
+    pn = 0
+
+    def injected(position_a, position_b, flip_a, flip_b, target=conn):
+        nonlocal pn
+        case.ack(inject_word(position_a, position_b, flip_a, flip_b))
+        case.packet(target, pn, 1000 + pn, app_limited=pn & 1)
+        pn += 1
+        return pn - 1
+
+    singles = [0, 1, 19, 20, 33, 34, 59, 60, 79, 80, 99, 100, 112, 113, 114, 118, 119,
+               120, 121, 123, 126, 127]
+    single_pns = [injected(position, 0, 1, 0) for position in singles]
+    single_pns += [injected(7, position, 0, 1) for position in (2, 64, 122, 127)]
+    doubles = [(0, 1), (5, 120), (119, 127), (126, 127), (120, 121), (64, 3), (118, 119)]
+    double_pns = [injected(a, b, 1, 1) for a, b in doubles]
+    clean_pns = [injected(9, 10, 0, 0)]
+
+    # replaced arm, dropped send, other connection
+    case.ack(inject_word(3, 0, 1, 0))
+    replaced = injected(4, 0, 1, 0)
+    case.ack(inject_word(50, 0, 1, 0))
+    case.packet(99, 0, 100)
+    kept = pn
+    case.packet(conn, pn, 1234)
+    pn += 1
+    case.ack(inject_word(77, 0, 1, 0))
+    case.packet(other, 0, 555)
+
+    for target in single_pns + double_pns + clean_pns + [replaced, kept]:
+        case.range(conn, target, 1)
+    case.range(other, 0, 1)
+
+    # corrected and mismatched: same slot, other tag
+    case.range(conn, single_pns[3] + 128, 1)
+
+    # mixed range
+    base_pn = pn
+    for offset in range(8):
+        if offset == 2:
+            injected(30, 0, 1, 0)
+        elif offset == 5:
+            injected(30, 31, 1, 1)
+        else:
+            case.packet(conn, pn, 700)
+            pn += 1
+    case.range(conn, base_pn, 10)
+
+    # saturating counts
+    first = pn
+    for _ in range(20):
+        injected(case.random.randrange(128), 0, 1, 0)
+    case.range(conn, first, 20)
+    first = pn
+    for _ in range(17):
+        a = case.random.randrange(64)
+        injected(a, a + 64, 1, 1)
+    case.range(conn, first, 17)
+    assert pn <= 128
+
+    # reset clears the arm
+    case.ack(inject_word(0, 1, 1, 1))
+    case.reset(4)
+    case.open(conn, 0, 4)
+    case.packet(conn, 0, 900)
+    case.range(conn, 0, 1)
+    case.drain()
+    return case
+
+
+def config():
+    case = Case("config")
+    a, b, c = 40, 41, 42
+
+    # send right behind an open
+    case.open(a, 0, 2)
+    case.packet(a, 0, 1500)
+    for pn in range(1, 8):
+        case.packet(a, pn, 1000 + pn)
+    case.open(b, 8, 3)
+    for pn in range(16):
+        case.packet(b, pn, 300 + pn)
+    case.range(a, 0, 4)
+    case.range(b, 0, 8)
+
+    # move: records of the old segment are gone, state stays
+    case.move(a, 4, 2)
+    case.range(a, 4, 4)
+    for pn in range(8, 12):
+        case.packet(a, pn, 800)
+    case.range(a, 8, 4)
+
+    # move onto a range of slots freed by a close
+    case.close(b)
+    case.range(b, 8, 8)
+    case.packet(b, 16, 100)
+    case.loss(b, 2)
+    case.move(a, 8, 3)
+    case.range(a, 8, 4)
+    case.range(a, 13, 3)
+
+    # close of a closed connection, reopen elsewhere
+    case.close(b)
+    case.open(b, 32, 4)
+    case.range(b, 9, 4)
+    case.packet(b, 17, 444, restart=1)
+    case.range(b, 17, 1)
+
+    # reopen of an open connection, and a move in place
+    case.packet(a, 20, 900)
+    case.open(a, 8, 3)
+    case.range(a, 20, 1)
+    case.packet(a, 21, 901)
+    case.move(a, 8, 3)
+    case.range(a, 21, 1)
+    case.open(c, 255, 0)
+    case.packet(c, 7, 77)
+    case.range(c, 7, 1)
+
+    # malformed items, each seen in the next sample
+    time = case.now()
+    malformed = [
+        (SEND, send_word(a, 30, 100, time, reserved=1)),
+        (SEND, send_word(a, 31, 100, time, reserved=1 << 35)),
+        (ACK, range_word(a, 21, 1, time, reserved=1)),
+        (ACK, range_word(a, 21, 1, time, reserved=1 << 54)),
+        (ACK, loss_word(a, 1, time, reserved=1)),
+        (ACK, loss_word(a, 1, time, reserved=1 << 68)),
+        (ACK, open_word(50, 64, 0, time, reserved=1)),
+        (ACK, move_word(a, 64, 0, time, reserved=1 << 65)),
+        (ACK, close_word(a, time, reserved=1)),
+        (ACK, close_word(a, time, reserved=1 << 77)),
+        (ACK, inject_word(0, 1, 1, 0, reserved=1)),
+        (ACK, inject_word(0, 1, 1, 0, reserved=1 << 61)),
+        (ACK, range_word(a, 21, 1, time) | 3),
+        (ACK, loss_word(a, 0, time) | 3),
+    ]
+    malformed += [(ACK, config_word(a, opcode, time)) for opcode in range(4, 16)]
+    malformed += [(ACK, open_word(50, 0, size_code, time)) for size_code in range(9, 16)]
+    malformed += [(ACK, open_word(50, 1, 2, time)), (ACK, open_word(50, 128, 8, time)),
+                  (ACK, open_word(50, 3, 1, time)), (ACK, move_word(a, 6, 2, time)),
+                  (ACK, move_word(51, 64, 0, time)), (SEND, send_word(51, 0, 100, time)),
+                  (ACK, loss_word(51, 1, time)), (SEND, send_word(b, 40, 100, time, reserved=8))]
+    for port, word in malformed:
+        if port == SEND:
+            case.send(word)
+        else:
+            case.ack(word)
+        case.range(51, 0, 1)
+    case.close(51)
+    case.range(51, 0, 3)
+
+    # nothing malformed reached the state of a
+    case.packet(a, 22, 1200)
+    case.range(a, 22, 1)
+    case.range(c, 7, 1)
+    case.drain()
+    return case
+
+
+def review():
+    case = Case("review", seed=5)
+
+    # R1: alternating connections from reset
+    for conn, base in ((1, 0), (2, 8), (5, 16), (9, 24)):
+        case.open(conn, base, 3)
+    for pn in range(16):
+        for conn in (1, 2, 5, 9):
+            case.packet(conn, pn, 1000 + 10 * conn + pn)
+    for index, conn in enumerate((1, 2, 1, 2)):
+        case.range(conn, 2 * index, 2)
+    for index, conn in enumerate((5, 5, 9, 5)):
+        case.range(conn, 8 + 2 * index, 2)
+
+    # R2: round boundary on back-to-back ranges (mark 10,000; snapshots 10,500, 11,000)
+    conn = 20
+    case.open(conn, 32, 3)
+    for pn in range(10):
+        case.packet(conn, pn, 1000)
+    case.packet(conn, 10, 500)
+    case.packet(conn, 12, 500)
+    case.range(conn, 0, 10)
+    case.range(conn, 10, 1)
+    case.packet(conn, 11, 500)
+    case.range(conn, 12, 1)
+    case.packet(conn, 13, 500)
+    case.wait(APPEND_DISTANCE + 12)
+    case.range(conn, 11, 1)
+    case.range(conn, 13, 1, exact=True)
+
+    # R2: loss boundary, loss round on the first of two, then on the second
+    for pn in range(14, 18):
+        case.packet(conn, pn, 600)
+    case.range(conn, 14, 1)
+    case.packet(conn, 18, 600)
+    case.packet(conn, 19, 600)
+    case.loss(conn, 3)
+    case.wait(APPEND_DISTANCE + 12)
+    case.range(conn, 18, 1)
+    case.range(conn, 19, 1, exact=True)
+    case.range(conn, 15, 1)
+    case.packet(conn, 20, 600)
+    case.loss(conn, 2)
+    case.wait(APPEND_DISTANCE + 12)
+    case.range(conn, 16, 1)
+    case.range(conn, 20, 1, exact=True)
+
+    # R3: send in the slot behind a range of its connection
+    conn = 21
+    case.open(conn, 40, 3)
+    case.packet(conn, 0, 1400, time=case.now())
+    case.range(conn, 0, 1, time=case.now() + 300)
+    case.packet(conn, 1, 1400, time=case.now() + 300)
+    case.range(conn, 1, 1, time=case.now() + 700)
+
+    # R4: sends one per cycle against saturated ranges
+    walked, sender = 22, 23
+    case.open(walked, 128, 7)
+    case.open(sender, 48, 4)
+    for pn in range(800):
+        case.packet(walked, pn, 64 + pn % 1400)
+    case.drain(APPEND_DISTANCE + 12)
+    for index in range(100):
+        case.pair(range_word(walked, 8 * index, 8, case.now()),
+                  send_word(sender, index, 1000 + index, case.now()))
+    for index in range(0, 100, 8):
+        case.range(sender, index, min(8, 100 - index))
+
+    # R10: sample_ready held low
+    conn = 24
+    case.open(conn, 64, 3)
+    for pn in range(32):
+        case.packet(conn, pn, 100 + pn)
+    case.drain(APPEND_DISTANCE + 12)
+    case.mark(MARK_HOLD)
+    for index in range(16):
+        case.range(conn, 2 * index, 2, exact=True)
+    case.open(25, 80, 2)
+    case.ack(inject_word(1, 2, 0, 0))
+    case.loss(25, 0)
+    case.close(25)
+    case.packet(conn, 40, 99)
+    case.drain(2)
+    case.range(conn, 40, 1)
+
+    # R5: reset in mid-traffic, then a moved segment
+    for pn in range(100, 140):
+        case.packet(sender, pn, 1300)
+    case.range(walked, 100, 8)
+    case.range(walked, 108, 8)
+    case.reset(4)
+    case.open(sender, 48, 4)
+    case.range(sender, 100, 16)
+    case.range(sender, 116, 8)
+    case.open(30, 0, 0)
+    for pn in range(8):
+        case.packet(30, pn, 900)
+    case.move(30, 1, 0)
+    case.range(30, 0, 8)
+    case.packet(30, 8, 900)
+    case.range(30, 8, 1)
+    case.drain()
+    return case
+
+
+def hazards():
+    case = Case("hazards")
+
+    # 1: idle restart, pauses of 100,000 ticks and of 2^20 - 40 ticks
+    conn = 60
+    case.open(conn, 0, 0)
+    case.packet(conn, 0, 1000, time=900, restart=1)
+    case.range(conn, 0, 1, time=1000)
+    case.packet(conn, 1, 1000, time=101000)
+    case.range(conn, 1, 1, time=101050)
+    case.packet(conn, 2, 1000, time=201050, restart=1)
+    case.range(conn, 2, 1, time=201100)
+    pause = (1 << 20) - 40
+    case.packet(conn, 3, 1000, time=(201100 + pause) & TIME_MASK)
+    case.range(conn, 3, 1, time=(201150 + pause) & TIME_MASK)
+    last = (201150 + pause) & TIME_MASK
+    case.packet(conn, 4, 1000, time=(last + pause) & TIME_MASK, restart=1)
+    case.range(conn, 4, 1, time=(last + pause + 50) & TIME_MASK)
+
+    # 2: 16-record range across a round boundary (mark 10,000 then 26,000)
+    conn = 61
+    case.open(conn, 2, 1)
+    for pn in range(10):
+        case.packet(conn, pn, 1000)
+    case.range(conn, 0, 10)
+    for pn in range(10, 26):
+        case.packet(conn, pn, 1000)
+    case.range(conn, 10, 16)
+    case.packet(conn, 26, 1000)
+    case.range(conn, 26, 1)
+    for pn in range(27, 35):
+        case.packet(conn, pn, 1000)
+    case.range(conn, 27, 16)
+
+    # 3: loss report between ranges 1-4 and 6-10 and a round boundary
+    conn = 62
+    case.open(conn, 4, 1)
+    for pn in range(1, 11):
+        case.packet(conn, pn, 1200)
+    case.range(conn, 1, 4)
+    case.range(conn, 6, 5)
+    case.packet(conn, 11, 1200)
+    case.loss(conn, 1)
+    case.packet(conn, 12, 1200)
+    case.range(conn, 11, 1)
+    case.range(conn, 12, 1)
+    case.packet(conn, 13, 1200)
+    case.range(conn, 13, 1)
+
+    # 5: pending append of a closed connection against a move onto its slots
+    owner, mover = 63, 64
+    case.open(owner, 8, 0)
+    case.open(mover, 9, 0)
+    case.packet(mover, 5, 1100)
+    case.wait(APPEND_DISTANCE + 12)
+    case.packet(owner, 5, 1500)
+    case.close(owner)
+    case.move(mover, 8, 0)
+    case.range(mover, 5, 1)
+    case.packet(mover, 6, 1100)
+    case.range(mover, 6, 1)
+    case.drain()
+
+    # 4: send right behind an open of all 2,048 slots
+    for conn in (60, 61, 62, 64):
+        case.close(conn)
+    conn = 65
+    case.open(conn, 0, 8)
+    case.packet(conn, 0xFFFF, 1300, restart=1)
+    case.packet(conn, 0, 1300)
+    case.range(conn, 0xFFFF, 2)
+    case.range(conn, 2049, 2048)
+    case.drain()
+    return case
+
+
+def random_case():
+    case = Case("random", seed=2024)
+    rng = case.random
+    layout = {}
+    conns = [10, 11, 12, 13, 14, 15]
+
+    def free_base(size_code):
+        taken = set()
+        for base, code in layout.values():
+            taken.update(range(base, base + (1 << code)))
+        for base in range(0, 256, 1 << size_code):
+            if not taken & set(range(base, base + (1 << size_code))):
+                return base
+        return None
+
+    flows = {}
+    for conn in conns:
+        size_code = rng.randint(0, 5)
+        base = free_base(size_code)
+        layout[conn] = (base, size_code)
+        case.open(conn, base, size_code, idle=rng.randint(0, 5))
+        flows[conn] = Flow(conn, base, size_code, rng.randint(0, 65535))
+    traffic = Traffic(case, list(flows.values()))
+
+    for step in range(2200):
+        idle = rng.choice([0] * 8 + [1, 2, 3, 7, 16])
+        pick = rng.random()
+        open_flows = [flow for flow in flows.values() if flow.conn in layout]
+        if pick < 0.12 and open_flows:
+            # same-cycle pair of a range and a send of another connection
+            ackers = [flow for flow in open_flows if traffic.run(flow, 1)]
+            if ackers:
+                acker = rng.choice(ackers)
+                senders = [flow for flow in open_flows if flow is not acker and flow.room()]
+                if senders:
+                    sender = rng.choice(senders)
+                    word = traffic.acknowledge(acker, rng.randint(1, 12), emit=False)
+                    _, start = case.pair(word, traffic.next_send(sender), idle)
+                    traffic.sent(sender, start)
+                    continue
+        if pick < 0.13:
+            # close, reopen elsewhere or move
+            conn = rng.choice(conns)
+            action = rng.random()
+            if conn in layout and action < 0.4:
+                del layout[conn]
+                flows[conn].in_flight.clear()
+                case.close(conn, idle)
+            elif conn in layout and action < 0.7:
+                size_code = rng.randint(0, 5)
+                old = layout.pop(conn)
+                base = free_base(size_code)
+                if base is None:
+                    layout[conn] = old
+                    continue
+                layout[conn] = (base, size_code)
+                case.move(conn, base, size_code, idle)
+                flows[conn].in_flight.clear()
+                flows[conn].capacity = 8 << size_code
+                flows[conn].next_pn = (flows[conn].next_pn + rng.randint(0, 50)) & 0xFFFF
+            elif conn not in layout:
+                size_code = rng.randint(0, 5)
+                base = free_base(size_code)
+                if base is None:
+                    continue
+                layout[conn] = (base, size_code)
+                case.open(conn, base, size_code, idle)
+                flows[conn] = Flow(conn, base, size_code, rng.randint(0, 65535))
+                traffic.flows = list(flows.values())
+            continue
+        if pick < 0.145:
+            position_a, position_b = rng.sample(range(128), 2)
+            case.ack(inject_word(position_a, position_b, rng.randint(0, 1),
+                                 rng.randint(0, 1)), idle)
+            continue
+        if pick < 0.16:
+            # items on closed connections and malformed items
+            time = case.now()
+            closed = list(range(16, 20))
+            choices = [
+                (SEND, send_word(rng.choice(closed), 1, 10, time)),
+                (ACK, range_word(rng.choice(closed), 1, 3, time)),
+                (ACK, loss_word(rng.choice(closed), 2, time)),
+                (ACK, range_word(10, 0, 1, time, reserved=rng.randint(1, 3))),
+                (ACK, config_word(11, rng.randint(4, 15), time)),
+                (ACK, open_word(12, rng.randint(0, 255), rng.randint(9, 15), time)),
+            ]
+            port, word = rng.choice(choices)
+            if port == SEND:
+                case.send(word, idle)
+            else:
+                case.ack(word, idle)
+            continue
+        if pick < 0.17 and open_flows:
+            # packets lost or long gone, whatever their slots hold now
+            flow = rng.choice(open_flows)
+            first = (flow.next_pn - rng.randint(1, 3 * flow.capacity)) & 0xFFFF
+            case.range(flow.conn, first, rng.randint(1, 24), idle=idle)
+            continue
+        if pick < 0.1715:
+            case.reset(rng.randint(4, 12))
+            layout.clear()
+            for flow in flows.values():
+                flow.in_flight.clear()
+            continue
+        if open_flows:
+            traffic.flows = open_flows
+            traffic.step(limit=20, idle=idle)
+            traffic.flows = list(flows.values())
+        else:
+            case.range(rng.choice(conns), 0, 2, idle=idle)
+    case.drain()
+    return case
+
+
+CASES = {
+    "workload": None,
+    "latency": latency,
+    "reset": reset_case,
+    "ecc": ecc,
+    "config": config,
+    "review": review,
+    "hazards": hazards,
+    "random": random_case,
+}
+
+
+def build(name, lanes):
+    return workload(lanes) if name == "workload" else CASES[name]()
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the sampler test vectors.")
+    parser.add_argument("--lanes", type=int, default=8, help="range length of the throughput window")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                      "..", "tests", "cases"))
+    parser.add_argument("cases", nargs="*", default=list(CASES))
+    options = parser.parse_args()
+    if not 4 <= options.lanes <= 8:
+        parser.error("LANES is 4 to 8")
+    os.makedirs(options.out, exist_ok=True)
+    for name in options.cases:
+        case = build(name, options.lanes)
+        case.write(options.out)
+        samples = sum(1 for word in case.exp if word >> 160 == TAG_SAMPLE)
+        print(f"{name:10s} {len(case.stim):6d} lines {samples:6d} samples "
+              f"{case.cycles():7d} cycles (estimate)")
+
+
+if __name__ == "__main__":
+    main()

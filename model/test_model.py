@@ -1,0 +1,392 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# test_model.py: unit tests of the reference model
+# ------------------------------------------------------------------------------
+
+import filecmp
+import os
+import random
+import subprocess
+import sys
+import tempfile
+import unittest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, HERE)
+
+import secded
+from drs_model import (Model, SCRUB_ROW, TIME_MASK, UnknownContent, State, Sample,
+                       close_word, inject_word, loss_word, move_word, open_word,
+                       range_word, send_word, unpack_sample, config_word)
+
+
+def run(model, items):
+    """Feed (port, word) items; return the unpacked samples."""
+    samples = []
+    for port, word in items:
+        if port == "send":
+            model.send_event(word)
+        else:
+            sample = model.ack_item(word)
+            if sample is not None:
+                samples.append(unpack_sample(sample))
+    return samples
+
+
+def sends(conn, pns, size, time=100, **fields):
+    return [("send", send_word(conn, pn, size, time, **fields)) for pn in pns]
+
+
+def ack(word):
+    return [("ack", word)]
+
+
+# ------------------------------------------------------------------------------
+# SEC-DED
+# ------------------------------------------------------------------------------
+
+class SecdedTest(unittest.TestCase):
+    def setUp(self):
+        rng = random.Random(7)
+        self.words = [0, secded.DATA_MASK, 1 << 119] + [rng.getrandbits(120) for _ in range(6)]
+
+    def test_positions(self):
+        self.assertEqual(secded.POSITIONS[0], 3)
+        self.assertEqual(secded.POSITIONS[119], 127)
+        self.assertEqual(secded.POSITIONS[:4], [3, 5, 6, 7])
+
+    def test_clean(self):
+        for data in self.words:
+            self.assertEqual(secded.decode(secded.encode(data)), (secded.CLEAN, data))
+
+    def test_every_single_error_corrected(self):
+        for data in self.words:
+            row = secded.encode(data)
+            for bit in range(128):
+                self.assertEqual(secded.decode(row ^ 1 << bit), (secded.CORRECTED, data), bit)
+
+    def test_every_double_error_detected(self):
+        for data in self.words[:4]:
+            row = secded.encode(data)
+            for first in range(128):
+                for second in range(first + 1, 128):
+                    status, _ = secded.decode(row ^ 1 << first ^ 1 << second)
+                    self.assertEqual(status, secded.UNCORRECTABLE, (first, second))
+
+    def test_constant_rows_uncorrectable(self):
+        self.assertEqual(secded.decode(0)[0], secded.UNCORRECTABLE)
+        self.assertEqual(secded.decode((1 << 128) - 1)[0], secded.UNCORRECTABLE)
+
+    def test_scrub_row(self):
+        self.assertEqual(SCRUB_ROW, 0xFF << 120)
+        self.assertEqual(secded.decode(SCRUB_ROW), (secded.CLEAN, 0))
+
+    def test_check_bits_inverted(self):
+        data = 1 << 0
+        # d[0] sits at position 3, so check bits 0 and 1 and the overall bit are set
+        self.assertEqual(secded.encode(data) >> 120, ~0b10000011 & 0xFF)
+
+
+# ------------------------------------------------------------------------------
+# Model: review cases
+# ------------------------------------------------------------------------------
+
+class RoundTest(unittest.TestCase):
+    def test_round_boundary_back_to_back(self):
+        model = Model()
+        conn = 20
+        items = ack(open_word(conn, 8, 3, 0))
+        items += sends(conn, range(10), 1000) + sends(conn, [10, 12], 500)
+        items += ack(range_word(conn, 0, 10, 200))
+        samples = run(model, items)
+        self.assertEqual(samples[0]["round_start"], 1)
+        self.assertEqual(model.states[conn].next_round_delivered, 10000)
+
+        items = ack(range_word(conn, 10, 1, 210)) + sends(conn, [11], 500)
+        items += ack(range_word(conn, 12, 1, 220)) + sends(conn, [13], 500)
+        items += ack(range_word(conn, 11, 1, 300)) + ack(range_word(conn, 13, 1, 301))
+        samples = run(model, items)
+        self.assertEqual([s["round_start"] for s in samples], [0, 0, 1, 0])
+        self.assertEqual(model.states[conn].next_round_delivered, 11500)
+        self.assertEqual(model.states[conn].round_count, 2)
+        self.assertEqual(samples[2]["delivered"], 11500 - 10500)
+        self.assertEqual(samples[3]["delivered"], 12000 - 11000)
+
+    def test_loss_boundary_back_to_back(self):
+        model = Model()
+        conn = 21
+        items = ack(open_word(conn, 0, 2, 0)) + sends(conn, range(4), 600)
+        items += ack(range_word(conn, 0, 1, 50))
+        items += sends(conn, [4, 5], 600) + ack(loss_word(conn, 3, 60))
+        items += ack(range_word(conn, 4, 1, 70)) + ack(range_word(conn, 5, 1, 71))
+        samples = run(model, items)
+        self.assertEqual([s["round_start"] for s in samples], [1, 1, 0])
+        self.assertEqual([s["loss_round"] for s in samples], [0, 1, 0])
+        self.assertEqual([s["round_lost"] for s in samples], [0, 3, 0])
+        self.assertEqual(samples[2]["lost"], 3)
+        self.assertEqual(model.states[conn].loss_in_round, 0)
+
+    def test_long_range_keeps_round_start(self):
+        model = Model()
+        conn = 61
+        items = ack(open_word(conn, 2, 1, 0)) + sends(conn, range(10), 1000)
+        items += ack(range_word(conn, 0, 10, 50)) + sends(conn, range(10, 26), 1000)
+        items += ack(range_word(conn, 10, 16, 90))
+        samples = run(model, items)
+        self.assertEqual(samples[1]["round_start"], 1)
+        self.assertEqual(samples[1]["delivered"], 16000)
+        self.assertEqual(model.states[conn].next_round_delivered, 26000)
+
+        # nothing retired in the second walk cycle
+        items = sends(conn, [26], 1000) + ack(range_word(conn, 26, 1, 95))
+        items += sends(conn, range(27, 35), 1000) + ack(range_word(conn, 27, 16, 120))
+        samples = run(model, items)
+        self.assertEqual(samples[1]["round_start"], 1)
+        self.assertEqual((samples[1]["retired"], samples[1]["mismatched"]), (8, 8))
+        self.assertEqual(model.states[conn].next_round_delivered, 35000)
+
+    def test_loss_report_between_ranges(self):
+        model = Model()
+        conn = 62
+        items = ack(open_word(conn, 4, 1, 0)) + sends(conn, range(1, 11), 1200)
+        items += ack(range_word(conn, 1, 4, 40)) + ack(range_word(conn, 6, 5, 41))
+        items += sends(conn, [11], 1200) + ack(loss_word(conn, 1, 50)) + sends(conn, [12], 1200)
+        items += ack(range_word(conn, 11, 1, 60)) + ack(range_word(conn, 12, 1, 61))
+        samples = run(model, items)
+        self.assertEqual([s["round_start"] for s in samples], [1, 0, 1, 0])
+        self.assertEqual([s["loss_round"] for s in samples], [0, 0, 1, 0])
+        self.assertEqual([s["round_lost"] for s in samples], [0, 0, 1, 0])
+        self.assertEqual([s["lost"] for s in samples], [0, 0, 1, 0])
+
+
+class TimingTest(unittest.TestCase):
+    def idle_run(self, pause, restart):
+        model = Model()
+        conn = 60
+        run(model, ack(open_word(conn, 0, 0, 0)) + sends(conn, [0], 1000, 900, restart=1)
+            + ack(range_word(conn, 0, 1, 1000)))
+        sent = (1000 + pause) & TIME_MASK
+        samples = run(model, sends(conn, [1], 1000, sent, restart=restart)
+                      + ack(range_word(conn, 1, 1, sent + 50)))
+        return samples[0]["interval"]
+
+    def test_idle_restart(self):
+        self.assertEqual(self.idle_run(100000, 1), 50)
+        self.assertEqual(self.idle_run(100000, 0), 100100)
+        self.assertEqual(self.idle_run((1 << 20) - 40, 1), 50)
+        self.assertEqual(self.idle_run((1 << 20) - 40, 0), 60)
+
+    def test_send_behind_range(self):
+        model = Model()
+        conn = 21
+        items = ack(open_word(conn, 5, 0, 0)) + sends(conn, [0], 1400, 100)
+        items += ack(range_word(conn, 0, 1, 400)) + sends(conn, [1], 1400, 410)
+        items += ack(range_word(conn, 1, 1, 800))
+        samples = run(model, items)
+        self.assertEqual(samples[1]["ack_elapsed"], 400)
+        self.assertEqual(samples[1]["interval"], 400)
+
+    def test_newest_retired_record(self):
+        model = Model()
+        items = ack(open_word(8, 0, 0, 0))
+        items += sends(8, [0], 500, 100, app_limited=1) + sends(8, [1], 600, 200)
+        samples = run(model, items + ack(range_word(8, 0, 3, 300)))
+        self.assertEqual((samples[0]["app_limited"], samples[0]["mismatched"]), (0, 1))
+        self.assertEqual(model.states[8].first_sent_time, 200)
+        samples = run(model, sends(8, [2], 700, 310) + ack(range_word(8, 2, 1, 400)))
+        self.assertEqual(samples[0]["interval"], 110)
+
+    def test_alternating_connections(self):
+        model = Model()
+        items = ack(open_word(1, 0, 0, 0)) + ack(open_word(2, 1, 0, 0))
+        for pn in range(4):
+            items += sends(1, [pn], 100 + pn) + sends(2, [pn], 200 + pn)
+        items += ack(range_word(1, 0, 2, 50)) + ack(range_word(2, 0, 2, 51))
+        items += ack(range_word(1, 2, 2, 52)) + ack(range_word(2, 2, 2, 53))
+        samples = run(model, items)
+        self.assertEqual([s["delivered"] for s in samples], [201, 401, 406, 806])
+        self.assertEqual([s["sequence"] for s in samples], [0, 1, 2, 3])
+
+
+# ------------------------------------------------------------------------------
+# Model: store, configuration, reset
+# ------------------------------------------------------------------------------
+
+class StoreTest(unittest.TestCase):
+    def test_move_onto_closed_segment(self):
+        model = Model()
+        owner, mover = 63, 64
+        items = ack(open_word(owner, 8, 0, 0)) + ack(open_word(mover, 9, 0, 0))
+        items += sends(mover, [5], 1100) + sends(owner, [5], 1500)
+        items += ack(close_word(owner, 10)) + ack(move_word(mover, 8, 0, 11))
+        items += ack(range_word(mover, 5, 1, 90))
+        samples = run(model, items)
+        self.assertEqual((samples[0]["valid"], samples[0]["retired"], samples[0]["mismatched"]),
+                         (0, 0, 1))
+
+    def test_reset_retires_nothing(self):
+        model = Model()
+        run(model, ack(open_word(3, 0, 1, 0)) + sends(3, range(8), 700))
+        model.reset()
+        samples = run(model, sends(3, [9], 700) + ack(range_word(3, 0, 2, 50))
+                      + ack(open_word(3, 0, 1, 60)) + ack(range_word(3, 0, 8, 70)))
+        self.assertEqual(samples[0]["dropped"], 1)
+        self.assertEqual((samples[0]["valid"], samples[0]["mismatched"]), (0, 0))
+        self.assertEqual((samples[1]["valid"], samples[1]["mismatched"]), (0, 8))
+        self.assertEqual(samples[1]["sequence"], 1)
+
+    def test_unknown_row(self):
+        model = Model()
+        model.segments[5] = (0, 0)
+        model.states[5] = State()
+        with self.assertRaises(UnknownContent):
+            model.ack_item(range_word(5, 0, 1, 0))
+
+    def test_injection(self):
+        model = Model()
+        items = ack(open_word(5, 0, 4, 0))
+        items += ack(inject_word(3, 0, 1, 0)) + ack(inject_word(17, 0, 1, 0))
+        items += sends(99, [0], 10) + sends(5, [0], 1000)
+        items += ack(inject_word(121, 0, 1, 0)) + sends(5, [1], 1000)
+        items += ack(inject_word(8, 90, 1, 1)) + sends(5, [2], 1000)
+        items += sends(5, [3], 1000) + ack(range_word(5, 0, 4, 50))
+        samples = run(model, items)
+        self.assertEqual(model.rows[0] ^ secded.encode(secded.decode(model.rows[0])[1]), 1 << 17)
+        sample = samples[0]
+        self.assertEqual((sample["retired"], sample["corrected"], sample["uncorrectable"]),
+                         (3, 2, 1))
+        self.assertEqual(sample["delivered"], 3000)
+        self.assertEqual(sample["dropped"], 1)
+
+    def test_saturation(self):
+        model = Model()
+        items = ack(open_word(5, 0, 4, 0))
+        for pn in range(20):
+            items += ack(inject_word(pn, 0, 1, 0)) + sends(5, [pn], 100)
+        for pn in range(20, 40):
+            items += ack(inject_word(pn, pn + 50, 1, 1)) + sends(5, [pn], 100)
+        samples = run(model, items + ack(range_word(5, 0, 40, 60)))
+        self.assertEqual((samples[0]["corrected"], samples[0]["uncorrectable"]), (15, 15))
+        self.assertEqual(samples[0]["retired"], 20)
+
+    def test_malformed(self):
+        model = Model()
+        items = ack(open_word(1, 0, 1, 0))
+        items += [("send", send_word(1, 0, 10, 0, reserved=1))]
+        items += ack(range_word(1, 0, 1, 0, reserved=1))
+        items += ack(loss_word(1, 1, 0, reserved=1)) + ack(range_word(1, 0, 1, 0) | 3)
+        items += ack(config_word(1, 7, 0)) + ack(open_word(2, 0, 9, 0))
+        items += ack(open_word(2, 1, 1, 0)) + ack(move_word(2, 4, 0, 0))
+        items += sends(2, [0], 10) + ack(loss_word(2, 1, 0)) + ack(close_word(2, 0))
+        items += ack(close_word(1, 0, reserved=1)) + ack(range_word(1, 0, 1, 0))
+        samples = run(model, items)
+        self.assertEqual(len(samples), 1)
+        self.assertEqual((samples[0]["dropped"], samples[0]["sequence"]), (11, 0))
+        self.assertEqual(samples[0]["mismatched"], 1)
+        self.assertEqual(model.states[1].lost, 0)
+
+    def test_sample_layout(self):
+        sample = Sample(conn=0xAB, sequence=0xCD, valid=1, delivered=(1 << 26) - 1,
+                        interval=0x12345, ack_elapsed=0xFEDCB, lost=0x1ABC,
+                        round_lost=0x0123, round_count=0x45, retired=2048, mismatched=0xFFF,
+                        corrected=9, uncorrectable=15, dropped=0x81)
+        word = sample.pack()
+        self.assertEqual(word >> 152, 0x81)
+        self.assertEqual(word >> 20 & (1 << 26) - 1, (1 << 26) - 1)
+        self.assertEqual(word >> 120 & 0xFFF, 2048)
+        self.assertEqual(unpack_sample(word)["interval"], 0x12345)
+        self.assertLess(word, 1 << 160)
+
+    def test_invalid_segment_sample(self):
+        model = Model()
+        run(model, ack(open_word(1, 0, 0, 0)) + sends(1, [0], 10) + ack(range_word(1, 0, 1, 5)))
+        samples = run(model, ack(range_word(1, 9, 1, 6)) + ack(close_word(1, 7))
+                      + ack(range_word(1, 0, 1, 8)))
+        self.assertEqual(samples[0]["round_count"], 1)
+        self.assertEqual(samples[0]["mismatched"], 1)
+        word = samples[1]
+        self.assertEqual([word[k] for k in ("valid", "round_count", "mismatched", "sequence")],
+                         [0, 0, 0, 2])
+
+
+# ------------------------------------------------------------------------------
+# Vectors
+# ------------------------------------------------------------------------------
+
+class VectorTest(unittest.TestCase):
+    def generate(self, folder, *names):
+        subprocess.run([sys.executable, os.path.join(HERE, "gen_cases.py"), "--out", folder,
+                        *names], check=True, stdout=subprocess.DEVNULL)
+
+    def test_deterministic(self):
+        with tempfile.TemporaryDirectory() as first, tempfile.TemporaryDirectory() as second:
+            self.generate(first)
+            self.generate(second)
+            names = sorted(os.listdir(first))
+            self.assertEqual(names, sorted(os.listdir(second)))
+            self.assertEqual(len(names), 16)
+            match, mismatch, errors = filecmp.cmpfiles(first, second, names, shallow=False)
+            self.assertEqual((mismatch, errors), ([], []))
+
+    def test_committed_vectors_replay(self):
+        folder = os.path.join(HERE, "..", "tests", "cases")
+        names = [name[:-5] for name in os.listdir(folder) if name.endswith(".stim")]
+        self.assertTrue(names)
+        for name in names:
+            with open(os.path.join(folder, name + ".stim")) as handle:
+                stim = [int(line, 16) for line in handle]
+            with open(os.path.join(folder, name + ".exp")) as handle:
+                expected = [int(line, 16) for line in handle]
+            model, produced = Model(), []
+            clock, appended = 0, {}
+            for index, word in enumerate(stim):
+                command, argument = word >> 132, word >> 112 & 0xFFFFF
+                payload = word & (1 << 112) - 1
+                if command in (1, 2):
+                    paired = index and stim[index - 1] >> 131 & 1
+                    clock += 0 if paired else 1 + (argument & 0x7FFFF)
+                    if argument >> 19:
+                        self.assertEqual(stim[index + 1] >> 132, 3 - command, name)
+                        self.assertEqual(stim[index + 1] >> 112 & 0xFFFFF, 0, name)
+                if command == 1:
+                    dropped = model.dropped
+                    model.send_event(payload)
+                    if model.dropped == dropped:
+                        appended[model.slot(payload & 0xFF, payload >> 8 & 0xFFFF)] = clock
+                elif command == 2:
+                    self.check_range(model, payload, clock, appended, name)
+                    dropped = model.dropped
+                    sample = model.ack_item(payload)
+                    if payload & 3 == 2 and payload >> 30 & 15 < 2 and model.dropped == dropped:
+                        appended = {}
+                    if sample is not None:
+                        produced.append(1 << 160 | sample)
+                        fields = unpack_sample(sample)
+                        total = fields["retired"] + fields["mismatched"] + fields["uncorrectable"]
+                        count = (payload >> 46 & 0x7FF) + 1
+                        if fields["uncorrectable"] == 15:
+                            self.assertLessEqual(total, count, name)
+                        else:
+                            self.assertIn(total, (0, count), name)
+                elif command == 3:
+                    model.reset()
+                    produced.append(2 << 160)
+                    clock += argument + 4
+                    appended = {}
+                elif command == 4:
+                    clock += argument
+            self.assertEqual(produced + [0], expected, name)
+
+    def check_range(self, model, payload, clock, appended, name):
+        """Every slot a range reads was appended at least 48 cycles earlier."""
+        conn = payload >> 2 & 0xFF
+        if payload & 3 or model.segments[conn] is None or payload >> 57:
+            return
+        first, count = payload >> 30 & 0xFFFF, (payload >> 46 & 0x7FF) + 1
+        for offset in range(count):
+            slot = model.slot(conn, (first + offset) & 0xFFFF)
+            self.assertGreaterEqual(clock - appended.get(slot, -48), 48, (name, hex(payload)))
+
+
+if __name__ == "__main__":
+    unittest.main()
