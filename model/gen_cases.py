@@ -789,6 +789,9 @@ def hazards():
     case.open(conn, 0, 8)
     case.packet(conn, 0xFFFF, 1300, restart=1)
     case.packet(conn, 0, 1300)
+    # The ACK port keeps taking items while the scrub holds both sends, so
+    # let the scrub and the appends finish before the acknowledgement.
+    case.wait(DRAIN_BOUND + (1 << 8) + APPEND_DISTANCE)
     case.range(conn, 0xFFFF, 2)
     case.range(conn, 2049, 2048)
     case.drain()
