@@ -1,0 +1,45 @@
+# ------------------------------------------------------------------------------
+# drs.toml: delivery-rate sampler sign-off configuration
+# ------------------------------------------------------------------------------
+
+include = "signoff/drs.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/synth/drs.v"
+def   = "build/flow/final/drs.def"
+gds   = "build/flow/final/drs.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/drs_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/drs_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and stitched into eight chains after placement"
