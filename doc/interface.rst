@@ -629,29 +629,31 @@ given in the specification, section 2.3.
 11.1 Ready
 ----------
 
-Each input port has one port register, and the slot stream takes one item
-per cycle in acceptance order. A port's ready is high when its port register
-can take an item. It is low in the following cases:
+Each input port has a port buffer of two entries, and the slot stream takes
+one item per cycle in acceptance order. Both entries are loaded from the pins,
+so that ready can come straight from a register without losing a cycle per
+item. A port's ready is high when its buffer can take an item. It is low in
+the following cases:
 
 * during a reset and in the first cycle after it (section 13)
-* when its port register holds an item that cannot enter the stream yet,
-  because an earlier item still holds it (a range that is still walking, a
-  barrier, a range that waits for a credit, an inserted write slot, or an
-  older item of the other port)
-* for ``ack_ready``, during a barrier
+* when both entries of its buffer hold items that cannot enter the stream
+  yet, because an earlier item still holds it (a range that is still
+  walking, a barrier, a range that waits for a credit, an inserted write
+  slot, or an older item of the other port)
 
 Beyond these rules the cycles at which ready is low are not specified, and
 a testbench must follow the handshake. After a reset both ready outputs are
 high at edge ``u+4``. With ``sample_ready`` high and no send events,
 back-to-back ranges of ``LANES`` records or fewer are accepted at
-consecutive edges.
+consecutive edges. Because the ACK buffer can hold two ranges that found no
+credit, at most 18 ranges are accepted and not yet delivered as samples.
 
 11.2 Barrier
 ------------
 
 Open and move are barriers. No item accepted after one, on either port,
-enters the slot stream until the barrier is done, and ``ack_ready`` is low
-meanwhile. The barrier first drains every earlier append into its bank,
+enters the slot stream until the barrier is done. The port buffers still
+take up to two items each meanwhile. The barrier first drains every earlier append into its bank,
 which takes at most 40 cycles, then scrubs the segment in ``1 << z`` cycles
 (256 for 2,048 slots), and then sets the segment valid. A send event
 accepted after an open therefore finds the segment valid, and no earlier

@@ -276,7 +276,8 @@ is not.
 An open or a move runs in four steps:
 
 1. Barrier. The item holds the slot stream. No later item of either port
-   enters it until the barrier is done, and ``ack_ready`` is low meanwhile.
+   enters it until the barrier is done. The port buffers still take up to
+   two items each meanwhile, and then their ready falls.
 2. Drain. Every append ahead of the barrier leaves the pipeline and the
    pending-write queue, so each earlier record is in its bank. During the
    drain the walker issues a write slot in every cycle that the queue holds
@@ -323,9 +324,10 @@ connection retire another's records.
 ----------
 
 The slot stream carries one slot per cycle: an item from a port, a walk
-cycle of a range, a scrub slot or a write slot. One port register per input
-port is loaded by the accepting edge. An arbiter moves one item per cycle
-from the port registers into the slot register S0 in acceptance order, and
+cycle of a range, a scrub slot or a write slot. Each input port has a
+two-entry port buffer loaded by the accepting edge, so that ready comes from
+a register. An arbiter moves one item per cycle from the port buffers into
+the slot register S0 in acceptance order (a 3-bit stamp keeps the age), and
 items accepted at the same edge go ACK item first. Scrub and write slots are
 inserted by the walker and never change the order of port items. Each later
 stage is registered on the following edge. The stages are listed below.
