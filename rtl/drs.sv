@@ -40,16 +40,16 @@ module drs
   // Reset
   // ==========================================================================
 
-  logic reset_port;
+  logic reset_input;
   logic reset_busy;
   logic reset;
 
   drs_reset_tree u_reset_tree (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .reset_port (reset_port),
-    .reset_busy (reset_busy),
-    .reset      (reset)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .reset_input (reset_input),
+    .reset_busy  (reset_busy),
+    .reset       (reset)
   );
 
   // ==========================================================================
@@ -104,7 +104,7 @@ module drs
   ) u_range_walker (
     .clk              (clk),
     .reset            (reset),
-    .reset_port       (reset_port),
+    .reset_input      (reset_input),
     .reset_busy       (reset_busy),
     .send_valid       (send_valid),
     .send_data        (send_data),

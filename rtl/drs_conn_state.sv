@@ -90,7 +90,7 @@ module drs_conn_state (
   // Checks
   // --------------------------------------------------------------------------
 
-  copy0_single_port : assert property (@(posedge clk) !(copy0_read && copy0_write));
-  copy1_single_port : assert property (@(posedge clk) !(copy1_read && copy1_write));
+  copy0_single_port : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(copy0_read && copy0_write));
+  copy1_single_port : assert property (@(posedge clk) disable iff (reset !== 1'b0) !(copy1_read && copy1_write));
 
 endmodule

@@ -8,7 +8,7 @@ module drs_port_buffer #(
 ) (
   input  logic             clk,
   input  logic             reset,
-  input  logic             reset_port,
+  input  logic             reset_input,
   input  logic             reset_busy,
   input  logic             in_valid,
   input  logic [WIDTH-1:0] in_data,
@@ -36,8 +36,9 @@ module drs_port_buffer #(
   logic             head_from_tail;
   logic             tail_take;
 
-  // The port stage of the reset drops ready at once.
-  assign in_ready  = ready_q && !reset_port;
+  // Ready leaves straight from its register. A reset at the pin clears it
+  // at the same edge as the reset port register.
+  assign in_ready  = ready_q;
   assign in_accept = in_valid && in_ready;
 
   // --------------------------------------------------------------------------
@@ -59,7 +60,7 @@ module drs_port_buffer #(
     end else begin
       head_valid <= head_from_tail || (head_take ? in_accept : head_valid);
       tail_valid <= !head_from_tail && (tail_take ? in_accept : tail_valid);
-      ready_q    <= !reset_busy && (head_from_tail || !(tail_take ? in_accept : tail_valid));
+      ready_q    <= !reset_input && !reset_busy && (head_from_tail || !(tail_take ? in_accept : tail_valid));
     end
   end
 

@@ -10,7 +10,7 @@ module drs_range_walker
 ) (
   input  logic              clk,
   input  logic              reset,
-  input  logic              reset_port,
+  input  logic              reset_input,
   input  logic              reset_busy,
 
   input  logic              send_valid,
@@ -88,7 +88,7 @@ module drs_range_walker
   ) u_ack_port (
     .clk         (clk),
     .reset       (reset),
-    .reset_port  (reset_port),
+    .reset_input (reset_input),
     .reset_busy  (reset_busy),
     .in_valid    (ack_valid),
     .in_data     (ack_data),
@@ -106,7 +106,7 @@ module drs_range_walker
   ) u_send_port (
     .clk         (clk),
     .reset       (reset),
-    .reset_port  (reset_port),
+    .reset_input (reset_input),
     .reset_busy  (reset_busy),
     .in_valid    (send_valid),
     .in_data     (send_data),

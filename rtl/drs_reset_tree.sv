@@ -6,15 +6,19 @@
 module drs_reset_tree (
   input  logic clk,
   input  logic rst_n,
-  output logic reset_port,
+  output logic reset_input,
   output logic reset_busy,
   output logic reset
 );
 
+  logic       reset_port;
   logic [1:0] reset_tree;
 
+  // Next value of the port register, also taken by the ready registers
+  assign reset_input = !rst_n;
+
   always_ff @(posedge clk) begin
-    reset_port    <= !rst_n;
+    reset_port    <= reset_input;
     reset_tree[0] <= reset_port;
     reset_tree[1] <= reset_tree[0];
   end

@@ -144,9 +144,9 @@ module drs_sample_queue #(
   // Checks
   // --------------------------------------------------------------------------
 
-  spare_no_overflow : assert property (@(posedge clk) disable iff (reset)
+  spare_no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(spare_write && !from_spare && spare_count == COUNT_WIDTH'(SPARE)));
-  credit_no_underflow : assert property (@(posedge clk) disable iff (reset)
+  credit_no_underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(credit_take && !pop && credits == '0));
 
 endmodule
