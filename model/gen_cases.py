@@ -450,6 +450,11 @@ def reset_case():
     return case
 
 
+def distinct_size(number):
+    """Size that differs for any two packet numbers less than 16,384 apart."""
+    return (number * 97 + 13) & 0x3FFF
+
+
 def ecc():
     case = Case("ecc")
     conn, other = 5, 6
@@ -514,6 +519,69 @@ def ecc():
     case.range(conn, first, 17)
     assert pn <= 128
 
+    # every row bit of every bank
+    # The send times run far ahead of the ack times, so the interval follows the
+    # send time and a data bit left uncorrected changes the record's sample.
+    sweep, spare = 7, 8
+    opened = case.now()
+    case.ack(open_word(sweep, 128, 7, opened))
+    case.ack(open_word(spare, 64, 6, opened))
+    for position in range(128):
+        for bank in range(8):
+            number = position * 8 + bank
+            case.ack(inject_word(position, 0, 1, 0))
+            case.packet(sweep, number, distinct_size(number), time=opened + 0x50000 + number,
+                        app_limited=bank & 1)
+    for number in range(1024):
+        case.range(sweep, number, 1, time=opened + 0x100)
+
+    # double errors in every bank
+    doubles = [(0, 1), (2, 119), (60, 120), (121, 127), (100, 126), (3, 64)]
+    for index, (position_a, position_b) in enumerate(doubles):
+        for bank in range(8):
+            case.ack(inject_word(position_a, position_b, 1, 1))
+            case.packet(spare, index * 8 + bank, 400 + bank)
+    for index in range(len(doubles)):
+        case.range(spare, index * 8, 8)
+
+    # arm cleared or replaced by the next inject
+    number = len(doubles) * 8
+    arms = [
+        [inject_word(10, 90, 1, 1), inject_word(5, 6, 0, 0)],
+        [inject_word(11, 12, 1, 1), inject_word(13, 0, 1, 0)],
+        [inject_word(20, 0, 1, 0), inject_word(21, 22, 1, 1)],
+        [inject_word(77, 77, 1, 1)],
+    ]
+    first = number
+    for words in arms:
+        for word in words:
+            case.ack(word)
+        case.packet(spare, number, 600)
+        case.packet(spare, number + 1, 601)
+        number += 2
+
+    # items between an arm and its append
+    # The arms name one position twice, so the record must read as corrected.
+    # An arm that took either position from a later item would flip two bits.
+    between = [
+        lambda: case.loss(spare, 1),
+        lambda: case.range(spare, 0, 1),
+        lambda: case.close(9),
+        lambda: case.open(9, 32, 3),
+        lambda: case.move(9, 40, 3),
+        lambda: case.close(9),
+        lambda: case.packet(9, 3, 100),
+        lambda: case.ack(config_word(spare, 9, case.now())),
+        lambda: case.drain(20),
+    ]
+    for index, item in enumerate(between):
+        case.ack(inject_word(30 + index, 30 + index, 1, 1))
+        item()
+        case.packet(spare, number, 700 + index)
+        number += 1
+    for target in range(first, number):
+        case.range(spare, target, 1)
+
     # reset clears the arm
     case.ack(inject_word(0, 1, 1, 1))
     case.reset(4)
@@ -522,6 +590,20 @@ def ecc():
     case.range(conn, 0, 1)
     case.drain()
     return case
+
+
+def index_starts(first, slots):
+    """First packet numbers of ranges over a segment filled from ``first``.
+
+    The ranges of 8 tile the segment. The others start at each offset with one
+    index bit set or one bit clear, and one starts 3 slots before the wrap.
+    """
+    starts = [first + step for step in range(0, slots, 8)]
+    for bit in range(slots.bit_length() - 1):
+        for offset in (1 << bit, slots - 1 - (1 << bit)):
+            starts.append(first + (offset - first) % slots)
+    starts.append(first + (slots - 3 - first) % slots)
+    return [start & 0xFFFF for start in starts]
 
 
 def config():
@@ -610,6 +692,20 @@ def config():
     case.packet(a, 22, 1200)
     case.range(a, 22, 1)
     case.range(c, 7, 1)
+
+    # segments of 2,048 and 1,024 slots, the second across packet number 0
+    for conn in (a, b, c):
+        case.close(conn)
+    for conn, base, size_code, first in ((43, 0, 8, 0x3F03), (44, 128, 7, 0xFFF9)):
+        case.open(conn, base, size_code)
+        slots = 8 << size_code
+        for offset in range(slots):
+            number = (first + offset) & 0xFFFF
+            case.packet(conn, number, distinct_size(number))
+        for start in index_starts(first, slots):
+            case.range(conn, start, 8)
+        case.range(conn, first, slots)
+        case.close(conn)
     case.drain()
     return case
 

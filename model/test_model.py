@@ -14,6 +14,8 @@ import unittest
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
 
+import drs_model
+import gen_cases
 import secded
 from drs_model import (Model, SCRUB_ROW, TIME_MASK, UnknownContent, State, Sample,
                        close_word, inject_word, loss_word, move_word, open_word,
@@ -386,6 +388,110 @@ class VectorTest(unittest.TestCase):
         for offset in range(count):
             slot = model.slot(conn, (first + offset) & 0xFFFF)
             self.assertGreaterEqual(clock - appended.get(slot, -48), 48, (name, hex(payload)))
+
+
+# ------------------------------------------------------------------------------
+# Faults that the vectors must expose
+# ------------------------------------------------------------------------------
+
+def replay(model, stim):
+    """Sample words of a case's stimulus lines, reset boundaries left out."""
+    samples = []
+    for word in stim:
+        command, payload = word >> 132, word & (1 << 112) - 1
+        if command == 1:
+            model.send_event(payload)
+        elif command == 2:
+            sample = model.ack_item(payload)
+            if sample is not None:
+                samples.append(sample)
+        elif command == 3:
+            model.reset()
+    return samples
+
+
+class StuckIndexBit(Model):
+    """Model whose slot offset loses one packet-number bit."""
+
+    def __init__(self, bit, reads_only):
+        self.bit, self.reads_only, self.reading = bit, reads_only, False
+        super().__init__()
+
+    def slot(self, conn, pn):
+        if self.reading or not self.reads_only:
+            pn &= ~(1 << self.bit)
+        return super().slot(conn, pn)
+
+    def walk(self, *arguments):
+        self.reading = True
+        try:
+            return super().walk(*arguments)
+        finally:
+            self.reading = False
+
+
+class UncorrectedBank(Model):
+    """Model that leaves single data errors in one bank's reads uncorrected."""
+
+    def __init__(self, bank):
+        self.bank, self.bank_read = bank, False
+        super().__init__()
+
+    def slot(self, conn, pn):
+        slot = super().slot(conn, pn)
+        self.bank_read = slot % 8 == self.bank
+        return slot
+
+    def walk(self, *arguments):
+        def decode(row):
+            status, data = secded.decode(row)
+            if self.bank_read and status == secded.CORRECTED:
+                data = row & secded.DATA_MASK
+            return status, data
+
+        original, drs_model.decode = drs_model.decode, decode
+        try:
+            return super().walk(*arguments)
+        finally:
+            drs_model.decode = original
+
+
+class CoverageTest(unittest.TestCase):
+    def test_distinct_size(self):
+        sizes = {gen_cases.distinct_size(number) for number in range(16384)}
+        self.assertEqual(sizes, set(range(16384)))
+
+    def test_index_starts(self):
+        for first, slots in ((0x3F03, 2048), (0xFFF9, 1024)):
+            starts = gen_cases.index_starts(first, slots)
+            offsets = {start % slots for start in starts}
+            for bit in range(slots.bit_length() - 1):
+                self.assertTrue(any(offset >> bit & 1 for offset in offsets), bit)
+                self.assertTrue(any(not offset >> bit & 1 for offset in offsets), bit)
+            self.assertIn(slots - 3, offsets)
+            windows = {(start - first) & 0xFFFF for start in starts[:slots // 8]}
+            self.assertEqual(windows, set(range(0, slots, 8)))
+
+    def test_uncorrected_data_bit_changes_ecc_sample(self):
+        stim = gen_cases.ecc().stim
+        expected = replay(Model(), stim)
+
+        # The sweep acknowledges packet number 8 * position + bank in order.
+        sweep = [index for index, word in enumerate(expected) if word & 0xFF == 7]
+        self.assertEqual(len(sweep), 8 * 128)
+        for bank in range(8):
+            faulty = replay(UncorrectedBank(bank), stim)
+            for position in range(secded.DATA_BITS):
+                index = sweep[8 * position + bank]
+                self.assertNotEqual(faulty[index], expected[index], (bank, position))
+
+    def test_stuck_index_bit_changes_config_sample(self):
+        stim = gen_cases.config().stim
+        expected = replay(Model(), stim)
+        for bit in range(11):
+            for reads_only in (False, True):
+                faulty = replay(StuckIndexBit(bit, reads_only), stim)
+                self.assertNotEqual(faulty, expected, (bit, reads_only))
 
 
 if __name__ == "__main__":
