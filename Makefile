@@ -1,0 +1,196 @@
+# ==============================================================================
+# Makefile
+# Build, implementation flow and checks of the sampler
+# ==============================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+# ==============================================================================
+# Implementation flow
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Settings
+# ------------------------------------------------------------------------------
+
+LANES    ?= 8
+THREADS  ?= 8
+PLATFORM ?= $(FLOW_HOME)/platforms/asap7
+FLOW     := $(CURDIR)/build/flow
+
+# Every run takes the same cores, so that runs repeat exactly.
+PINNED := taskset -c 0-$(shell expr $(THREADS) - 1)
+
+RTL := rtl/drs_pkg.sv $(filter-out rtl/drs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC := $(CURDIR)/constraints/drs.sdc
+
+# Synthesis maps to RVT and LVT; SLVT is added only where timing needs it.
+SYNTH_VT := R L
+VT_ALL   := R L SL
+
+# Small cells are barred against congestion. Flops are limited to those with a
+# scan twin of the same output (DFFHQN to SDFH), and clock gates come from the RTL.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+# ------------------------------------------------------------------------------
+# Libraries
+# ------------------------------------------------------------------------------
+
+LIB_DIR := $(PLATFORM)/lib/NLDM
+LEF_DIR := $(PLATFORM)/lef
+
+# SS at 0.63 V and 100 C, by threshold; the first Vt named sets the time unit.
+liberty_ss = $(foreach vt,$(1), \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib)
+liberty_ff = $(foreach vt,$(1), \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_FF_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib)
+
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeram_256x128.lib
+MACRO_LEFS := $(LEF_DIR)/fakeram_256x64.lef $(LEF_DIR)/fakeram_256x128.lef
+TECH_LEF   := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS  := $(foreach vt,$(VT_ALL),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+SS_LIBS := $(call liberty_ss,$(VT_ALL)) $(MACRO_LIBS)
+FF_LIBS := $(call liberty_ff,$(VT_ALL)) $(MACRO_LIBS)
+
+include tools/flow.mk
+
+# Each stage keeps a key of its inputs' content and of its command line, and
+# runs again only when the key changes. $(1) key file, $(2) files, $(3) text.
+define content_key
+	@mkdir -p $(dir $(1))
+	@{ echo '$(3)'; sha256sum $(2); } | sha256sum > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(notdir $(1))"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_NETLIST := $(FLOW)/synth/drs.v
+
+$(FLOW)/keys/synth: FORCE
+	$(call content_key,$@,$(RTL) $(SDC) tools/synth.tcl,$(run_synth))
+
+$(SYNTH_NETLIST): $(FLOW)/keys/synth
+	@mkdir -p $(FLOW)/synth
+	@$(run_synth)
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# ------------------------------------------------------------------------------
+# Floorplan computation
+# ------------------------------------------------------------------------------
+
+PLAN := $(FLOW)/floorplan/plan.tcl
+PLAN_COMMAND = python3 flow/floorplan.py --netlist $(SYNTH_NETLIST) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+  --tcl $(PLAN) --json $(FLOW)/floorplan/plan.json
+
+$(FLOW)/keys/plan: $(SYNTH_NETLIST) FORCE
+	$(call content_key,$@,$(SYNTH_NETLIST) flow/floorplan.py,$(PLAN_COMMAND))
+
+$(PLAN): $(FLOW)/keys/plan
+	@mkdir -p $(FLOW)/floorplan
+	@$(PLAN_COMMAND)
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+
+STAGE_ENV = NETLIST="$(SYNTH_NETLIST)" PLAN="$(PLAN)"
+STAGE_COMMON := flow/common.tcl flow/settings.tcl $(SDC)
+
+# $(1) stage, $(2) database or file that it starts from
+define layout_stage
+$(FLOW)/keys/$(1): $(2) FORCE
+	$$(call content_key,$$@,$(2) flow/$(1).tcl $(STAGE_COMMON),$$(call run_stage,flow/$(1).tcl,$(FLOW)/$(1).log) $$(DONT_USE))
+
+$(FLOW)/$(1).odb: $(FLOW)/keys/$(1)
+	@$$(call run_stage,flow/$(1).tcl,$(FLOW)/$(1).log)
+endef
+
+$(eval $(call layout_stage,1_floorplan,$(PLAN) $(SYNTH_NETLIST)))
+$(eval $(call layout_stage,2_taps,$(FLOW)/1_floorplan.odb))
+$(eval $(call layout_stage,3_grid,$(FLOW)/2_taps.odb))
+$(eval $(call layout_stage,4_scan_swap,$(FLOW)/3_grid.odb))
+$(eval $(call layout_stage,5_global_place,$(FLOW)/4_scan_swap.odb))
+$(eval $(call layout_stage,6_scan_stitch,$(FLOW)/5_global_place.odb))
+$(eval $(call layout_stage,7_detail_place,$(FLOW)/6_scan_stitch.odb))
+
+.PHONY: floorplan taps grid scan_swap global_place scan_stitch detail_place
+floorplan:    $(FLOW)/1_floorplan.odb
+taps:         $(FLOW)/2_taps.odb
+grid:         $(FLOW)/3_grid.odb
+scan_swap:    $(FLOW)/4_scan_swap.odb
+global_place: $(FLOW)/5_global_place.odb
+scan_stitch:  $(FLOW)/6_scan_stitch.odb
+detail_place: $(FLOW)/7_detail_place.odb
+
+PLACED := 7_detail_place
+
+# ------------------------------------------------------------------------------
+# Checks of the placed design
+# ------------------------------------------------------------------------------
+
+.PHONY: flow-checks floorplan-check equivalence placed-report placed-picture
+
+flow-checks: $(FLOW)/$(PLACED).odb
+	@$(call run_stage,flow/checks.tcl,$(FLOW)/checks.log,CHECK_STAGE=$(PLACED)) \
+	  || { grep -E '^(FAIL|checks)' $(FLOW)/checks.log; exit 1; }
+	@grep -E '^checks' $(FLOW)/checks.log
+
+floorplan-check: $(FLOW)/$(PLACED).odb
+	@python3 scripts/check_floorplan.py --self-test > $(FLOW)/floorplan/self_test.txt
+	@python3 scripts/check_floorplan.py --def $(FLOW)/$(PLACED).def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --plan $(FLOW)/floorplan/plan.json --settings flow/settings.tcl --chains $(FLOW)/scan_chains.txt \
+	  | tee $(FLOW)/floorplan/check.txt
+
+equivalence: $(FLOW)/$(PLACED).odb
+	$(call run_equivalence,$(FLOW)/$(PLACED).v,$(FLOW)/equivalence)
+
+placed-report: $(FLOW)/$(PLACED).odb
+	@$(call run_stage,flow/report_placed.tcl,$(FLOW)/reports.log,REPORT_STAGE=$(PLACED) REPORT_DIR=$(FLOW)/reports)
+	@cat $(FLOW)/reports/timing.txt $(FLOW)/reports/cells.txt
+
+# $(1) DEF, $(2) picture, $(3) um per pixel
+picture = $(call run_viewer,flow/picture.tcl,$(2:.png=.log),PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_RESOLUTION=$(3))
+
+placed_picture = $(call run_viewer,flow/picture_placed.tcl,$(2:.png=.log),PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_RESOLUTION=$(3))
+
+# Cells smaller than a pixel are not drawn, so the small copy is scaled down
+# from the full picture.
+placed-picture: $(FLOW)/$(PLACED).odb
+	@$(call placed_picture,$(FLOW)/$(PLACED).def,$(FLOW)/layout_placed.png,0.2)
+	@mkdir -p doc && convert $(FLOW)/layout_placed.png -resize 640x -colors 16 $(FLOW)/layout_placed_small.png
+	@cp $(FLOW)/layout_placed_small.png doc/layout_placed.png
+
+# ------------------------------------------------------------------------------
+# CI: flow through placement, equivalence, early sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: ci-flow
+ci-flow:
+	@$(MAKE) --no-print-directory flow-checks
+	@$(MAKE) --no-print-directory floorplan-check
+	@$(MAKE) --no-print-directory equivalence
+	$(PINNED) signoff run signoff/drs.toml --early build/flow/$(PLACED).def --out build/signoff-early
+
+# Runs a script of one's own in the layout tool with the stage settings, as in
+# make layout-script SCRIPT=report.tcl LOG=report.log
+.PHONY: layout-script
+layout-script:
+	$(call run_stage,$(SCRIPT),$(or $(LOG),$(FLOW)/script.log))

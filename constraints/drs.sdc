@@ -1,0 +1,80 @@
+# ==============================================================================
+# drs.sdc
+# Implementation constraints, scan enable left free
+# ==============================================================================
+
+# Times in ps and loads in fF, the units of the ASAP7 Liberty.
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+create_clock -name clk -period 889 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
+
+# ------------------------------------------------------------------------------
+# On-chip variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The record and connection-state macros have a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+
+# ------------------------------------------------------------------------------
+# Port electrical
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Delays count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Reset
+set_input_delay {*}$outside -min 0   [get_ports rst_n]
+set_input_delay {*}$outside -max 400 [get_ports rst_n]
+
+# Send events
+set_input_delay  {*}$outside -min 0   [get_ports {send_valid send_data[*]}]
+set_input_delay  {*}$outside -max 400 [get_ports {send_valid send_data[*]}]
+set_output_delay {*}$outside -min 0   [get_ports send_ready]
+set_output_delay {*}$outside -max 400 [get_ports send_ready]
+
+# ACK stream
+set_input_delay  {*}$outside -min 0   [get_ports {ack_valid ack_data[*]}]
+set_input_delay  {*}$outside -max 445 [get_ports {ack_valid ack_data[*]}]
+set_output_delay {*}$outside -min 0   [get_ports ack_ready]
+set_output_delay {*}$outside -max 445 [get_ports ack_ready]
+
+# Rate samples
+set_output_delay {*}$outside -min 0   [get_ports {sample_valid sample_data[*]}]
+set_output_delay {*}$outside -max 355 [get_ports {sample_valid sample_data[*]}]
+set_input_delay  {*}$outside -min 0   [get_ports sample_ready]
+set_input_delay  {*}$outside -max 355 [get_ports sample_ready]
+
+# Transmit bus
+set_input_delay  {*}$outside -min 0   [get_ports {txbus_in[*]}]
+set_input_delay  {*}$outside -max 400 [get_ports {txbus_in[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {txbus_out[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {txbus_out[*]}]
+
+# Scan at its functional budget. The enable is not held here: a clock gate
+# whose test enable is held at 1 passes no edge in the timer, so shift paths
+# behind the gates would get no hold repair. The mode files hold it.
+set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -max 400 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]

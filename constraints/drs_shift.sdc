@@ -1,0 +1,59 @@
+# ==============================================================================
+# drs_shift.sdc
+# Scan shift mode at 100 MHz
+# ==============================================================================
+
+# Times in ps and loads in fF, the units of the ASAP7 Liberty.
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold  10 [get_clocks clk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks clk]
+}
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Shift mode: every flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# On-chip variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late  1.05 -cell_delay -net_delay
+
+# The record and connection-state macros have a typical view only.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+
+# ------------------------------------------------------------------------------
+# Port electrical
+# ------------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+
+# Delays count from the mean clock arrival at the registers once the tree is built.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+set inputs  [all_inputs -no_clocks]
+set outputs [all_outputs]
+
+set_input_delay  {*}$outside -min 0    $inputs
+set_input_delay  {*}$outside -max 4000 $inputs
+set_output_delay {*}$outside -min 0    $outputs
+set_output_delay {*}$outside -max 4000 $outputs

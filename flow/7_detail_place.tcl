@@ -1,0 +1,31 @@
+# ==============================================================================
+# 7_detail_place.tcl
+# Legal placement, placed timing and netlist
+# ==============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+read_stage 6_scan_stitch
+
+set_dont_use $::env(DONT_USE)
+set_routing_layers -signal $signal_layers
+
+detailed_placement
+
+# Legalizing moves repeaters on long wires, such as the transmit bus between
+# its stages; a second setup repair mends what it cost.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
+
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+connect_supplies
+
+write_stage 7_detail_place
+write_verilog -remove_cells $tap_master $build/7_detail_place.v

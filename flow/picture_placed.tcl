@@ -1,0 +1,18 @@
+# ==============================================================================
+# picture_placed.tcl
+# Picture of the placed cells and macros
+# ==============================================================================
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Cells and macros only: the rails and the grid hide the placement.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
+    lappend options -display_option [list "Layers/$layer" false]
+}
+lappend options -display_option {"Instances/Physical/*" false}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)

@@ -1,0 +1,62 @@
+# ==============================================================================
+# settings.tcl
+# Layout settings, by stage of the flow
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set site              asap7sc7p5t
+set signal_layers     M2-M7       ;# M1 stays inside the cells
+set supply_layers     {M8 M9}
+set channel_density   40          ;# percent, bank pin channels
+
+# ------------------------------------------------------------------------------
+# Taps
+# ------------------------------------------------------------------------------
+
+set tap_master        TAPCELL_ASAP7_75t_R
+set tap_distance      25
+set macro_row_halo_x  1.08
+set macro_row_halo_y  0.54
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+set rail_width        0.018
+set core_m5_width     0.12
+set core_m5_pitch     10.8
+set macro_m5_width    0.12
+set macro_m5_pitch    2.16
+set mesh_width        1.6
+set mesh_pitch        40.0
+set mesh_m89_cut      0.114       ;# M8 to M9 cut pitch, else the via array breaks spacing
+set mesh_m67_cut      0.078       ;# M6 to M7 cut pitch, else V6 spacing fails
+set m8_resistance     8.4e-3      ;# per um in the Liberty unit, missing from the platform
+set m9_resistance     8.9e-3
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_density      0.60
+set place_seed         1
+set place_setup_margin 0           ;# ps
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_chains       8
+set scan_bin_height   5.4
+
+# Scan enable tree, leaves first: most loads and the buffer of each level. The
+# last level repeats up to a single root.
+set scan_enable_tree {
+    20  BUFx4f_ASAP7_75t_L
+    12  BUFx8_ASAP7_75t_L
+    16  BUFx12f_ASAP7_75t_L
+    16  BUFx16f_ASAP7_75t_L
+}
