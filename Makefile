@@ -194,3 +194,18 @@ ci-flow:
 .PHONY: layout-script
 layout-script:
 	$(call run_stage,$(SCRIPT),$(or $(LOG),$(FLOW)/script.log))
+
+# ==============================================================================
+# Tests
+# ==============================================================================
+
+# The reference model's own tests, then the testbench with its coverage and
+# mutants through sign-off, then the flow through placement with its checks.
+.PHONY: test model-test bench-check
+model-test:
+	cd model && python3 -m unittest test_model
+
+bench-check:
+	signoff run signoff/drs.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
+
+test: model-test bench-check ci-flow
