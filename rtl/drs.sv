@@ -60,8 +60,10 @@ module drs
   logic              credit_take;
   logic [111:30]     config_item;
   logic              config_ok;
-  logic [7:0]        lookup_conn;
-  logic [12:0]       lookup_entry;
+  logic [7:0]        ack_lookup_conn;
+  logic [12:0]       ack_lookup_entry;
+  logic [7:0]        send_lookup_conn;
+  logic [12:0]       send_lookup_entry;
   logic              close_valid;
   logic [7:0]        close_conn;
   logic              slot_valid;
@@ -116,8 +118,10 @@ module drs
     .credit_take      (credit_take),
     .config_item      (config_item),
     .config_ok        (config_ok),
-    .lookup_conn      (lookup_conn),
-    .lookup_entry     (lookup_entry),
+    .ack_lookup_conn    (ack_lookup_conn),
+    .ack_lookup_entry   (ack_lookup_entry),
+    .send_lookup_conn   (send_lookup_conn),
+    .send_lookup_entry  (send_lookup_entry),
     .close_valid        (close_valid),
     .close_conn         (close_conn),
     .slot_valid         (slot_valid),
@@ -184,8 +188,10 @@ module drs
   drs_segment_table u_segment_table (
     .clk          (clk),
     .reset        (reset),
-    .read_conn    (lookup_conn),
-    .read_entry   (lookup_entry),
+    .ack_conn     (ack_lookup_conn),
+    .ack_entry    (ack_lookup_entry),
+    .send_conn    (send_lookup_conn),
+    .send_entry   (send_lookup_entry),
     .write_enable (segment_write),
     .write_conn   (segment_write_conn),
     .write_entry  (segment_write_entry)
@@ -386,6 +392,7 @@ module drs
   ) u_sample_queue (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .push             (sample_push),
     .push_data        (sample_word),
     .credit_take      (credit_take),

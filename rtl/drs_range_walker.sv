@@ -26,8 +26,10 @@ module drs_range_walker
   output logic [111:30]     config_item,
   input  logic              config_ok,
 
-  output logic [7:0]        lookup_conn,
-  input  logic [12:0]       lookup_entry,
+  output logic [7:0]        ack_lookup_conn,
+  input  logic [12:0]       ack_lookup_entry,
+  output logic [7:0]        send_lookup_conn,
+  input  logic [12:0]       send_lookup_entry,
 
   output logic              close_valid,
   output logic [7:0]        close_conn,
@@ -231,6 +233,52 @@ module drs_range_walker
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Segment lookup of both port heads
+  // --------------------------------------------------------------------------
+
+  // Both heads are looked up every cycle and registered without an enable,
+  // so that neither the arbiter nor the table read waits for the other. An
+  // item takes the entry of its port in its first cycle in S0 and holds it
+  // after that.
+  logic [12:0] ack_head_entry;
+  logic [12:0] send_head_entry;
+  logic        s0_fresh;
+  logic        s0_from_ack;
+  logic [12:0] s0_entry;
+  logic [12:0] s0_held_entry;
+
+  assign ack_lookup_conn  = ack_head[9:2];
+  assign send_lookup_conn = send_head[7:0];
+
+  // A close that leaves S0 clears its segment at the same edge as this read
+  // is registered, too late for it. The valid bit of a head of the same
+  // connection is therefore cleared here. No other segment write can fall
+  // while an item waits in S0, because the barrier keeps S0 and S1 empty
+  // until the scrub of an open or move has ended.
+  always_ff @(posedge clk) begin
+    ack_head_entry  <= ack_lookup_entry;
+    send_head_entry <= send_lookup_entry;
+    if (close_valid && close_conn == ack_lookup_conn) begin
+      ack_head_entry[12] <= 1'b0;
+    end
+    if (close_valid && close_conn == send_lookup_conn) begin
+      send_head_entry[12] <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s0_fresh      <= grant;
+    s0_held_entry <= s0_entry;
+    if (grant) begin
+      s0_from_ack <= pick_ack;
+    end
+  end
+
+  assign s0_entry = !s0_fresh   ? s0_held_entry
+                  : s0_from_ack ? ack_head_entry
+                  : send_head_entry;
+
   // Open and move hold every later item until the scrub is done.
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -243,7 +291,7 @@ module drs_range_walker
   end
 
   // ==========================================================================
-  // S1: segment lookup and first walk cycle
+  // S1: first walk cycle
   // ==========================================================================
 
   logic       entry_valid;
@@ -253,10 +301,9 @@ module drs_range_walker
   logic [7:0] first_row;
   logic [7:0] first_next_row;
 
-  assign lookup_conn     = s0_conn;
-  assign entry_valid     = lookup_entry[12];
-  assign entry_base      = lookup_entry[11:4];
-  assign entry_size_code = lookup_entry[3:0];
+  assign entry_valid     = s0_entry[12];
+  assign entry_base      = s0_entry[11:4];
+  assign entry_size_code = s0_entry[3:0];
 
   drs_slot_geometry u_first_geometry (
     .pn         (s0_pn[10:0]),
@@ -267,7 +314,7 @@ module drs_range_walker
     .next_row   (first_next_row)
   );
 
-  // A close clears the segment as it enters S1, ahead of the next lookup.
+  // A close clears the segment as it enters S1.
   assign close_valid = s0_advance && (s0_kind == KIND_CLOSE);
   assign close_conn  = s0_conn;
 

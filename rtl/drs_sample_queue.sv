@@ -8,6 +8,7 @@ module drs_sample_queue #(
 ) (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         push,
   input  logic [159:0] push_data,
   input  logic         credit_take,
@@ -30,76 +31,142 @@ module drs_sample_queue #(
     return width;
   endfunction
 
-  // The head register is one of the DEPTH entries, and the rest wait in a
-  // ring behind it.
-  localparam int SPARE         = DEPTH - 1;
-  localparam int POINTER_WIDTH = width_for(SPARE);
-  localparam int COUNT_WIDTH   = width_for(SPARE + 1);
+  // The head and the next register are two of the DEPTH entries, and the
+  // rest wait in a ring behind them.
+  localparam int RING          = DEPTH - 2;
+  localparam int POINTER_WIDTH = width_for(RING);
+  localparam int COUNT_WIDTH   = width_for(RING + 1);
   localparam int CREDIT_WIDTH  = width_for(DEPTH + 1);
 
   // --------------------------------------------------------------------------
-  // Head control
+  // Queue control
   // --------------------------------------------------------------------------
 
-  logic [COUNT_WIDTH-1:0]   spare_count;
+  logic                     next_valid;
+  logic [159:0]             next_data;
+  logic [COUNT_WIDTH-1:0]   ring_count;
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH-1:0] write_pointer;
-  logic                     spare_empty;
+  logic                     ring_empty;
   logic                     pop;
   logic                     head_load;
-  logic                     from_spare;
-  logic                     from_push;
-  logic                     spare_write;
+  logic                     next_load;
 
-  assign spare_empty = spare_count == '0;
-  assign pop         = sample_valid && sample_ready;
-  assign head_load   = !sample_valid || sample_ready;
-  assign from_spare  = head_load && !spare_empty;
-  assign from_push   = head_load && spare_empty && push;
-  assign spare_write = push && !from_push;
+  // sample_ready arrives late, so it only enables the head and next loads
+  // and picks between two ready-made states of the ring. The words that
+  // are loaded come from registered state alone.
+  assign ring_empty = ring_count == '0;
+  assign pop        = sample_valid && sample_ready;
+  assign head_load  = !sample_valid || sample_ready;
+  assign next_load  = pop || !next_valid;
 
-  // --------------------------------------------------------------------------
-  // Ring behind the head
-  // --------------------------------------------------------------------------
+  // Ring state with and without a pop
+  logic [POINTER_WIDTH-1:0] read_advanced;
+  logic [POINTER_WIDTH-1:0] write_advanced;
+  logic [POINTER_WIDTH-1:0] read_if_pop;
+  logic [POINTER_WIDTH-1:0] write_if_pop;
+  logic [POINTER_WIDTH-1:0] write_if_hold;
+  logic [COUNT_WIDTH-1:0]   count_if_pop;
+  logic [COUNT_WIDTH-1:0]   count_if_hold;
+  logic                     push_if_pop;
+  logic                     push_if_hold;
 
-  logic [159:0] spare [SPARE];
-  logic [159:0] spare_head;
+  assign read_advanced  = (read_pointer == POINTER_WIDTH'(RING - 1)) ? '0 : read_pointer + 1'b1;
+  assign write_advanced = (write_pointer == POINTER_WIDTH'(RING - 1)) ? '0 : write_pointer + 1'b1;
 
-  always_ff @(posedge clk) begin
-    if (spare_write) begin
-      spare[write_pointer] <= push_data;
-    end
-  end
+  // A pop moves the oldest ring entry into the next register, and a push
+  // then joins the ring only behind other entries.
+  assign push_if_pop  = push && !ring_empty;
+  assign read_if_pop  = ring_empty ? read_pointer : read_advanced;
+  assign write_if_pop = push_if_pop ? write_advanced : write_pointer;
+  assign count_if_pop = ring_empty ? ring_count : ring_count - COUNT_WIDTH'(!push);
 
-  // The read is an AND-OR over the SPARE entries, because the pointer never
-  // reaches the unused code of its width.
-  always_comb begin
-    spare_head = '0;
-    for (int index = 0; index < SPARE; index++) begin
-      if (read_pointer == POINTER_WIDTH'(index)) begin
-        spare_head = spare[index];
-      end
-    end
-  end
+  assign push_if_hold  = push && (!ring_empty || next_valid);
+  assign write_if_hold = push_if_hold ? write_advanced : write_pointer;
+  assign count_if_hold = ring_count + COUNT_WIDTH'(push_if_hold);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       read_pointer  <= '0;
       write_pointer <= '0;
-      spare_count   <= '0;
+      ring_count    <= '0;
+    end else if (pop) begin
+      read_pointer  <= read_if_pop;
+      write_pointer <= write_if_pop;
+      ring_count    <= count_if_pop;
     end else begin
-      if (from_spare) begin
-        read_pointer <= (read_pointer == POINTER_WIDTH'(SPARE - 1)) ? '0 : read_pointer + 1'b1;
-      end
-      if (spare_write) begin
-        write_pointer <= (write_pointer == POINTER_WIDTH'(SPARE - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      if (spare_write && !from_spare) begin
-        spare_count <= spare_count + 1'b1;
-      end else if (from_spare && !spare_write) begin
-        spare_count <= spare_count - 1'b1;
+      write_pointer <= write_if_hold;
+      ring_count    <= count_if_hold;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Ring entries
+  // --------------------------------------------------------------------------
+
+  logic [159:0] ring [RING];
+  logic [159:0] ring_head;
+
+  // Every push is written at the write pointer, whether the ring keeps it or
+  // not, so that the entry enables do not wait for sample_ready. The entry
+  // there is free, because the credits never let a push find the queue full.
+  for (genvar e = 0; e < RING; e++) begin : gen_entry
+    logic         entry_clk;
+    logic [159:0] data;
+
+    drs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && (write_pointer == POINTER_WIDTH'(e))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data <= push_data;
+    end
+
+    assign ring[e] = data;
+  end
+
+  // The read is an AND-OR over the RING entries, because the pointer never
+  // reaches the unused codes of its width.
+  always_comb begin
+    ring_head = '0;
+    for (int index = 0; index < RING; index++) begin
+      if (read_pointer == POINTER_WIDTH'(index)) begin
+        ring_head = ring[index];
       end
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Next register
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      next_valid <= 1'b0;
+    end else if (pop) begin
+      next_valid <= !ring_empty || (next_valid && push);
+    end else if (!next_valid) begin
+      next_valid <= sample_valid && push;
+    end
+  end
+
+  // A ring that is not empty implies a full next register, so the word can
+  // be chosen without the pop. The load goes through a clock gate, which
+  // keeps sample_ready off the 160 data enables of this register.
+  logic next_clk;
+
+  drs_clock_gate u_next_gate (
+    .clk         (clk),
+    .enable      (next_load),
+    .test_enable (scan_en),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge next_clk) begin
+    next_data <= ring_empty ? push_data : ring_head;
   end
 
   // --------------------------------------------------------------------------
@@ -110,15 +177,13 @@ module drs_sample_queue #(
     if (reset) begin
       sample_valid <= 1'b0;
     end else if (head_load) begin
-      sample_valid <= !spare_empty || push;
+      sample_valid <= next_valid || push;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (from_spare) begin
-      sample_data <= spare_head;
-    end else if (from_push) begin
-      sample_data <= push_data;
+    if (head_load) begin
+      sample_data <= next_valid ? next_data : push_data;
     end
   end
 
@@ -144,8 +209,12 @@ module drs_sample_queue #(
   // Checks
   // --------------------------------------------------------------------------
 
-  spare_no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
-    !(spare_write && !from_spare && spare_count == COUNT_WIDTH'(SPARE)));
+  ring_no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !(push_if_hold && !pop && ring_count == COUNT_WIDTH'(RING)));
+  next_behind_head : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    next_valid |-> sample_valid);
+  ring_behind_next : assert property (@(posedge clk) disable iff (reset !== 1'b0)
+    !ring_empty |-> next_valid);
   credit_no_underflow : assert property (@(posedge clk) disable iff (reset !== 1'b0)
     !(credit_take && !pop && credits == '0));
 

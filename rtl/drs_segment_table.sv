@@ -6,8 +6,10 @@
 module drs_segment_table (
   input  logic        clk,
   input  logic        reset,
-  input  logic [7:0]  read_conn,
-  output logic [12:0] read_entry,
+  input  logic [7:0]  ack_conn,
+  output logic [12:0] ack_entry,
+  input  logic [7:0]  send_conn,
+  output logic [12:0] send_entry,
   input  logic        write_enable,
   input  logic [7:0]  write_conn,
   input  logic [12:0] write_entry
@@ -32,6 +34,8 @@ module drs_segment_table (
     end
   end
 
-  assign read_entry = {valid[read_conn], placement[read_conn]};
+  // One read for each port head
+  assign ack_entry  = {valid[ack_conn], placement[ack_conn]};
+  assign send_entry = {valid[send_conn], placement[send_conn]};
 
 endmodule
