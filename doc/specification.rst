@@ -340,13 +340,14 @@ stage is registered on the following edge. The stages are listed below.
      - Work
      - Place
    * - P
-     - port registers of ``send_data`` and ``ack_data``
+     - port buffers of ``send_data`` and ``ack_data``, segment lookup for
+       both buffer heads
      - south pins
    * - S0
      - arbitration into the slot register, credit taken by a range
      - controller
    * - S1
-     - type decode, format check, segment lookup, first slot and walk count
+     - type decode, format check, first slot and walk count
      - controller
    * - S2
      - bank rows and lane masks, macro inputs registered
@@ -819,7 +820,8 @@ an estimate, and all of them are estimates until placement.
    * - Path
      - Estimate at SS
      - Margin
-   * - S1: slot register, 256-entry segment lookup, slot arithmetic
+   * - P and S1: 256-entry segment lookup of the buffer heads, then slot
+       arithmetic from the registered entry
      - 700 ps
      - 145 ps
    * - S3: macro clock to data (218 ps + 10%) and syndrome

@@ -21,7 +21,8 @@ set bank_macros [get_cells -filter "ref_name == fakeram_256x64" *]
 set conn_macros [get_cells -filter "ref_name == fakeram_256x128" *]
 
 set groups [list \
-    "S1 segment lookup"        [list -from [get_cells u_range_walker.s0_*] -to [get_cells u_range_walker.s1_*]] \
+    "P segment lookup"         [list -to [get_cells {u_range_walker.ack_head_entry* u_range_walker.send_head_entry*}]] \
+    "S1 slot arithmetic"       [list -from [get_cells u_range_walker.s0_*] -to [get_cells u_range_walker.s1_*]] \
     "S2 bank commands"         [list -to $bank_macros] \
     "S3 macro read, syndrome"  [list -from $bank_macros] \
     "S4 correction, rotation"  [list -from [get_cells u_bank_arbiter.gen_bank*.s3_*]] \
