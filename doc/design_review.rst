@@ -13,8 +13,8 @@ concrete cases worked step by step, by reading and arithmetic, and reported
 only faults they could show. The first review found R1 to R12, and a
 second review of the revised plan found S1 to S5. Every fix is in the specification
 and the interface document. Each case is covered by a testbench run
-(``+test=NAME``), a flow run or a sign-off check, and none has been run
-yet.
+(``+test=NAME``), a flow run or a sign-off check. The status column gives
+the result and the run record (``runs/``) where it came from.
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +35,10 @@ yet.
      - high
      - A write goes to the copy that the same-edge read does not use (copy 0
        with no read), and the entry is set to that copy.
-     - ``+test=hazards`` (A, B, A, B and 5, 5, 9, 5 from reset),
-       ``+test=random``, wrapper assertion of one access per macro per cycle
-     - not yet run
+     - ``+test=review`` (A, B, A, B and 5, 5, 9, 5 from reset),
+       ``+test=random``, assertion in the connection-state store of one
+       access per macro per cycle
+     - passed
    * - R2
      - Round start and loss round were decided in S8, after the only state
        write in S7. With the mark at 10,000 and back-to-back ranges whose
@@ -46,8 +47,8 @@ yet.
      - high
      - Both decisions and their marks are made in S7 and written with the
        word.
-     - ``+test=hazards``
-     - not yet run
+     - ``+test=review``
+     - passed
    * - R3
      - The bypass carried only the 26-bit accumulator, and only to ranges. A
        send event right behind a range on its connection took its snapshot
@@ -56,8 +57,8 @@ yet.
      - high
      - The whole 128-bit word is bypassed to the next slot of the same
        connection, whatever its type.
-     - ``+test=hazards``
-     - not yet run
+     - ``+test=review``
+     - passed
    * - R4
      - The record was encoded only after S7, and each append carried the
        previous one's bank write, so back-to-back send events waited 6 to 7
@@ -66,9 +67,9 @@ yet.
      - high
      - An 8-entry pending-write queue, written by slots that leave the bank
        idle, with a write slot forced when it is full or after 16 cycles.
-     - ``+test=workload`` (``send_valid`` high for 100 cycles against
-       saturated ranges)
-     - not yet run
+     - ``+test=review`` (sends interleaved one per cycle with saturated
+       ranges for 100 cycles)
+     - passed
    * - R5
      - The record store was never invalidated. After a reset in mid-traffic
        a reopened connection retired records from before the reset at about
@@ -78,9 +79,9 @@ yet.
      - Open and move scrub every row of the segment before it becomes
        valid. Check bits are stored inverted, so all-zero and all-one rows
        are uncorrectable.
-     - ``+test=reset``, ``+test=config``, ``+test=ecc`` (gate level from all
-       ones)
-     - not yet run
+     - ``+test=review``, ``+test=reset``, ``+test=config``, gate-level runs
+       from all ones (sign-off gatesim)
+     - passed in the bench, gate level not yet run
    * - R6
      - The core's center (141, 70) lay inside the connection-state pair,
        where the rotator was planned, and the center column held 73% of the
@@ -88,9 +89,9 @@ yet.
      - high
      - Bank field in the west, controller with the connection-state pair in
        the east, rotator and reduction at the middle band's center.
-     - placement region utilization check (no region above 65%, no global
-       route overflow)
-     - not yet run
+     - floorplan check: utilization per region after placement, global-route
+       overflow
+     - regions at most 35.8% after placement (r02), routing not yet run
    * - R7
      - The timing budget was 200 to 250 ps short. S3 with syndrome and
        correction was about 795 ps, S7 about 775 ps and S1 about 800 ps
@@ -99,8 +100,8 @@ yet.
      - Arbitration in its own stage S0, syndrome registered at the bank,
        correction in S4, LVT in S1, S4 and S7. Latency 10 cycles with 2 in
        reserve.
-     - placed timing report
-     - not yet run
+     - placed timing report by stage
+     - passed after placement, worst +22.7 ps (r02)
    * - R8
      - The sizing rule can set ``LANES`` to 5 to 7, where an 8-record range
        takes two walk cycles and only 4 records retire per cycle, below a
@@ -109,7 +110,7 @@ yet.
      - No change to the sizing rule, which is required. The goal is
        ``LANES - 0.1``, measured with ranges of ``LANES`` records.
      - ``+test=workload``
-     - not yet run
+     - passed, 8.0 records per cycle at ``LANES`` = 8
    * - R9
      - With ``scan_en`` held at 1 in the flow, clock gates pass no edge in
        the flow's timer, and shift paths through gated registers got no hold
@@ -117,7 +118,7 @@ yet.
      - medium
      - The flow leaves ``scan_en`` free. Only the sign-off mode files hold
        it.
-     - sign-off timing shift mode at FF
+     - sign-off timing, shift mode at FF
      - not yet run
    * - R10
      - A 12-entry output queue has a credit loop of 13 to 14 cycles once the
@@ -126,8 +127,9 @@ yet.
      - medium
      - 16 entries, credits taken only by ranges, the counter loaded with 16
        at reset.
-     - ``+test=workload``, ``+test=backpressure``
-     - not yet run
+     - ``+test=review`` (16 ranges with ``sample_ready`` low, then
+       configuration accepted), ``+test=backpressure``
+     - passed
    * - R11
      - A synchronous ``rst_n`` timed as a port made every register it resets
        a port register, bound to the port skew window.
@@ -135,7 +137,7 @@ yet.
      - ``rst_n`` is captured by one port register and distributed through a
        registered tree of two stages.
      - sign-off clocks check, ``+test=reset``
-     - not yet run
+     - bench passed, clocks check not yet run
    * - R12
      - Stated figures were wrong: 6,700 um2 of cells where Liberty gives
        about 7,900, a 12-bit segment entry where 13 are needed, a 16 KB
@@ -144,8 +146,8 @@ yet.
      - low
      - Core about 290 x 145 um, 13-bit entries, sizes up to 16,383 bytes,
        ranges of 1 to 2,048 records, M8 and M9 mesh at 40 um or less.
-     - synthesis area report and sign-off ir check
-     - not yet run
+     - synthesis area report, sign-off ir check
+     - area 7,824 um2 with scan flops (r01, r02), ir not yet run
    * - S1
      - A connection idles after its last ACK at tick 1,000 and sends again
        at 101,000, acknowledged at 101,050. The record copies the old
@@ -155,8 +157,8 @@ yet.
      - high
      - A ``restart`` bit in the send event. When it is set, both times are
        loaded with the send time before the snapshot.
-     - ``+test=review``
-     - not yet run
+     - ``+test=hazards`` (pauses of 100,000 and 2^20 - 40 ticks)
+     - passed
    * - S2
      - A range of 16 records of 1,000 bytes, all with snapshot 10,000, on a
        connection with delivered and mark at 10,000. Walk cycle 1 starts a
@@ -167,8 +169,8 @@ yet.
      - Ranges are atomic. The newest record, counts and flags are carried
        across walk cycles, and the state is updated once, on the last walk
        cycle, so the mark becomes 26,000.
-     - ``+test=review``, ``+test=random``
-     - not yet run
+     - ``+test=hazards`` (16-record range across a round boundary)
+     - passed
    * - S3
      - Packets 1 to 10 are sent and ranges 1 to 4 and 6 to 10 arrive. No
        event adds to the lost count, so the loss-round flag stays clear, and
@@ -177,8 +179,8 @@ yet.
      - medium
      - A loss-report item on the ACK stream, supplied by the loss detector
        beside the ACK parser, adds to the lost count and marks the round.
-     - ``+test=review``, ``+test=random``
-     - not yet run
+     - ``+test=hazards`` (ranges 1-4 and 6-10, loss report of 1)
+     - passed
    * - S4
      - An open of 2,048 slots takes 256 scrub slots before the segment is
        valid. A first send event 50 cycles after the open is dropped, and
@@ -187,8 +189,8 @@ yet.
      - Open and move are barriers. Later items of both ports wait until the
        drain (at most 40 cycles) and the scrub (``1 << z`` slots) are done
        and the segment is valid.
-     - ``+test=config``
-     - not yet run
+     - ``+test=hazards`` (send right behind a 2,048-slot open)
+     - passed
    * - S5
      - C owns slots 0 to 7 and A owns 8 to 15 with packet 5 in flight. C
        sends packet 5, then C is closed and A moved to slots 0 to 7. The
@@ -197,5 +199,5 @@ yet.
      - high
      - The barrier drains every earlier append from the pipeline and the
        pending-write queue before the first scrub slot.
-     - ``+test=hazards``, ``+test=review``
-     - not yet run
+     - ``+test=hazards`` (append of a closed connection against a move)
+     - passed

@@ -1,0 +1,18 @@
+.. ============================================================================
+.. index.rst: table of implementation runs
+.. ============================================================================
+
+Implementation Runs
+===================
+
+Each run that decided something has a short record in this folder. The table
+gives the stage reached and the main figures at that stage, at the SS corner
+with 5% OCV and 30 ps setup uncertainty unless the record says otherwise.
+Slack figures before the clock tree use ideal clocks.
+
+======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================
+Run     Commit          Stage reached       WNS ps    TNS ps      Hold ps   Overflow  DRC    Area um2      Record
+======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================
+r01     e03dcb0         synthesis           -292      -1,205,471  n/a       n/a       n/a    20,665        r01_first_synthesis.rst
+r02     aac83a0         detailed placement  +22.7     0           n/a       n/a       n/a    22,377        r02_placed_timing.rst
+======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================
