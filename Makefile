@@ -142,6 +142,9 @@ detail_place: $(FLOW)/7_detail_place.odb
 
 PLACED := 7_detail_place
 
+# Clock tree, routing, final views and the project's own checks
+include tools/backend.mk
+
 # ------------------------------------------------------------------------------
 # Checks of the placed design
 # ------------------------------------------------------------------------------

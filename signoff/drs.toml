@@ -7,8 +7,8 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth/drs.v"
-def   = "build/flow/final/drs.def"
-gds   = "build/flow/final/drs.gds"
+def   = "build/backend/final/drs.def"
+gds   = "build/backend/final/drs.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,151 @@
+# ==============================================================================
+# route.tcl
+# Global route, detailed route and routed repair
+# ==============================================================================
+
+source [file dirname [file normalize [info script]]]/corners.tcl
+
+set ::clock_tree_built 1
+read_backend_stage $backend/cts/drs.odb
+set stage_dir $backend/route
+file mkdir $stage_dir
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+
+# M1 holds the cell pins and rails, so signal routing starts on M2. Clock trunks
+# keep to M5 and up, where the tree's wire values were estimated.
+set_routing_layers -signal M2-M7 -clock M5-M7
+
+# Capacity held back from the global router for detailed routing, by layer.
+# M2 and M3 carry the pin access of every cell, so they keep the most. The
+# congestion map of a flat 0.25 showed the overflow on the horizontal layers
+# (M2, M4, M6) in the middle band just above the south macro row and at the
+# channel mouths of bank 3, where the bank data turns east. M6 then gives up
+# its whole reserve and M4 most of it, and M2 keeps a third.
+set layer_adjustments {
+    M2 0.35
+    M3 0.30
+    M4 0.10
+    M5 0.10
+    M6 0.00
+    M7 0.10
+}
+foreach {layer share} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $share
+}
+
+# ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+
+# Every port that still meets logic directly gets a buffer at its pin, kept
+# through the routed repair. The placed design has no port buffers of its own,
+# and the repeaters that the repairs put at most ports can go again.
+set port_buffer BUFx2_ASAP7_75t_R
+set port_buffers {}
+foreach port [get_ports -filter "direction == input || direction == output"] {
+    if {[get_full_name $port] eq "clk" || ![meets_logic $port]} {
+        continue
+    }
+    set box [[sta::sta_to_db_port $port] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+    if {[get_property $port direction] eq "input"} {
+        set target [list -net [get_nets -of_objects $port]]
+    } else {
+        set target [list -load_pins [list $port]]
+    }
+    set index [llength $port_buffers]
+    lappend port_buffers [insert_buffer -buffer_cell $port_buffer {*}$target \
+        -location [list $x $y] -buffer_name port_buffer_$index -net_name port_net_$index]
+    puts "port buffer for [get_full_name $port]"
+}
+if {[llength $port_buffers]} {
+    set_dont_touch $port_buffers
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+# Routes globally and keeps the router's report, which also goes to the log.
+# The congestion report lists the gcell edges over their adjusted capacity.
+proc global_route_report {congestion_file} {
+    file delete $congestion_file
+    sta::redirect_string_begin
+    set failed [catch {global_route -congestion_report_file $congestion_file -verbose} message]
+    set report [sta::redirect_string_end]
+    puts $report
+    if {$failed} {
+        error $message
+    }
+    return $report
+}
+
+# Timing is repaired after detailed routing on extracted wires, so the global
+# route that detailed routing follows is the one judged here. Where the router
+# leaves an edge over its layer's reserve, that reserve shrinks by 0.05 and the
+# design is routed again, at most three times.
+set route_report [global_route_report $stage_dir/congestion.rpt]
+tool_step global_overflow
+for {set attempt 1} {$overflow && $attempt <= 3} {incr attempt} {
+    dict for {layer tracks} $layer_overflow {
+        if {$tracks && [dict exists $layer_adjustments $layer]} {
+            set share [expr {max(0.0, [dict get $layer_adjustments $layer] - 0.05)}]
+            dict set layer_adjustments $layer $share
+            set_global_routing_layer_adjustment $layer $share
+            puts "global route overflow of $tracks on $layer, its reserve lowered to $share"
+        }
+    }
+    set route_report [global_route_report $stage_dir/congestion.rpt]
+    tool_step global_overflow
+}
+
+estimate_parasitics -global_routing
+read_sdc $::env(SDC)
+report_corner_slack global_route $stage_dir/slack_global.tsv
+
+# The kit has no diode cell, so antenna violations are repaired by the detailed
+# router with metal bridges, and counted here and after it.
+set antenna_nets [check_antennas -report_file $stage_dir/antenna_global.rpt]
+puts "antenna violations after global route: $antenna_nets"
+
+write_backend_stage global_route
+
+# Detailed routing starts only from a global route without overflow.
+puts "global route overflow: $overflow"
+if {$overflow} {
+    error "global route overflows by $overflow tracks, see $stage_dir/congestion.rpt"
+}
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+detailed_route -output_drc $stage_dir/drc_route.rpt -bottom_routing_layer M2 \
+    -top_routing_layer M7 -verbose 1
+
+# ------------------------------------------------------------------------------
+# Routed timing
+# ------------------------------------------------------------------------------
+
+set rc_rules     $platform/rcx_patterns.rules
+set clock_skew   30       ;# ps, the bound that the tree was built to
+set setup_margin 5        ;# ps
+set hold_margin  10       ;# ps
+tool_step routed_repair
+
+extract_parasitics -ext_model_file $rc_rules
+write_spef $stage_dir/drs.spef
+read_spef $stage_dir/drs.spef
+read_sdc $::env(SDC)
+report_corner_slack route $stage_dir/slack.tsv
+write_clock_report $stage_dir/clock.tsv
+
+set antenna_nets [check_antennas -report_file $stage_dir/antenna.rpt]
+puts "antenna violations after routing: $antenna_nets"
+
+write_backend_stage route
