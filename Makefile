@@ -211,4 +211,18 @@ model-test:
 bench-check:
 	signoff run signoff/drs.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-test: model-test bench-check ci-flow
+test: model-test bench-check own-checks-self-test ci-flow
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# Rebuilds every stage to the GDS, runs the sign-off command, then the
+# project's own checks of what it does not measure. Both run even when the
+# first fails, and the target fails if either does.
+.PHONY: signoff
+signoff: $(FINAL_GDS)
+	status=0; \
+	$(PINNED) signoff run signoff/drs.toml --out build/signoff/drs || status=1; \
+	$(MAKE) --no-print-directory own-checks floorplan-check || status=1; \
+	exit $$status
