@@ -127,8 +127,10 @@ proc buffer_level {block loads limit master level} {
     foreach group [split_groups $members $limit] {
         set x [expr {round([tcl::mathop::+ {*}[lmap m $group {lindex $m 1}]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap m $group {lindex $m 2}]] / double([llength $group]))}]
+        # Buffer and net get different names, because a netlist reader
+        # refuses a cell and a wire of one name.
         set name "scan_enable_${level}_$index"
-        set buffer [odb::dbInst_create $block $master $name]
+        set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$index"]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         set net [odb::dbNet_create $block $name]
@@ -173,7 +175,7 @@ $root setLocation [$pin xMin] [expr {[$pin yMin] + [ord::microns_to_dbu 2.0]}]
 puts "scan enable tree: $sinks sinks, $level levels"
 
 # Repair may add buffers on the tree's long wires but keeps its buffers as sized.
-set_dont_touch [get_cells scan_enable_*]
+set_dont_touch [get_cells scan_enable_buffer_*]
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -181,7 +183,7 @@ set_dont_touch [get_cells scan_enable_*]
 
 estimate_parasitics -placement
 repair_design
-unset_dont_touch [get_cells scan_enable_*]
+unset_dont_touch [get_cells scan_enable_buffer_*]
 
 # Setup repair under ideal clocks; the tree and hold come in later stages.
 estimate_parasitics -placement
