@@ -31,9 +31,11 @@ set core_m5_pitch     10.8
 set macro_m5_width    0.12
 set macro_m5_pitch    2.16
 set mesh_width        1.6
-set mesh_pitch        40.0
-set mesh_m89_cut      0.114       ;# M8 to M9 cut pitch, else the via array breaks spacing
-set mesh_m67_cut      0.078       ;# M6 to M7 cut pitch, else V6 spacing fails
+set mesh_pitch        36.0        ;# 8 M9 and 4 M8 straps a net over the core
+set mesh_offset       9.0
+set mesh_cut_pitch    0.114       ;# V7 and V8 arrays, V8 breaks spacing at the LEF pitch
+set drop_width        0.544       ;# M6 and M7 under the mesh, odd multiples of 32 nm only
+set drop_m67_cut      {0.34 0.08} ;# the deck wants 45 nm between V6 cuts, the LEF 34
 set m8_resistance     8.4e-3      ;# per um in the Liberty unit, missing from the platform
 set m9_resistance     8.9e-3
 
