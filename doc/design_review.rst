@@ -81,7 +81,8 @@ the result and the run record (``runs/``) where it came from.
        are uncorrectable.
      - ``+test=review``, ``+test=reset``, ``+test=config``, gate-level runs
        from all ones (sign-off gatesim)
-     - passed in the bench, gate level not yet run
+     - passed in the bench and in the gate-level runs from all ones and
+       random starts (r04)
    * - R6
      - The core's center (141, 70) lay inside the connection-state pair,
        where the rotator was planned, and the center column held 73% of the
@@ -91,7 +92,8 @@ the result and the run record (``runs/``) where it came from.
        the east, rotator and reduction at the middle band's center.
      - floorplan check: utilization per region after placement, global-route
        overflow
-     - regions at most 35.8% after placement (r02), routing not yet run
+     - passed: regions at most 35.8% after placement (r02), global-route
+       overflow 0 (r03)
    * - R7
      - The timing budget was 200 to 250 ps short. S3 with syndrome and
        correction was about 795 ps, S7 about 775 ps and S1 about 800 ps
@@ -119,7 +121,7 @@ the result and the run record (``runs/``) where it came from.
      - The flow leaves ``scan_en`` free. Only the sign-off mode files hold
        it.
      - sign-off timing, shift mode at FF
-     - not yet run
+     - passed: shift-mode hold at FF +13.0 ps in the whole sign-off run (r03)
    * - R10
      - A 12-entry output queue has a credit loop of 13 to 14 cycles once the
        latency reserve is used, which drops back-to-back ranges to 6.9 to
@@ -137,7 +139,7 @@ the result and the run record (``runs/``) where it came from.
      - ``rst_n`` is captured by one port register and distributed through a
        registered tree of two stages.
      - sign-off clocks check, ``+test=reset``
-     - bench passed, clocks check not yet run
+     - passed: sign-off clocks, port skew 12 ps (r03), and the reset runs
    * - R12
      - Stated figures were wrong: 6,700 um2 of cells where Liberty gives
        about 7,900, a 12-bit segment entry where 13 are needed, a 16 KB
@@ -147,7 +149,7 @@ the result and the run record (``runs/``) where it came from.
      - Core about 290 x 145 um, 13-bit entries, sizes up to 16,383 bytes,
        ranges of 1 to 2,048 records, M8 and M9 mesh at 40 um or less.
      - synthesis area report, sign-off ir check
-     - area 7,824 um2 with scan flops (r01, r02), ir not yet run
+     - area 7,670 um2 with scan flops (r04); drop fails at 30% (r04), open
    * - S1
      - A connection idles after its last ACK at tick 1,000 and sends again
        at 101,000, acknowledged at 101,050. The record copies the old

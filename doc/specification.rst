@@ -35,7 +35,7 @@ Visibility bound                        48 cycles
 Minimum reset length                    4 cycles
 SRAM macros                             16 x ``fakeram_256x64``, 2 x ``fakeram_256x128``
 Standard cells                          about 50,000 (estimate)
-Core                                    about 290 x 145 um (estimate)
+Core                                    288.58 x 144.72 um, fixed at RTL freeze
 Power                                   about 75 mW (estimate)
 ======================================  ==========================================
 
@@ -650,6 +650,24 @@ recomputed from the first synthesis and fixed at RTL freeze. Standard cells
 then fill about 28% of the area left beside the macros (estimate). The
 flow's floorplan check measures utilization over the whole core and in each
 region below, and no region may exceed 65% after global placement.
+
+The RTL is frozen at ``LANES`` = 8. Synthesis of the frozen RTL gives
+7,670 um2 of standard cells with every flop counted at its scan twin's
+area, so the core is (7,670 + 14,045) / 0.52 = 41,759 um2. Rounded to whole
+rows and sites it is fixed as listed below.
+
+=========================  ====================
+Outline                    Value
+=========================  ====================
+Core                       288.58 x 144.72 um
+Core area                  41,763 um2
+Die                        292.90 x 149.04 um
+Die area                   43,653 um2
+Core to die margin         2.16 um on each side
+=========================  ====================
+
+After the freeze an RTL change needs a reason from a report, a review
+finding or a failing test.
 
 11.2 Bank field
 ---------------
