@@ -14,21 +14,24 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ------------------------------------------------------------------------------
 
-# M8 and M9 carry the mesh and are the block's supply pins. M5 straps join the
-# cell rails to M6 straps, which reach the mesh through M7 straps under the M9
-# straps. M6 and M7 straps lie only under the mesh, so the rest of both layers
-# stays free for signals.
+# M8 and M9 carry the mesh and are the block's supply pins. M9 and M7 straps
+# run in VDD and VSS pairs, with M7 under M9, so every M6 strap reaches a pin
+# once every mesh pitch. Dense M5 and M6 straps keep the runs from the cell
+# rails and the macro pins to those pairs short.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
-set drop_offset [expr {$mesh_offset + ($mesh_width - $drop_width) / 2}]
+set drop_spacing [expr {$mesh_spacing + $mesh_width - $drop_width}]
 
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width $core_m5_width -pitch $core_m5_pitch -offset [expr {$core_m5_pitch / 2}]
-add_pdn_stripe -grid core -layer M6 -width $drop_width -pitch $mesh_pitch -offset $drop_offset -snap_to_grid
-add_pdn_stripe -grid core -layer M7 -width $drop_width -pitch $mesh_pitch -offset $drop_offset -snap_to_grid
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset -extend_to_boundary
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width $core_m6_width -pitch $core_m6_pitch -offset $core_m6_offset -snap_to_grid
+add_pdn_stripe -grid core -layer M7 -width $drop_width -pitch $mesh_pitch -offset $mesh_offset \
+    -spacing $drop_spacing -snap_to_grid
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $m8_pitch -offset $m8_offset \
+    -spacing $mesh_spacing -extend_to_boundary
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_offset \
+    -spacing $mesh_spacing -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -27,15 +27,21 @@ set macro_row_halo_y  0.54
 
 set rail_width        0.018
 set core_m5_width     0.12
-set core_m5_pitch     10.8
+set core_m5_pitch     5.4         ;# two straps a net in the 11 um strips beside the macro rows
 set macro_m5_width    0.12
 set macro_m5_pitch    2.16
-set mesh_width        1.6
-set mesh_pitch        36.0        ;# 8 M9 and 4 M8 straps a net over the core
-set mesh_offset       9.0
-set mesh_cut_pitch    0.114       ;# V7 and V8 arrays, V8 breaks spacing at the LEF pitch
-set drop_width        0.544       ;# M6 and M7 under the mesh, odd multiples of 32 nm only
+set core_m6_width     0.288       ;# M6 and M7 widths are odd multiples of 32 nm
+set core_m6_pitch     8.64        ;# short M5 spans, under 9% of the M6 tracks
+set core_m6_offset    2.16
+set drop_width        0.544       ;# M7 under the M9 straps
 set drop_m67_cut      {0.34 0.08} ;# the deck wants 45 nm between V6 cuts, the LEF 34
+set mesh_width        1.6
+set mesh_spacing      2.0         ;# VDD to VSS, twice the wide-metal spacing of M8 and M9
+set mesh_pitch        18.56       ;# M9 and M7 pairs, one in each 11 um edge strip, 16 a net
+set mesh_offset       4.86
+set m8_pitch          12.0
+set m8_offset         3.0
+set mesh_cut_pitch    0.114       ;# V7 and V8 arrays, V8 breaks spacing at the LEF pitch
 set m8_resistance     8.4e-3      ;# per um in the Liberty unit, missing from the platform
 set m9_resistance     8.9e-3
 
