@@ -776,20 +776,38 @@ registers are not port registers.
 13. Power Grid and IR Drop
 ==========================
 
-Signal routing uses M1 to M7. The supply uses an M8 and M9 mesh at a pitch
-of 40 um or less, M1 and M2 for the cell rails, and M5 straps over each
-macro to reach its M4 supply pins. The block's supply pins are its M9
-straps. Over a 290 x 145 um core the mesh holds at least 8 M9 and 4 M8
-straps per net.
+Signal routing uses M1 to M7. The supply grid is built from the layers
+listed below. The block's supply pins are its M9 straps, and each macro's
+M4 supply pins are reached by M5 straps over the macro.
+
+=====  ==================================================  ========================
+Layer  Straps                                              Share of the layer
+=====  ==================================================  ========================
+M1/M2  cell rails on every row                             rails only
+M5     0.12 um, 5.4 um pitch per net; 2.16 um over macros  10%
+M6     0.288 um, 8.64 um pitch per net, whole core width   8.5%
+M7     0.544 um VDD/VSS pairs, 18.56 um pitch              6.7%
+M8     1.6 um pairs, 12 um pitch                           power only
+M9     1.6 um pairs, 18.56 um pitch, one pair per strip    power only (block pins)
+=====  ==================================================  ========================
 
 The static drop limit is 3% per rail, 21 mV at the typical 0.7 V. This is
 the block's own share, and the drop in the chip grid above its M9 pins is
 budgeted at the chip level. For the analysis the macros draw 2.0 mW per
 ``fakeram_256x64`` and 3.5 mW per ``fakeram_256x128``, 39 mW together. The
-block draws about 75 mW in all (estimate), about 107 mA at 0.7 V. The drop
-reaches about 24 mV at a 50 um mesh pitch, and scaled with the pitch it is
-about 19 mV at 40 um, 2 mV below the limit (estimate). The sign-off IR check
-uses the activity of the sustained workload.
+plan estimated about 75 mW in all. The sustained workload on the final
+netlist gives 127.7 mW, because the macros' own Liberty power comes on top
+of the stated figures (estimate, since the macro views are typical only).
+
+The drop is set by the lowest layers. A strap of width ``w`` that collects
+``i`` per um over a span ``L`` between feeds drops ``i L^2 R / 8``. Under a
+macro (10.4 uA/um2) the M5 straps give 0.8 mV, the M6 straps over an 18.56
+um span 5.1 mV, the M7 pairs 2.6 mV, and the vias and upper layers about 3.5
+mV, about 12 mV in all. In the west strip beside the macro rows, where the
+cell density is twice the average, the sum is 13 to 14 mV. The sign-off IR
+check, on the activity of the sustained workload, measures 15.8 mV (2.26%)
+on VDD and 15.3 mV (2.18%) on VSS, both at the mouth of the pin channel of
+banks 0 and 4.
 
 
 14. Cell Libraries and Vt
