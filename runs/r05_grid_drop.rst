@@ -21,18 +21,18 @@ mV in the west strip.
 
 The figures before and after are listed below.
 
-===============================  =================  =================
-Figure                           r04             r05
-===============================  =================  =================
-Drop, VDD                        210 mV (30.0%)  15.8 mV (2.26%)
-Drop, VSS                        139 mV (19.8%)  15.3 mV (2.18%)
-Worst VDD node                   (12.9, 3.0)     (39.6, 44.6)
-M5 / M6 / M7 under supply        8.0 / 3.5 / 2.7%   10.0 / 8.5 / 6.7%
-Global-route overflow            0               0
-Setup at SS after routing        +20.3 ps        +17.5 ps
-Hold at FF after routing         +13.3 ps        +10.0 ps
-Sign-off drc, grid, routing      pass            pass
-===============================  =================  =================
+=============================  ==================  ===================
+Figure                         r04                 r05
+=============================  ==================  ===================
+Drop, VDD                      210 mV (30.0%)      15.8 mV (2.26%)
+Drop, VSS                      139 mV (19.8%)      15.3 mV (2.18%)
+Worst VDD node                 (12.9, 3.0)         (39.6, 44.6)
+M5 / M6 / M7 under supply      8.0 / 3.5 / 2.7%    10.0 / 8.5 / 6.7%
+Global-route overflow          0                   0
+Setup at SS after routing      +20.3 ps            +17.5 ps
+Hold at FF after routing       +13.3 ps            +10.0 ps
+Sign-off drc, grid, routing    pass                pass
+=============================  ==================  ===================
 
 Both worst nodes now lie at the mouth of the pin channel between the halves
 of banks 0 and 4, among dense buffers. The figures come from the
