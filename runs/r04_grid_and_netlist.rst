@@ -29,7 +29,7 @@ The results before and after are listed below.
 Figure                              r03                    r04
 ==================================  =====================  ================
 Router markers on VDD and VSS       40,280                 0
-Sign-off drc, M6.S.1 / M7.S.2       2,584 / 2,546 0 / 0
+Sign-off drc, M6.S.1 / M7.S.2       2,584 / 2,546          0 / 0
 Global-route overflow               0                      0
 Setup at SS after routing (flow)    +50.0 ps               +20.3 ps
 Hold at FF after routing (flow)     +15.1 ps               +13.3 ps
