@@ -144,6 +144,7 @@ PLACED := 7_detail_place
 
 # Clock tree, routing, final views and the project's own checks
 include tools/backend.mk
+include tools/handoff.mk
 
 # ------------------------------------------------------------------------------
 # Checks of the placed design
