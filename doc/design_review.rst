@@ -149,7 +149,8 @@ the result and the run record (``runs/``) where it came from.
      - Core about 290 x 145 um, 13-bit entries, sizes up to 16,383 bytes,
        ranges of 1 to 2,048 records, M8 and M9 mesh at 40 um or less.
      - synthesis area report, sign-off ir check
-     - area 7,670 um2 with scan flops (r04); drop fails at 30% (r04), open
+     - passed: area 7,670 um2 with scan flops (r04), drop 2.26% on VDD and
+       2.18% on VSS after the grid rework (r05, r06)
    * - S1
      - A connection idles after its last ACK at tick 1,000 and sends again
        at 101,000, acknowledged at 101,050. The record copies the old

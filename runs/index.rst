@@ -18,4 +18,5 @@ r02     aac83a0         detailed placement  +22.7     0           n/a       n/a 
 r03     77aed31         routed, sign-off    +29.2     0           +13.0     0         5,130  23,051        r03_first_signoff.rst
 r04     c3e7d24         routed, partial     +20.3     0           +13.3     0         0      23,051        r04_grid_and_netlist.rst
 r05     04a92c7         routed, partial     +17.5     0           +10.0     0         0      23,051        r05_grid_drop.rst
+r06     136e32a         sign-off PASS       +27.1     0           +9.0      0         0      23,261        r06_signoff.rst
 ======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================
