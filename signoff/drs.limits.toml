@@ -100,3 +100,10 @@ min    = 7.9
 [[goal]]
 figure = "bench_max_ack_to_sample_cycles"
 max    = 12
+
+# Outline fixed at RTL freeze: core 288.58 x 144.72 um at 52% starting
+# utilization, die 292.90 x 149.04 um.
+[[goal]]
+figure = "die_area_um2"
+min    = 43652
+max    = 43654

@@ -43,12 +43,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after placement"
-
-# ------------------------------------------------------------------------------
-# Outline fixed at RTL freeze
-# ------------------------------------------------------------------------------
-
-[[goal]]
-figure = "die_area_um2"
-min    = 43652
-max    = 43654
