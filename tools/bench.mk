@@ -1,0 +1,69 @@
+# ==============================================================================
+# bench.mk
+# Self-test of the testbench's figure bounds
+# ==============================================================================
+
+# The latency run fails when a start bank's worst latency exceeds the bound
+# (12 cycles, +latency_bound=N), and the workload run fails when records per
+# cycle fall below the bound (LANES - 0.1, +throughput_bound=X). Sign-off never
+# passes these plusargs. The self-test runs the bench four times in the
+# simulator and fails unless the runs with the default bounds pass and the runs
+# with a bound set beyond the design's figure fail with the bound's message.
+
+BENCH_ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+BENCH_BOUNDS_DIR ?= $(BENCH_ROOT)/build/bench-bounds
+SIM_TOOL         ?= poppy
+BENCH_PLATFORM   ?= $(or $(PLATFORM),$(FLOW_HOME)/platforms/asap7)
+
+# The clock gate is a kit cell, so the kit's sequential models come along.
+BENCH_CELLS ?= $(BENCH_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Sources, timescale and clock period as design.json gives them to sign-off
+bench_design = $(shell cd $(BENCH_ROOT) && python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+BENCH_FILES     = $(call bench_design," ".join(d["files"] + d["bench"]["files"]))
+BENCH_TIMESCALE = $(call bench_design,d["bench"].get("timescale") or "1ns/1ps")
+BENCH_PERIOD_NS = $(call bench_design,d["clocks"][0]["period_ns"])
+
+BENCH_BOUNDS_OUT = $(abspath $(BENCH_BOUNDS_DIR))
+BENCH_SIM = $(SIM_TOOL) sim -f $(BENCH_BOUNDS_OUT)/files.f --top drs_tb --timescale $(BENCH_TIMESCALE)
+
+BENCH_LATENCY_MESSAGE    := latency bound missed: start bank
+BENCH_THROUGHPUT_MESSAGE := throughput bound missed:
+
+# One run from the repository root, where the bench finds tests/cases.
+# $(1) name, $(2) plusargs, $(3) pass or fail, $(4) message a failing run must
+# give; every failure it reports must be that message.
+define bench_bounds_run
+( log=$(BENCH_BOUNDS_OUT)/$(1).log; rc=0; \
+  cd $(BENCH_ROOT) && $(BENCH_SIM) $(2) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || rc=$$?; \
+  figure=$$(grep -E '^FIGURE (ack_to_sample_cycles|records_per_cycle) ' $$log | cut -d' ' -f2- | tr '\n' ' ' || true); \
+  figure=$${figure% }; \
+  if grep -q '^FIGURE ack_to_sample_cycles' $$log; then \
+    banks=$$(awk '/by start bank/ { on = 1; next } on && /^ +[0-9]/ { printf "%s:%s ", $$1, $$4 } /^FIGURE/ { on = 0 }' $$log); \
+    figure="$$figure (worst by start bank $${banks% })"; \
+  fi; \
+  if [ "$(3)" = pass ]; then \
+    if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+      verdict="passes as expected"; ok=1; else verdict="FAILS, but must pass (exit $$rc)"; ok=0; fi; \
+  else \
+    if [ $$rc -ne 0 ] && grep -q '^BENCH FAIL: ' $$log && grep -q '$(4)' $$log \
+       && ! grep '^BENCH FAIL edge' $$log | grep -v -q '$(4)'; then \
+      verdict="fails as expected (exit $$rc)"; ok=1; else verdict="does not fail with the bound's message, but must (exit $$rc)"; ok=0; fi; \
+  fi; \
+  echo "bench-bounds: $(1) ($(2)): $$verdict; $${figure:-no figure}" | tee -a $(BENCH_BOUNDS_OUT)/summary.txt; \
+  [ $$ok -eq 1 ] || { grep -E 'BENCH FAIL|FATAL|error' $$log | head -n 12; exit 1; } )
+endef
+
+.PHONY: bench-bounds-self-test
+bench-bounds-self-test:
+	@mkdir -p $(BENCH_BOUNDS_OUT)
+	@rm -f $(BENCH_BOUNDS_OUT)/summary.txt $(BENCH_BOUNDS_OUT)/*.log
+	@{ printf '%s\n' $(BENCH_FILES); echo "-v $(BENCH_CELLS)"; } > $(BENCH_BOUNDS_OUT)/files.f
+	@status=0; \
+	$(call bench_bounds_run,latency-default,+test=latency,pass,) || status=1; \
+	$(call bench_bounds_run,latency-bound-9,+test=latency +latency_bound=9,fail,$(BENCH_LATENCY_MESSAGE)) || status=1; \
+	$(call bench_bounds_run,workload-default,+test=workload,pass,) || status=1; \
+	$(call bench_bounds_run,workload-bound-8.5,+test=workload +throughput_bound=8.5,fail,$(BENCH_THROUGHPUT_MESSAGE)) || status=1; \
+	if [ $$status -eq 0 ]; then echo "bench-bounds: all four runs behave as expected"; \
+	else echo "bench-bounds: FAILED, logs in $(BENCH_BOUNDS_OUT)"; fi; \
+	exit $$status
