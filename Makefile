@@ -145,6 +145,7 @@ PLACED := 7_detail_place
 # Clock tree, routing, final views and the project's own checks
 include tools/backend.mk
 include tools/handoff.mk
+include tools/bench.mk
 
 # ------------------------------------------------------------------------------
 # Checks of the placed design
@@ -212,7 +213,7 @@ model-test:
 bench-check:
 	signoff run signoff/drs.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-test: model-test bench-check own-checks-self-test ci-flow
+test: model-test bench-check bench-bounds-self-test own-checks-self-test ci-flow
 
 # ==============================================================================
 # Sign-off

@@ -281,6 +281,7 @@ with Verilator from the files that ``design.json`` lists) measures the
 cycles from the edge that accepts a range to the first edge that shows its
 sample, for ranges of up to 8 records starting in each bank. Every bank,
 bank 0 included, takes 10 cycles, and the run prints ``FIGURE
-ack_to_sample_cycles 10`` against the limit of 12. The layout meets setup
+ack_to_sample_cycles 10`` against the limit of 12, above which the run
+fails. The layout meets setup
 at 889 ps with the walker-to-bank path in one cycle, so no reserve cycle
 was added and the simulated count holds for the layout.

@@ -914,3 +914,11 @@ The testbench prints two figures:
   the goal ``X >= 7.9`` at ``LANES`` = 8
 * ``FIGURE ack_to_sample_cycles N``, the worst uncontended latency over all
   banks for ranges of up to 8 records, with the goal ``N <= 12``
+
+The ``+test=latency`` run fails, naming the start bank and its latency, when
+any start bank's worst latency exceeds 12 cycles (``+latency_bound=N`` sets
+another bound), and the ``+test=workload`` run fails when ``X`` falls below
+``LANES - 0.1`` (``+throughput_bound=X`` sets another). Sign-off never passes
+these plusargs, so it always checks the limits above. The make target
+``bench-bounds-self-test`` sets each bound below the measured figure and shows
+both runs failing.

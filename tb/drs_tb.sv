@@ -20,6 +20,14 @@ module drs_tb;
   localparam int RING         = 64;
   localparam int BANKS        = 8;
 
+  // The design's default lane count, repeated here because the bench neither
+  // overrides the design's parameters nor reaches inside it.
+  localparam int LANES        = 8;
+
+  // Figure bounds. Sign-off never passes the plusargs that override them.
+  localparam int  LATENCY_LIMIT   = 12;
+  localparam real THROUGHPUT_GOAL = real'(LANES) - 0.1;
+
   localparam logic [3:0] CMD_END   = 4'd0;
   localparam logic [3:0] CMD_SEND  = 4'd1;
   localparam logic [3:0] CMD_ACK   = 4'd2;
@@ -90,6 +98,8 @@ module drs_tb;
   bit    random_ready;
   bit    junk_when_idle;
   bit    trace;
+  int    latency_bound;
+  real   throughput_bound;
 
   // vectors
   logic [135:0] stim   [STIM_DEPTH];
@@ -256,6 +266,11 @@ module drs_tb;
     random_ready = test_name == "random" || test_name == "backpressure" || $test$plusargs("backpressure");
     junk_when_idle = test_name != "workload";
     trace = $test$plusargs("trace");
+
+    latency_bound = LATENCY_LIMIT;
+    void'($value$plusargs("latency_bound=%d", latency_bound));
+    throughput_bound = THROUGHPUT_GOAL;
+    void'($value$plusargs("throughput_bound=%f", throughput_bound));
   endtask
 
   task automatic load_vectors();
@@ -816,6 +831,9 @@ module drs_tb;
       $display("FIGURE records_per_cycle %0.3f", rate);
     else
       $display("records_per_cycle %0.3f", rate);
+    if (test_name == "workload" && rate < throughput_bound)
+      fail($sformatf("throughput bound missed: %0.3f records per cycle (%0d records in %0d cycles), below the bound of %0.3f",
+                     rate, total_window_records, total_window_cycles, throughput_bound));
   endtask
 
   task automatic report_latency();
@@ -834,8 +852,13 @@ module drs_tb;
           worst = latency_max[bank];
       end
     end
-    if (test_name == "latency")
-      $display("FIGURE ack_to_sample_cycles %0d", worst);
+    if (test_name != "latency")
+      return;
+    $display("FIGURE ack_to_sample_cycles %0d", worst);
+    for (int bank = 0; bank < BANKS; bank++)
+      if (latency_count[bank] != 0 && latency_max[bank] > latency_bound)
+        fail($sformatf("latency bound missed: start bank %0d takes %0d cycles, above the bound of %0d cycles",
+                       bank, latency_max[bank], latency_bound));
   endtask
 
   // ===========================================================================
@@ -906,6 +929,10 @@ module drs_tb;
     drive_background();
     $display("drs_tb: test %s, case %s, seed %0d, period %0.3f ns, sample_ready %s", test_name, case_name,
              seed, period_ns, random_ready ? string'("random") : string'("high"));
+    if (test_name == "latency")
+      $display("drs_tb: latency bound %0d cycles", latency_bound);
+    if (test_name == "workload")
+      $display("drs_tb: throughput bound %0.3f records per cycle", throughput_bound);
     load_vectors();
     reset_probes();
     play_vectors();
