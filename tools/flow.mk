@@ -12,6 +12,7 @@ TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 SYNTH_TOOL  ?= gatesyn
 PNR_TOOL    ?= laypnr
 EQUIV_TOOL  ?= eqcheck
+SIM_TOOL    ?= poppy
 VIEWER_TOOL ?= openroad
 
 # ------------------------------------------------------------------------------
@@ -80,3 +81,13 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# ------------------------------------------------------------------------------
+# Tools present
+# ------------------------------------------------------------------------------
+
+.PHONY: tool-check
+tool-check:
+	@for tool in $(SYNTH_TOOL) $(PNR_TOOL) $(EQUIV_TOOL) $(SIM_TOOL) $(VIEWER_TOOL); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
