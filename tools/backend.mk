@@ -37,7 +37,7 @@ BACKEND_ENV = \
 run_backend = $(PNR_ENV) $(BACKEND_ENV) $(PINNED) $(PNR_TOOL) -no_init -no_splash -exit $(1) > $(2) 2>&1
 
 $(BACKEND_KEYS)/cts: $(PLACED_DB) FORCE
-	$(call content_key,$@,$(PLACED_DB) $(SDC) flow/cts.tcl $(BACKEND_COMMON) \
+	$(call content_key,$@,$(PLACED_DB) $(SDC) flow/cts.tcl flow/scan_order.tcl $(BACKEND_COMMON) \
 	  $(PNR_HOOKS)/cts_options.tcl,$(call run_backend,flow/cts.tcl,cts.log))
 
 $(CTS_DB): $(BACKEND_KEYS)/cts
@@ -129,3 +129,23 @@ own-checks-self-test:
 	  --work $(CHECKS)/scan_self_test --simulator '$(GATE_SIM)'
 	python3 scripts/xprop.py --self-test --models $(STDCELL_MODELS) \
 	  --work $(CHECKS)/xprop_self_test --simulator '$(GATE_SIM)'
+
+# ------------------------------------------------------------------------------
+# Hold buffers by class
+# ------------------------------------------------------------------------------
+
+HOLD_REPORT := $(BACKEND)/checks/hold
+run_hold_report = HOLD_DB=$(BACKEND)/final/drs.odb HOLD_TSV=$(HOLD_REPORT)/buffers.tsv \
+  $(call run_backend,flow/report_hold.tcl,$(HOLD_REPORT)/summary.log)
+
+.PHONY: hold-report
+hold-report: $(FINAL_DEF)
+	mkdir -p $(HOLD_REPORT)
+	$(run_hold_report)
+	sed -n '/^class/,$$p' $(HOLD_REPORT)/summary.log
+
+# Runs a script of one's own on the back-end databases, as in
+# make backend-script SCRIPT=report.tcl LOG=report.log
+.PHONY: backend-script
+backend-script:
+	$(call run_backend,$(SCRIPT),$(or $(LOG),$(BACKEND)/script.log))
