@@ -166,6 +166,16 @@ foreach tap $macro_taps {
 }
 
 # ------------------------------------------------------------------------------
+# Scan order
+# ------------------------------------------------------------------------------
+
+# Stitched by location before the tree existed, neighbours in a chain sat on
+# different leaves with up to 40 ps between their clocks, and their scan paths
+# took most of the hold buffers. The chains are ordered along the tree instead.
+source $flow_dir/scan_order.tcl
+order_scan_chains $scan_chains $stage_dir/scan_chains.txt
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
 
@@ -182,6 +192,11 @@ set hold_margin  15       ;# ps, for extraction and flat sign-off
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# The delay cells fall under the bar on small cells, which keeps weak drivers
+# out of the logic against congestion. On a hold path the weak drive is the
+# point: HB4xp67 gives 43 ps at FF for the area of a BUFx4 that gives 20.
+unset_dont_use [get_lib_cells $hold_delay_cells]
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

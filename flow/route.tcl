@@ -136,6 +136,7 @@ set rc_rules     $platform/rcx_patterns.rules
 set clock_skew   30       ;# ps, the bound that the tree was built to
 set setup_margin 5        ;# ps
 set hold_margin  10       ;# ps
+unset_dont_use [get_lib_cells $hold_delay_cells]
 tool_step routed_repair
 
 extract_parasitics -ext_model_file $rc_rules
