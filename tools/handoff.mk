@@ -49,14 +49,21 @@ HANDOFF_ENV = \
   HANDOFF="$(HANDOFF)" \
   FINAL_DB="$(FINAL_DB)"
 
+# The layout tool heads each view with its own name and version. The views that
+# are committed carry the project's line instead, so that they compare equal
+# across tool builds. $(1) file, $(2) comment start, $(3) comment end
+view_header = sed -i "1s|^.*generated-by:.*|$(2) Hand-off view of the sampler, written by make handoff from the final layout$(3)|" $(1)
+
 run_handoff_views = start=$$(date +%s) && FUNC_SDC="$(FUNC_SDC)" $(HANDOFF_ENV) \
   $(HANDOFF_PINNED) $(PNR_TOOL) -no_init -no_splash -exit flow/handoff.tcl > $(HANDOFF)/views.log 2>&1 \
+  && $(call view_header,$(HANDOFF)/drs.lef,#,) && $(call view_header,$(HANDOFF)/drs.sdc,#,) \
   && echo "hand-off: LEF, SPEF, SDC $$(( $$(date +%s) - start )) s"
 
 # $(1) corner
 run_handoff_model = start=$$(date +%s) && MODEL_CORNER=$(1) MODEL_LIBS="$(model_libs_$(1))" MODEL_SDC="$(MODEL_SDC)" \
   $(HANDOFF_ENV) $(HANDOFF_PINNED) $(PNR_TOOL) -no_init -no_splash -exit flow/handoff_model.tcl \
   > $(HANDOFF)/model_$(1).log 2>&1 \
+  && $(call view_header,$(HANDOFF)/drs_$(1).lib,/*, */) \
   && echo "hand-off: drs_$(1).lib $$(( $$(date +%s) - start )) s"
 
 # The model SDC is the functional one without set_driving_cell.
@@ -128,3 +135,16 @@ handoff-check: $(HANDOFF_VIEWS)
 	@HANDOFF="$(HANDOFF)" TECH_LEF="$(TECH_LEF)" $(HANDOFF_PINNED) $(VIEWER_TOOL) -no_init -no_splash -exit \
 	  flow/handoff_check.tcl > $(HANDOFF)/check.log 2>&1 || { grep -E '^(FAIL|Error)' $(HANDOFF)/check.log; exit 1; }
 	@grep -E '^(PASS|FAIL|handoff check)' $(HANDOFF)/check.log
+
+# ------------------------------------------------------------------------------
+# Committed views
+# ------------------------------------------------------------------------------
+
+# The views that an integrator reads first are committed in handoff/, and every
+# whole sign-off compares them with the ones just built. This copies a new build
+# over them, after a change of the layout.
+COMMITTED_VIEWS := drs.lef drs_ss.lib drs_tt.lib drs_ff.lib drs.sdc pins.csv pins_summary.txt
+
+.PHONY: handoff-commit
+handoff-commit: $(HANDOFF_VIEWS)
+	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) handoff/
