@@ -184,6 +184,28 @@ placed-picture: $(FLOW)/$(PLACED).odb
 	@cp $(FLOW)/layout_placed_small.png doc/layout_placed.png
 
 # ------------------------------------------------------------------------------
+# Picture of the units
+# ------------------------------------------------------------------------------
+
+# Reads the final layout as it lies and never rebuilds it.
+UNITS_DIR := $(CURDIR)/build/pictures-unit
+UNITS_PNG := $(UNITS_DIR)/drs_units.png
+
+run_unit_picture = python3 flow/picture_units.py --def $(FINAL_DEF) --netlist $(FINAL_V) \
+  --lef $(CELL_LEFS) $(MACRO_LEFS) --png $(UNITS_PNG) --table $(UNITS_PNG:.png=.tsv) > $(UNITS_PNG:.png=.txt) \
+  && convert $(UNITS_PNG) -resize 900x $(UNITS_PNG:.png=_small.png)
+
+$(UNITS_DIR)/keys/units: FORCE
+	$(call content_key,$@,$(FINAL_DEF) $(FINAL_V) flow/picture_units.py scripts/netlist.py,$(run_unit_picture))
+
+$(UNITS_PNG): $(UNITS_DIR)/keys/units
+	@$(run_unit_picture)
+	@cat $(UNITS_PNG:.png=.txt)
+
+.PHONY: unit-picture
+unit-picture: $(UNITS_PNG)
+
+# ------------------------------------------------------------------------------
 # CI: flow through placement, equivalence, early sign-off
 # ------------------------------------------------------------------------------
 
@@ -219,12 +241,33 @@ test: model-test bench-check bench-bounds-self-test own-checks-self-test ci-flow
 # Sign-off
 # ==============================================================================
 
-# Rebuilds every stage to the GDS, runs the sign-off command, then the
+# ------------------------------------------------------------------------------
+# Power by group
+# ------------------------------------------------------------------------------
+
+# Splits the power of the last whole sign-off run by group of cells, and fails
+# unless the groups add up to its totals.
+POWER_DIR := $(CURDIR)/build/power-analysis
+
+.PHONY: power-groups
+power-groups:
+	@mkdir -p $(POWER_DIR)
+	python3 scripts/power_groups.py --self-test > $(POWER_DIR)/self_test.txt
+	python3 scripts/power_groups.py --run build/signoff/drs --netlist $(FINAL_V) --limits signoff/drs.limits.toml \
+	  --out $(POWER_DIR)/power_groups.tsv | tee $(POWER_DIR)/power_groups.txt
+
+# Reports of the final layout for the documents
+.PHONY: layout-reports
+layout-reports: hold-report unit-picture picture
+
+# Rebuilds every stage to the GDS and the hand-off views, runs the sign-off
+# command, which compares the committed views with the new ones, then the
 # project's own checks of what it does not measure. Both run even when the
 # first fails, and the target fails if either does.
 .PHONY: signoff
-signoff: $(FINAL_GDS)
+signoff: $(FINAL_GDS) $(HANDOFF_VIEWS)
 	status=0; \
 	$(PINNED) signoff run signoff/drs.toml --out build/signoff/drs || status=1; \
 	$(MAKE) --no-print-directory own-checks floorplan-check || status=1; \
+	$(MAKE) --no-print-directory layout-reports power-groups || status=1; \
 	exit $$status

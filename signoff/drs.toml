@@ -43,3 +43,35 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched into eight chains after placement"
+
+# ------------------------------------------------------------------------------
+# Committed hand-off views, compared with the ones just built
+# ------------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "handoff/drs.lef"
+built     = "build/handoff/drs.lef"
+
+[[rebuilt]]
+committed = "handoff/drs_ss.lib"
+built     = "build/handoff/drs_ss.lib"
+
+[[rebuilt]]
+committed = "handoff/drs_tt.lib"
+built     = "build/handoff/drs_tt.lib"
+
+[[rebuilt]]
+committed = "handoff/drs_ff.lib"
+built     = "build/handoff/drs_ff.lib"
+
+[[rebuilt]]
+committed = "handoff/drs.sdc"
+built     = "build/handoff/drs.sdc"
+
+[[rebuilt]]
+committed = "handoff/pins.csv"
+built     = "build/handoff/pins.csv"
+
+[[rebuilt]]
+committed = "handoff/pins_summary.txt"
+built     = "build/handoff/pins_summary.txt"
