@@ -267,7 +267,7 @@ layout-reports: hold-report unit-picture picture
 .PHONY: signoff
 signoff: $(FINAL_GDS) $(HANDOFF_VIEWS)
 	status=0; \
-	$(PINNED) signoff run signoff/drs.toml --out build/signoff/drs || status=1; \
+	$(PINNED) signoff run signoff/drs.toml $(SIGNOFF_ARGS) --out build/signoff/drs || status=1; \
 	$(MAKE) --no-print-directory own-checks floorplan-check || status=1; \
 	$(MAKE) --no-print-directory layout-reports power-groups || status=1; \
 	exit $$status
