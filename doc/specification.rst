@@ -354,7 +354,7 @@ stage is registered on the following edge. The stages are listed below.
      - fans out to all banks
    * - S3
      - macro read and SEC-DED syndrome into the bank read registers
-     - each bank's channel mouth
+     - middle band, between each bank's channel and the center
    * - S4
      - correction, rotation into range order, masking of lanes outside the
        range
@@ -685,11 +685,15 @@ neither function nor latency. The floorplan script fixes it and the
 floorplan note records it.
 
 The banks return 1,024 bits of row data per cycle (8 x 128), which must
-meet at the rotator. The bank read registers and syndrome logic therefore
-sit at each channel mouth in the middle band, which splits the macro read
-(S3) from the wire to the rotator (S4). The rotator and reduction sit at the
+meet at the rotator. The bank read registers and syndrome logic split the
+macro read (S3) from the wire to the rotator (S4), so the macro read and the
+wire to the rotator each get a cycle. The rotator and reduction sit at the
 middle band's center, so no lane travels more than about 90 um to the
-rotator (estimate).
+rotator (estimate). The read registers are not fenced. The placer puts
+those of banks 1 and 5 at their channel mouths, draws those of banks 0 and
+4 about 30 um east toward the rotator, and those of banks 2, 3, 6 and 7 25
+to 64 um west of their channels (final layout of run r08). The middle band
+west of about x = 53 um therefore holds almost no logic.
 
 11.3 Controller
 ---------------
