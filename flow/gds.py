@@ -77,7 +77,10 @@ def main():
     for name in empty:
         if not allow_empty.search(name):
             sys.exit(f"gds.py: cell {name} is empty")
-    result.write(args.output)
+    # Without dates the stream repeats byte for byte from the same DEF.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(args.output, options)
     print(f"gds.py: wrote {args.output}: {result.cells()} cells, "
           f"{len(empty)} allowed empty ({', '.join(empty)})")
 
