@@ -198,9 +198,11 @@ run_unit_picture = python3 flow/picture_units.py --def $(FINAL_DEF) --netlist $(
 $(UNITS_DIR)/keys/units: FORCE
 	$(call content_key,$@,$(FINAL_DEF) $(FINAL_V) flow/picture_units.py scripts/netlist.py,$(run_unit_picture))
 
+# The copy in doc/ is scaled down to 64 colours.
 $(UNITS_PNG): $(UNITS_DIR)/keys/units
 	@$(run_unit_picture)
 	@cat $(UNITS_PNG:.png=.txt)
+	@convert $(UNITS_PNG) -resize 900x -colors 64 -strip doc/layout_units.png
 
 .PHONY: unit-picture
 unit-picture: $(UNITS_PNG)
