@@ -826,8 +826,10 @@ paths, because the SEC-DED decoders alone are about a fifth of the cells
 15. Scan and Clock Gating
 =========================
 
-Full scan uses 8 chains stitched by location after placement, on
-``scan_in[7:0]`` and ``scan_out[7:0]``. The transmit bus registers are in
+Full scan uses 8 chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. They
+are stitched by location after placement, and ordered again along the clock
+tree once it is built, so that neighbours in a chain share a leaf clock net
+and their scan paths need no hold repair. The transmit bus registers are in
 the chains. At about 13,000 flops a chain is about 1,625 flops long, and a
 load at 100 MHz takes about 16 us (estimate). In the RTL ``scan_out`` is
 tied low. Scan insertion after synthesis connects ``scan_in`` and drives

@@ -19,4 +19,6 @@ r03     77aed31         routed, sign-off    +29.2     0           +13.0     0   
 r04     c3e7d24         routed, partial     +20.3     0           +13.3     0         0      23,051        r04_grid_and_netlist.rst
 r05     04a92c7         routed, partial     +17.5     0           +10.0     0         0      23,051        r05_grid_drop.rst
 r06     136e32a         sign-off PASS       +27.1     0           +9.0      0         0      23,261        r06_signoff.rst
+r07     a09da96         sign-off PASS       +22.2     0           +8.3      0         0      22,658        r07_hold_repair.rst
+r08     f500363         sign-off PASS       +22.2     0           +8.3      0         0      22,658        r08_release.rst
 ======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================
