@@ -5,9 +5,9 @@
 r07: Hold Repair by Class
 =========================
 
-Run r06 placed 10,191 hold buffers, 17% of its 58,832 cells. (Run r06's
-record gave 9,065, a count that was not kept and could not be traced; the
-figure here is the report below on the same layout.) The report
+Run r06 placed 10,191 hold buffers, 17% of its 58,832 cells, as the report
+below counts them on that layout. Run r06's record gave 9,065, a count
+whose method was not kept. The report
 ``make hold-report`` (``flow/report_hold.tcl``) sorts every hold buffer of
 the final layout by what it delays: a scan input, a path that starts at an
 input port or ends at an output port, a macro pin, or any other register.
