@@ -800,8 +800,9 @@ the block's own share, and the drop in the chip grid above its M9 pins is
 budgeted at the chip level. For the analysis the macros draw 2.0 mW per
 ``fakeram_256x64`` and 3.5 mW per ``fakeram_256x128``, 39 mW together. The
 plan estimated about 75 mW in all. The sustained workload on the final
-netlist gives 127.7 mW, because the macros' own Liberty power comes on top
-of the stated figures (estimate, since the macro views are typical only).
+netlist gives 126.8 mW in run r08, because the macros' own Liberty power
+comes on top of the stated figures (estimate, since the macro views are
+typical only). The integration notes split it by group.
 
 The drop is set by the lowest layers. A strap of width ``w`` that collects
 ``i`` per um over a span ``L`` between feeds drops ``i L^2 R / 8``. Under a
@@ -809,9 +810,9 @@ macro (10.4 uA/um2) the M5 straps give 0.8 mV, the M6 straps over an 18.56
 um span 5.1 mV, the M7 pairs 2.6 mV, and the vias and upper layers about 3.5
 mV, about 12 mV in all. In the west strip beside the macro rows, where the
 cell density is twice the average, the sum is 13 to 14 mV. The sign-off IR
-check, on the activity of the sustained workload, measures 15.8 mV (2.26%)
-on VDD and 15.3 mV (2.18%) on VSS, both at the mouth of the pin channel of
-banks 0 and 4.
+check, on the activity of the sustained workload, measures 15.9 mV (2.27%)
+on VDD and 15.4 mV (2.20%) on VSS in run r08, both at the mouth of the pin
+channel of banks 0 and 4.
 
 
 14. Cell Libraries and Vt
