@@ -107,19 +107,24 @@ STDCELL_MODELS := $(wildcard $(PLATFORM)/verilog/stdcell/asap7sc7p5t_*.v) $(PLAT
 MACRO_MODELS   := tb/macros/fakeram_256x64.sv tb/macros/fakeram_256x128.sv
 GATE_SIM        = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --top {top} -f {files}
 
+# $(1) final DEF, $(2) final netlist, $(3) clock report, $(4) result folder
+define own_checks
+	mkdir -p $(4)
+	python3 scripts/check_slvt.py --def $(1) | tee $(4)/slvt.log
+	python3 scripts/check_clock.py $(3) | tee $(4)/clock.log
+	python3 scripts/check_chains.py --netlist $(2) --chains 8 --out $(4)/chains.tsv \
+	  | tee $(4)/chains.log
+	$(PINNED) python3 scripts/scan_shift_sim.py --netlist $(2) --chains $(4)/chains.tsv \
+	  --models $(STDCELL_MODELS) --macros $(MACRO_MODELS) --work $(4)/scan \
+	  --simulator '$(GATE_SIM)' | tee $(4)/scan.log
+	$(PINNED) python3 scripts/xprop.py --netlist $(2) \
+	  --models $(STDCELL_MODELS) --macros $(MACRO_MODELS) --work $(4)/xprop \
+	  --simulator '$(GATE_SIM)' | tee $(4)/xprop.log
+endef
+
 .PHONY: own-checks own-checks-self-test
 own-checks: $(FINAL_DEF)
-	mkdir -p $(CHECKS)
-	python3 scripts/check_slvt.py --def $(FINAL_DEF) | tee $(CHECKS)/slvt.log
-	python3 scripts/check_clock.py $(BACKEND)/final/clock.tsv | tee $(CHECKS)/clock.log
-	python3 scripts/check_chains.py --netlist $(FINAL_V) --chains 8 --out $(CHECKS)/chains.tsv \
-	  | tee $(CHECKS)/chains.log
-	$(PINNED) python3 scripts/scan_shift_sim.py --netlist $(FINAL_V) --chains $(CHECKS)/chains.tsv \
-	  --models $(STDCELL_MODELS) --macros $(MACRO_MODELS) --work $(CHECKS)/scan \
-	  --simulator '$(GATE_SIM)' | tee $(CHECKS)/scan.log
-	$(PINNED) python3 scripts/xprop.py --netlist $(FINAL_V) \
-	  --models $(STDCELL_MODELS) --macros $(MACRO_MODELS) --work $(CHECKS)/xprop \
-	  --simulator '$(GATE_SIM)' | tee $(CHECKS)/xprop.log
+	$(call own_checks,$(FINAL_DEF),$(FINAL_V),$(BACKEND)/final/clock.tsv,$(CHECKS))
 
 own-checks-self-test:
 	python3 scripts/check_slvt.py --self-test

@@ -13,6 +13,13 @@ HANDOFF_KEYS   := $(HANDOFF)/keys
 HANDOFF_PINNED ?= $(PINNED)
 
 FINAL_DB  := $(BACKEND)/final/drs.odb
+
+# The layout that the views are written from. ECO targets set these to their
+# own final layout.
+HANDOFF_DB  ?= $(FINAL_DB)
+HANDOFF_DEF ?= $(FINAL_DEF)
+HANDOFF_V   ?= $(FINAL_V)
+HANDOFF_GDS ?= $(FINAL_GDS)
 FUNC_SDC  := $(CURDIR)/constraints/drs_func.sdc
 MODEL_SDC := $(HANDOFF)/model.sdc
 
@@ -47,7 +54,7 @@ HANDOFF_ENV = \
   SS_LIBS="$(SS_LIBS)" \
   THREADS="$(THREADS)" \
   HANDOFF="$(HANDOFF)" \
-  FINAL_DB="$(FINAL_DB)"
+  FINAL_DB="$(HANDOFF_DB)"
 
 # The layout tool heads each view with its own name and version. The views that
 # are committed carry the project's line instead, so that they compare equal
@@ -69,7 +76,7 @@ run_handoff_model = start=$$(date +%s) && MODEL_CORNER=$(1) MODEL_LIBS="$(model_
 # The model SDC is the functional one without set_driving_cell.
 make_model_sdc = sed "/^set_driving_cell/d" $(FUNC_SDC) > $(MODEL_SDC)
 
-run_pin_order = python3 flow/pin_order.py --def $(FINAL_DEF) --csv $(HANDOFF)/pins.csv \
+run_pin_order = python3 flow/pin_order.py --def $(HANDOFF_DEF) --csv $(HANDOFF)/pins.csv \
   --summary $(HANDOFF)/pins_summary.txt > /dev/null
 
 # ------------------------------------------------------------------------------
@@ -77,7 +84,7 @@ run_pin_order = python3 flow/pin_order.py --def $(FINAL_DEF) --csv $(HANDOFF)/pi
 # ------------------------------------------------------------------------------
 
 $(HANDOFF_KEYS)/views: FORCE
-	$(call content_key,$@,$(FINAL_DB) $(FUNC_SDC) flow/handoff.tcl,$(run_handoff_views))
+	$(call content_key,$@,$(HANDOFF_DB) $(FUNC_SDC) flow/handoff.tcl,$(run_handoff_views))
 
 $(HANDOFF)/drs.lef: $(HANDOFF_KEYS)/views
 	@$(run_handoff_views)
@@ -93,7 +100,7 @@ $(MODEL_SDC): $(HANDOFF_KEYS)/model_sdc
 # $(1) corner
 define handoff_model
 $(HANDOFF_KEYS)/model_$(1): $(HANDOFF)/drs.spef $(MODEL_SDC) FORCE
-	$$(call content_key,$$@,$(FINAL_DB) $(HANDOFF)/drs.spef $(MODEL_SDC) flow/handoff_model.tcl,$$(call run_handoff_model,$(1)))
+	$$(call content_key,$$@,$(HANDOFF_DB) $(HANDOFF)/drs.spef $(MODEL_SDC) flow/handoff_model.tcl,$$(call run_handoff_model,$(1)))
 
 $(HANDOFF)/drs_$(1).lib: $(HANDOFF_KEYS)/model_$(1)
 	@$$(call run_handoff_model,$(1))
@@ -102,22 +109,22 @@ endef
 $(foreach corner,ss tt ff,$(eval $(call handoff_model,$(corner))))
 
 $(HANDOFF_KEYS)/pins: FORCE
-	$(call content_key,$@,$(FINAL_DEF) flow/pin_order.py,$(run_pin_order))
+	$(call content_key,$@,$(HANDOFF_DEF) flow/pin_order.py,$(run_pin_order))
 
 $(HANDOFF)/pins.csv: $(HANDOFF_KEYS)/pins
 	@$(run_pin_order)
 
 $(HANDOFF_KEYS)/gds: FORCE
-	$(call content_key,$@,$(FINAL_GDS),cp)
+	$(call content_key,$@,$(HANDOFF_GDS),cp)
 
 $(HANDOFF)/drs.gds: $(HANDOFF_KEYS)/gds
-	cp $(FINAL_GDS) $@
+	cp $(HANDOFF_GDS) $@
 
 $(HANDOFF_KEYS)/netlist: FORCE
-	$(call content_key,$@,$(FINAL_V),cp)
+	$(call content_key,$@,$(HANDOFF_V),cp)
 
 $(HANDOFF)/drs.v: $(HANDOFF_KEYS)/netlist
-	cp $(FINAL_V) $@
+	cp $(HANDOFF_V) $@
 
 HANDOFF_VIEWS := $(addprefix $(HANDOFF)/,drs.gds drs.lef drs_ss.lib drs_tt.lib drs_ff.lib drs.v drs.spef drs.sdc pins.csv)
 
