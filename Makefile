@@ -225,6 +225,176 @@ layout-script:
 	$(call run_stage,$(SCRIPT),$(or $(LOG),$(FLOW)/script.log))
 
 # ==============================================================================
+# ECO 1: a valid sample never carries interval 0
+# ==============================================================================
+
+# Release 1.0 stays as it is built above. The ECO patches a copy of the
+# sources under build/, synthesises it with the release's script, and changes
+# the routed database of release 1.0 by a script of its own.
+
+ECO1         := $(CURDIR)/build/eco1
+ECO1_SRC     := $(ECO1)/design
+ECO1_BASE    := $(ECO1)/base
+ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch
+ECO1_RTL     := $(addprefix $(ECO1_SRC)/,$(RTL))
+ECO1_NETLIST := $(ECO1)/synth/drs.v
+ECO1_CONE    := $(ECO1)/cone/cone.tcl
+ECO1_DB      := $(ECO1)/final/drs.odb
+ECO1_DEF     := $(ECO1)/final/drs.def
+ECO1_V       := $(ECO1)/final/drs.v
+ECO1_GDS     := $(ECO1)/final/drs.gds
+
+# The changed register, and the kept net at which its new cone is cut
+ECO1_REGISTER := u_sample_arith.sample_word[46]$$_DFF_P_
+ECO1_NET      := u_sample_arith.interval_zero
+
+include tools/eco.mk
+
+# ------------------------------------------------------------------------------
+# Patched copies
+# ------------------------------------------------------------------------------
+
+# design: every patch. base: the bench patch alone, on the RTL of release 1.0.
+ECO_SOURCES = $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' | sort) design.json
+
+# $(1) copy, $(2) patches
+eco_copy = python3 scripts/eco_copy.py --out $(1) $(foreach patch,$(2),--patch $(patch))
+
+$(ECO1)/keys/design: FORCE
+	$(call content_key,$@,$(ECO_SOURCES) $(ECO1_PATCHES) scripts/eco_copy.py,$(call eco_copy,$(ECO1_SRC),$(ECO1_PATCHES)))
+
+$(ECO1_SRC)/design.json: $(ECO1)/keys/design
+	@$(call eco_copy,$(ECO1_SRC),$(ECO1_PATCHES))
+
+$(ECO1)/keys/base: FORCE
+	$(call content_key,$@,$(ECO_SOURCES) eco/eco1/bench.patch scripts/eco_copy.py,$(call eco_copy,$(ECO1_BASE),eco/eco1/bench.patch))
+
+$(ECO1_BASE)/design.json: $(ECO1)/keys/base
+	@$(call eco_copy,$(ECO1_BASE),eco/eco1/bench.patch)
+
+.PHONY: eco1-design eco1-model-test
+eco1-design: $(ECO1_SRC)/design.json
+
+eco1-model-test: $(ECO1_SRC)/design.json
+	cd $(ECO1_SRC)/model && python3 -m unittest test_model
+
+# ------------------------------------------------------------------------------
+# Zero-interval case on both RTLs
+# ------------------------------------------------------------------------------
+
+# The directed case must pass on the patched RTL and fail on that of release
+# 1.0, with the bench's mismatch message and no other failure.
+ECO1_CASE     := +test=zero_interval
+ECO1_BENCH    := $(ECO1)/bench
+eco_bench_files = { python3 -c 'import json; d = json.load(open("$(1)/design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'; \
+  echo "-v $(BENCH_CELLS)"; } > $(1)/bench.f
+
+.PHONY: eco1-bench-self-test
+eco1-bench-self-test: $(ECO1_SRC)/design.json $(ECO1_BASE)/design.json
+	@mkdir -p $(ECO1_BENCH)
+	@$(call eco_bench_files,$(ECO1_SRC))
+	@$(call eco_bench_files,$(ECO1_BASE))
+	@status=0; \
+	( $(call run_eco_bench,$(ECO1_SRC),$(ECO1_CASE) +cases=build/eco1/design/tests/cases/,$(ECO1_BENCH)/patched.log) ) || true; \
+	if [ "$$(tail -n 1 $(ECO1_BENCH)/patched.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(ECO1_BENCH)/patched.log; then \
+	  echo "eco1 bench: zero_interval on the patched RTL passes as expected"; \
+	else echo "eco1 bench: zero_interval on the patched RTL FAILS, but must pass"; status=1; fi; \
+	( $(call run_eco_bench,$(ECO1_BASE),$(ECO1_CASE) +cases=build/eco1/base/tests/cases/,$(ECO1_BENCH)/release_1_0.log) ) || true; \
+	if grep -q '^BENCH FAIL edge' $(ECO1_BENCH)/release_1_0.log && ! grep -q '^BENCH PASS' $(ECO1_BENCH)/release_1_0.log; then \
+	  echo "eco1 bench: zero_interval on the RTL of release 1.0 fails as expected:"; \
+	  grep -m 1 '^BENCH FAIL edge' $(ECO1_BENCH)/release_1_0.log; \
+	else echo "eco1 bench: zero_interval on the RTL of release 1.0 does not fail, but must"; status=1; fi; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Synthesis, cone and layout change
+# ------------------------------------------------------------------------------
+
+$(ECO1)/keys/synth: $(ECO1_SRC)/design.json FORCE
+	$(call content_key,$@,$(ECO1_RTL) $(SDC) tools/synth.tcl,$(run_eco1_synth))
+
+$(ECO1_NETLIST): $(ECO1)/keys/synth
+	@mkdir -p $(ECO1)/synth
+	@$(run_eco1_synth)
+
+run_eco1_cone = python3 flow/eco_cone.py --netlist $(ECO1_NETLIST) --net '$(ECO1_NET)' \
+  --register '$(ECO1_REGISTER)' --tcl $(ECO1_CONE) > $(ECO1)/cone/cone.txt
+
+$(ECO1)/keys/cone: $(ECO1_NETLIST) FORCE
+	$(call content_key,$@,$(ECO1_NETLIST) flow/eco_cone.py,$(run_eco1_cone))
+
+$(ECO1_CONE): $(ECO1)/keys/cone
+	@mkdir -p $(@D)
+	@$(run_eco1_cone)
+	@cat $(ECO1)/cone/cone.txt
+
+$(ECO1)/keys/layout: $(FINAL_DEF) $(ECO1_CONE) FORCE
+	$(call content_key,$@,$(FINAL_DB) $(BACKEND)/final/drs.spef $(ECO1_CONE) $(SDC) flow/eco.tcl $(BACKEND_COMMON),$(run_eco1_layout))
+
+$(ECO1_DEF): $(ECO1)/keys/layout
+	@mkdir -p $(@D)
+	@$(run_eco1_layout)
+
+$(ECO1_V) $(ECO1_DB): $(ECO1_DEF)
+
+run_eco1_gds = $(PINNED) $(PYTHON_EXE) flow/gds.py --def $(ECO1_DEF) --tech $(KLAYOUT_TECH) \
+  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) --allow-empty ^fakeram \
+  --output $(ECO1_GDS) > $(ECO1)/final/gds.log 2>&1
+
+$(ECO1)/keys/gds: $(ECO1_DEF) FORCE
+	$(call content_key,$@,$(ECO1_DEF) flow/gds.py $(KLAYOUT_TECH) $(CELL_GDS),$(run_eco1_gds))
+
+$(ECO1_GDS): $(ECO1)/keys/gds
+	$(run_eco1_gds)
+
+.PHONY: eco1-synth eco1-cone eco1-layout eco1-gds
+eco1-synth:  $(ECO1_NETLIST)
+eco1-cone:   $(ECO1_CONE)
+eco1-layout: $(ECO1_DEF)
+eco1-gds:    $(ECO1_GDS)
+
+# ------------------------------------------------------------------------------
+# Own checks and views of the ECO layout
+# ------------------------------------------------------------------------------
+
+.PHONY: eco1-own-checks eco1-floorplan-check
+eco1-own-checks: $(ECO1_DEF)
+	$(call own_checks,$(ECO1_DEF),$(ECO1_V),$(ECO1)/final/clock.tsv,$(ECO1)/checks)
+
+eco1-floorplan-check: $(ECO1_DEF)
+	@python3 scripts/check_floorplan.py --def $(ECO1)/final/drs_unfilled.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --plan $(FLOW)/floorplan/plan.json --settings flow/settings.tcl --chains $(FLOW)/scan_chains.txt \
+	  | tee $(ECO1)/checks/floorplan.txt
+
+# The views of release 1.1 are written by the same rules as those of release
+# 1.0, from the ECO's final layout into a folder of their own.
+ECO1_HANDOFF := $(ECO1)/handoff
+ECO1_VIEWS   := $(addprefix $(ECO1_HANDOFF)/,drs.gds drs.lef drs_ss.lib drs_tt.lib drs_ff.lib drs.v drs.spef drs.sdc pins.csv)
+ECO1_VIEW_SETTINGS = HANDOFF=$(ECO1_HANDOFF) HANDOFF_DB=$(ECO1_DB) HANDOFF_DEF=$(ECO1_DEF) \
+  HANDOFF_V=$(ECO1_V) HANDOFF_GDS=$(ECO1_GDS)
+
+.PHONY: eco1-handoff eco1-handoff-commit
+eco1-handoff: $(ECO1_GDS)
+	@$(MAKE) --no-print-directory handoff $(ECO1_VIEW_SETTINGS)
+
+# Release 1.1 keeps the abstract and the pin order of release 1.0, so only its
+# models and constraints are committed, in a folder of their own.
+eco1-handoff-commit: eco1-handoff
+	mkdir -p handoff/eco1
+	cp $(addprefix $(ECO1_HANDOFF)/,drs_ss.lib drs_tt.lib drs_ff.lib drs.sdc) handoff/eco1/
+
+# ------------------------------------------------------------------------------
+# Sign-off of the ECO
+# ------------------------------------------------------------------------------
+
+.PHONY: eco1-signoff
+eco1-signoff: $(ECO1_GDS) eco1-handoff
+	status=0; \
+	$(PINNED) signoff run signoff/drs_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/drs_eco1 || status=1; \
+	$(MAKE) --no-print-directory eco1-own-checks eco1-floorplan-check || status=1; \
+	exit $$status
+
+# ==============================================================================
 # Tests
 # ==============================================================================
 
@@ -264,12 +434,14 @@ layout-reports: hold-report unit-picture picture
 
 # Rebuilds every stage to the GDS and the hand-off views, runs the sign-off
 # command, which compares the committed views with the new ones, then the
-# project's own checks of what it does not measure. Both run even when the
-# first fails, and the target fails if either does.
+# project's own checks of what it does not measure. ECO 1 then changes that
+# layout and goes through the same checks under its own configuration. Every
+# part runs even when an earlier one fails, and the target fails if any does.
 .PHONY: signoff
 signoff: $(FINAL_GDS) $(HANDOFF_VIEWS)
 	status=0; \
 	$(PINNED) signoff run signoff/drs.toml $(SIGNOFF_ARGS) --out build/signoff/drs || status=1; \
 	$(MAKE) --no-print-directory own-checks floorplan-check || status=1; \
 	$(MAKE) --no-print-directory layout-reports power-groups || status=1; \
+	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
