@@ -306,7 +306,8 @@ Bits        Field               Value
 45:20       ``delivered``       ``C.delivered`` after the range minus
                                 ``P.delivered``, mod 2^26
 65:46       ``interval``        the larger of ``send_elapsed`` and
-                                ``ack_elapsed``, unsigned 20-bit compare
+                                ``ack_elapsed``, unsigned 20-bit compare,
+                                with the one exception below
 85:66       ``ack_elapsed``     ``ack_time - P.delivered_time``, mod 2^20
 98:86       ``lost``            ``C.lost - P.lost``, mod 2^13
 111:99      ``round_lost``      packets lost in the round that ended, else 0
@@ -325,6 +326,14 @@ Bits        Field               Value
 Here ``send_elapsed`` is ``P.send_time - P.first_sent_time``, mod 2^20. When
 ``valid`` is 0, bits 17 to 111 are all zero. The congestion-control engine
 takes the rate as ``delivered / interval``.
+
+Both elapsed times are 0 when ``P.send_time`` equals ``P.first_sent_time``
+and ``ack_time`` equals ``P.delivered_time``, mod 2^20. From release 1.1 on,
+a sample with ``valid`` 1 and both elapsed times 0 carries ``interval`` 1, so
+that the engine never divides by 0. Release 1.0 emits ``interval`` 0 in that
+case. Every other field of such a sample, every sample in which either
+elapsed time is not 0 and every sample with ``valid`` 0 are the same in both
+releases.
 
 
 6. Order of Items
@@ -554,6 +563,14 @@ mark is 0 and ``P.delivered`` is 0, so a round starts, the mark becomes
 ``ack_elapsed`` 90, ``interval`` 90, ``round_count`` 1, ``retired`` 2 and
 every other field 0. As a hex word it is
 ``000000000201000000000168001680005dc50005``.
+
+If step 4 is instead a range of count 1 on ``pn`` 0 with ``ack_time`` 110,
+``P`` is the record of ``pn`` 0 and both elapsed times are 0. From release
+1.1 on the sample has ``conn`` 5, ``sequence`` 0, ``valid`` 1,
+``round_start`` 1, ``delivered`` 1,000, ``interval`` 1, ``round_count`` 1,
+``retired`` 1 and every other field 0, which is
+``000000000101000000000000000040003e850005``. Release 1.0 emits the same
+word with ``interval`` 0 (``000000000101000000000000000000003e850005``).
 
 
 9. Read Outcomes and Status Fields
