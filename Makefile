@@ -407,7 +407,14 @@ model-test:
 bench-check:
 	signoff run signoff/drs.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-test: model-test bench-check bench-bounds-self-test own-checks-self-test ci-flow
+# ECO 1: the patched copy, its model tests and bench runs through sign-off,
+# and the zero-interval case on both RTLs.
+.PHONY: eco1-bench-check
+eco1-bench-check: $(ECO1_SRC)/design.json
+	signoff run signoff/drs_eco1.toml --only lock,design,bench --out build/signoff-eco1-ci
+
+test: model-test bench-check bench-bounds-self-test own-checks-self-test \
+  eco1-model-test eco1-bench-check eco1-bench-self-test ci-flow
 
 # ==============================================================================
 # Sign-off

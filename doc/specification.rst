@@ -418,6 +418,20 @@ Every state update is decided in S7 and written with the word, including
 the round-start and loss-round decisions and their marks. The accumulator
 loop (register, bypass, 26-bit add, register) closes in one cycle.
 
+4.4 Zero interval (release 1.1)
+-------------------------------
+
+From release 1.1 on, a valid sample whose two elapsed times are both 0
+carries an interval of 1 (*drs Delivery-Rate Sampler: Interface*, section 5).
+The test is made in S8 beside the two subtractions: the four 20-bit time
+operands in the S7 registers are compared for equality in pairs, the result
+is ANDed with ``s7_retire``, and the flag is ORed into bit 0 of the interval
+alone. The subtractions, the unsigned comparison and interval bits 1 to 19
+keep their depth, so the worst S8 path (``s7_word`` to ``sample_word[47]``)
+is not lengthened. The change was made as ECO 1 on the routed layout of
+release 1.0, and its RTL stands in ``eco/eco1/rtl.patch``. The sources of
+release 1.0 are kept as they were, so that the build reproduces that release.
+
 
 5. Latency
 ==========

@@ -26,7 +26,26 @@ set start_status {}
 foreach inst [$block getInsts] {
     dict set start_status [$inst getName] [$inst getPlacementStatus]
 }
-puts "eco: [dict size $start_status] cells in the start database"
+set start_nets {}
+foreach net [$block getNets] {
+    dict set start_nets [$net getName] 1
+}
+puts "eco: [dict size $start_status] cells and [dict size $start_nets] nets in the start database"
+
+proc legalize_new_cells {} {
+    foreach inst [$::block getInsts] {
+        if {[dict exists $::start_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $::start_status $name]} {
+            $inst setPlacementStatus [dict get $::start_status $name]
+        }
+    }
+}
 
 global_route -start_incremental
 
@@ -77,20 +96,15 @@ foreach leaf $eco_leaves {
 }
 
 # The S7 registers start the worst setup paths of release 1.0, and the cone's
-# first gates (up to three pins and an INVx3 on one register) cost such a path
-# up to 20 ps. A leaf whose setup slack at SS is under the bound therefore
-# feeds the cone through one buffer at its register. The hold-delay cell has
-# the smallest input of the buffers (0.30 fF against 0.51 for BUFx2), and its
-# slowness falls on the zero test alone, which has hundreds of ps to spare.
-set isolation_slack  100.0   ;# ps
-set isolation_buffer HB1xp67_ASAP7_75t_R
+# first gates (up to three pins, an INVx3 on one register, and wires across
+# the cone) cost such a register's paths up to 95 ps. Every leaf therefore
+# feeds the cone through one buffer at its register, which adds one pin
+# (0.51 fF) and almost no wire to the register's net, and drives the long
+# wire into the cone. The buffers keep their size in the repair below.
+set isolation_buffer BUFx2_ASAP7_75t_R
 set isolation_insts  {}
 foreach leaf $eco_leaves {
     set net [lindex $leaf 0]
-    if {[dict get $leaf_slack $net] >= $isolation_slack} {
-        dict set extended_nets [[dict get $net_map $net] getName] [dict get $net_map $net]
-        continue
-    }
     set index [dict size $isolation_insts]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $isolation_buffer] eco1_isolation_$index]
     set isolated [odb::dbNet_create $block eco1_isolated_$index]
@@ -263,23 +277,58 @@ lassign [inst_center $register] x y
 $join setLocation $x $y
 $join setPlacementStatus PLACED
 
+legalize_new_cells
+
+# ------------------------------------------------------------------------------
+# Timing of the new logic
+# ------------------------------------------------------------------------------
+
+# The cone spans 115 um from the first S7 registers to the last, and
+# synthesis sized it without wires, so its longest path misses the clock by
+# about 25 ps once placed. Repair may size and buffer the new logic alone:
+# every cell and net of the start database, and the isolation buffers, are
+# held. It aims at a margin over the flow's slack, since sign-off times the
+# routed wires.
+set cone_margin 30   ;# ps
 foreach inst [$block getInsts] {
-    if {[dict exists $start_status [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+    if {[dict exists $start_status [$inst getName]]} {
+        $inst setDoNotTouch 1
     }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_status $name]} {
-        $inst setPlacementStatus [dict get $start_status $name]
+foreach net [$block getNets] {
+    if {[dict exists $start_nets [$net getName]]} {
+        $net setDoNotTouch 1
     }
+}
+dict for {net buffer} $isolation_insts {
+    $buffer setDoNotTouch 1
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $cone_margin
+legalize_new_cells
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
 }
 connect_supplies
 
-set added [expr {[dict size $new_insts] + [dict size $isolation_insts] + 1}]
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $start_status [$inst getName]]} {
+        incr added
+    }
+}
+set repair_cells [expr {$added - [dict size $new_insts] - [dict size $isolation_insts] - 1}]
 puts "eco: $added cells added ([dict size $new_insts] of the cone,\
-    [dict size $isolation_insts] isolation buffers and the join)"
+    [dict size $isolation_insts] isolation buffers, the join and $repair_cells from repair)"
+foreach net [$block getNets] {
+    if {![dict exists $start_nets [$net getName]]} {
+        dict set new_nets [$net getName] $net
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Routing of the changed nets
