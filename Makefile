@@ -373,6 +373,16 @@ ECO1_VIEWS   := $(addprefix $(ECO1_HANDOFF)/,drs.gds drs.lef drs_ss.lib drs_tt.l
 ECO1_VIEW_SETTINGS = HANDOFF=$(ECO1_HANDOFF) HANDOFF_DB=$(ECO1_DB) HANDOFF_DEF=$(ECO1_DEF) \
   HANDOFF_V=$(ECO1_V) HANDOFF_GDS=$(ECO1_GDS)
 
+# Cells that the ECO added, over the layout of release 1.0
+ECO1_PNG := $(ECO1)/pictures/eco1_cells.png
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_DEF)
+	@mkdir -p $(ECO1)/pictures
+	python3 flow/picture_eco.py --def $(ECO1)/final/drs_unfilled.def --start $(FINAL_DEF) \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --cone $(ECO1)/cone/cone.txt --register '$(ECO1_REGISTER)' --png $(ECO1_PNG)
+	convert $(ECO1_PNG) -resize 900x -colors 64 -strip runs/r09_eco1_cells.png
+
 .PHONY: eco1-handoff eco1-handoff-commit
 eco1-handoff: $(ECO1_GDS)
 	@$(MAKE) --no-print-directory handoff $(ECO1_VIEW_SETTINGS)
@@ -384,6 +394,31 @@ eco1-handoff-commit: eco1-handoff
 	cp $(addprefix $(ECO1_HANDOFF)/,drs_ss.lib drs_tt.lib drs_ff.lib drs.sdc) handoff/eco1/
 
 # ------------------------------------------------------------------------------
+# Timing against release 1.0
+# ------------------------------------------------------------------------------
+
+# Compares the endpoint slacks of the two last whole sign-off runs, and gives
+# each endpoint that moved by more than 2 ps its cause: the changed register,
+# a start at a leaf register of the cone, a net that the ECO rewired, or
+# coupling to the new wires (extracted capacitance changed, wires unchanged).
+ECO1_TIMING := $(ECO1)/timing
+ECO1_SLACK_DIFF = python3 scripts/slack_diff.py --before build/signoff/drs --after build/signoff/drs_eco1 \
+  --leaves $(ECO1)/cone/cone.txt --endpoint '$(ECO1_REGISTER)/D'
+
+.PHONY: eco1-timing-diff
+eco1-timing-diff:
+	@mkdir -p $(ECO1_TIMING)
+	@python3 scripts/spef_diff.py build/signoff/drs/parasitics/SS.spef build/signoff/drs_eco1/parasitics/SS.spef \
+	  --bound 0.05 --out $(ECO1_TIMING)/capacitance.tsv
+	@$(ECO1_SLACK_DIFF) --write-endpoints $(ECO1_TIMING)/endpoints.all > /dev/null
+	@sort -u $(ECO1_TIMING)/endpoints.all > $(ECO1_TIMING)/endpoints.txt
+	@PATH_DB=$(ECO1_DB) PATH_SPEF=$(ECO1)/final/drs.spef PATH_ENDPOINTS=$(ECO1_TIMING)/endpoints.txt \
+	  PATH_NETS=$(ECO1_TIMING)/path_nets.tsv $(call run_backend,flow/report_path_nets.tcl,$(ECO1_TIMING)/path_nets.log)
+	@$(ECO1_SLACK_DIFF) --path-nets $(ECO1_TIMING)/path_nets.tsv --cap-diff $(ECO1_TIMING)/capacitance.tsv \
+	  --wire-changes $(ECO1)/final/nets.tsv > $(ECO1_TIMING)/slack_diff.txt
+	@sed -n '1,/^endpoints whose/p;/by cause/,$$p' $(ECO1_TIMING)/slack_diff.txt | grep -v '^endpoints whose'
+
+# ------------------------------------------------------------------------------
 # Sign-off of the ECO
 # ------------------------------------------------------------------------------
 
@@ -392,6 +427,7 @@ eco1-signoff: $(ECO1_GDS) eco1-handoff
 	status=0; \
 	$(PINNED) signoff run signoff/drs_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/drs_eco1 || status=1; \
 	$(MAKE) --no-print-directory eco1-own-checks eco1-floorplan-check || status=1; \
+	$(MAKE) --no-print-directory eco1-timing-diff eco1-picture || status=1; \
 	exit $$status
 
 # ==============================================================================
