@@ -491,3 +491,71 @@ release. Every saving is an estimate from the figures of run r08.
    1,515 ungated flops hold their value through an enable and draw 3.3 mW
    with their share of the clock network. Gating them by that enable saves
    up to about 3 mW.
+
+
+9. ECO 1 and Release 1.1
+========================
+
+Release 1.1 is release 1.0 with one functional change, made as ECO 1 on
+the routed layout of release 1.0. A valid sample whose send and ack elapsed
+times are both 0 now carries ``interval`` 1 instead of 0, so that the
+congestion-control engine never divides by 0 (*drs Delivery-Rate Sampler:
+Interface*, section 5). Every other sample and field is unchanged. The
+figures below come from run r09, the sign-off of the ECO's layout in the
+main build, whose record gives the details.
+
+9.1 What moves for the chip
+---------------------------
+
+The outline, the abstract, the pins and the supply are those of release
+1.0. The ECO's LEF and pin order equal ``handoff/drs.lef`` and
+``handoff/pins.csv`` byte for byte, and the ECO's sign-off holds them so.
+No cell of release 1.0 moved, and the clock tree, its cells, places and
+sinks, is unchanged. The new views of release 1.1 are the three timing
+models and the SDC, committed in ``handoff/eco1/``. The GDS, the netlist
+and the SPEF of release 1.1 are built by ``make eco1-handoff`` into
+``build/eco1/handoff/``, and the release record gives their sums.
+
+The timing models of both releases were compared arc by arc at a 20 ps
+transition on both pins and the specification's port load of 5 fF
+(``scripts/liberty_diff.py``). The changes are listed below.
+
+=======  =====================  ===================  ============================
+Corner   Largest arc change     Arcs over 0.5 ps     Pin capacitance changes
+=======  =====================  ===================  ============================
+SS       +0.80 ps               726 of 2,898         8 scan pins, up to +0.035 fF
+TT       +1.42 ps               2 of 2,898           the same 8 pins
+FF       +0.36 ps               0 of 2,898           the same 8 pins
+=======  =====================  ===================  ============================
+
+The arcs move because the new wires couple to the clock tree and to the
+scan nets at the ports, whose wires are unchanged. The largest changes are
+on ``scan_in`` and ``scan_out`` arcs (1.42 ps on ``scan_out[6]`` at TT), and
+every other arc moves by 0.55 ps or less. The SDC differs only in the register whose clock
+pin the port budgets refer to, which is chosen as the one nearest the mean
+clock arrival (``u_sample_queue.gen_entry[3].data[19]$_DFF_P_/CLK`` in
+release 1.1), since the arrivals moved by fractions of a picosecond.
+
+9.2 Timing and power
+--------------------
+
+The sign-off figures of both releases are listed below.
+
+==============================  ==============  ==============
+Figure                          Release 1.0     Release 1.1
+==============================  ==============  ==============
+Setup slack, SS                 +22.2 ps        +14.4 ps
+Hold slack, FF (func, shift)    +8.3 ps         +8.4 ps
+Port skew from the mean         23.0 ps         22.6 ps
+Clock insertion, SS             330.1 ps        330.7 ps
+Static IR drop, VDD             2.27%           2.27%
+Power at TT                     126.8 mW        126.8 mW
+Placed cells                    51,744          51,906
+==============================  ==============  ==============
+
+The worst setup path is the same in both releases (``s7_word[26]`` to
+``sample_word[47]``). It loses 7.8 ps because ``s7_word[26]`` is one of the
+81 registers that the zero test reads, and its output now drives one more
+pin. The latency (10 cycles) and the throughput (8.0 records per cycle) are
+unchanged. Hold at FF stays above the 5 ps that flat timing at the chip
+level needs.

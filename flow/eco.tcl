@@ -324,6 +324,7 @@ foreach inst [$block getInsts] {
 set repair_cells [expr {$added - [dict size $new_insts] - [dict size $isolation_insts] - 1}]
 puts "eco: $added cells added ([dict size $new_insts] of the cone,\
     [dict size $isolation_insts] isolation buffers, the join and $repair_cells from repair)"
+set new_nets {}
 foreach net [$block getNets] {
     if {![dict exists $start_nets [$net getName]]} {
         dict set new_nets [$net getName] $net

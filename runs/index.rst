@@ -21,4 +21,5 @@ r05     04a92c7         routed, partial     +17.5     0           +10.0     0   
 r06     136e32a         sign-off PASS       +27.1     0           +9.0      0         0      23,261        r06_signoff.rst
 r07     a09da96         sign-off PASS       +22.2     0           +8.3      0         0      22,658        r07_hold_repair.rst
 r08     f500363         sign-off PASS       +22.2     0           +8.3      0         0      22,658        r08_release.rst
+r09     42bf8b7         ECO 1, sign-off     +14.4     0           +8.4      0         0      22,673        r09_eco1.rst
 ======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================
