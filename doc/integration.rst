@@ -13,10 +13,12 @@ given in *drs Delivery-Rate Sampler: Interface*, and the design in *drs
 Delivery-Rate Sampler: Specification*. These notes give what the chip level
 needs to place, route, time and test the block.
 
-The figures below come from the release run r08, a whole sign-off of commit
-``f500363`` in a fresh clone, and from the final layout that it built
-(``build/backend/final``). The latency figures come from the testbench on
-the RTL and on the final netlist in the same run.
+Sections 1 to 8 describe release 1.0. Their figures come from the release
+run r08, a whole sign-off of commit ``f500363`` in a fresh clone, and from
+the final layout that it built (``build/backend/final``). The latency
+figures come from the testbench on the RTL and on the final netlist in the
+same run. Section 9 gives what release 1.1 (ECO 1) changes, which is little
+for the chip: the abstract, the pins and the supply stay.
 
 
 1. Views

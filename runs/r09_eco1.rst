@@ -78,7 +78,10 @@ now drives exactly one more pin, a BUFx2 placed next to it.
 3. Frozen Figures
 -----------------
 
-The figures of the frozen check and the goals are listed below.
+The frozen check compares the ECO's final DEF with the final DEF of
+release 1.0, which the layout tool writes beside its database, since the
+sign-off command reads OpenROAD's databases and not the layout tool's. The
+figures of the frozen check and the goals are listed below.
 
 ====================  ========  ===========================================================
 Figure                r09       Bound or note
