@@ -504,7 +504,8 @@ times are both 0 now carries ``interval`` 1 instead of 0, so that the
 congestion-control engine never divides by 0 (*drs Delivery-Rate Sampler:
 Interface*, section 5). Every other sample and field is unchanged. The
 figures below come from run r09, the sign-off of the ECO's layout in the
-main build, whose record gives the details.
+main build, whose record gives the details. Run r10 rebuilt the same
+layout from a fresh clone and gave the same figures.
 
 9.1 What moves for the chip
 ---------------------------
@@ -516,7 +517,9 @@ No cell of release 1.0 moved, and the clock tree, its cells, places and
 sinks, is unchanged. The new views of release 1.1 are the three timing
 models and the SDC, committed in ``handoff/eco1/``. The GDS, the netlist
 and the SPEF of release 1.1 are built by ``make eco1-handoff`` into
-``build/eco1/handoff/``, and the release record gives their sums.
+``build/eco1/handoff/``. Their sizes and SHA-256 sums are those of run r10,
+the release run of commit ``72a9d6c`` from a fresh clone, whose record
+lists them.
 
 The timing models of both releases were compared arc by arc at a 20 ps
 transition on both pins and the specification's port load of 5 fF
