@@ -23,7 +23,29 @@ to 1,580 flops, scan shift through every chain, no unknown control output
 in 200 cycles after reset, SLVT 5.54% of 51,906 cells, the clock report and
 the floorplan check.
 
-1. Cone
+1. Test
+-------
+
+The rule is tested by the directed case ``zero_interval`` (50 samples):
+both elapsed times 0 with equal ticks and with the operands a full 2^20
+ticks apart, each elapsed time 0 alone, with the other 2^k ticks apart for
+k of 1 to 19, both 0 on ranges that retire 4, 8 and 16 records, and ranges
+on a closed, a never opened and a freshly scrubbed segment, which stay
+invalid with interval 0. Seven of its samples take the new rule. ``make
+eco1-bench- self-test`` runs it on both RTLs, and on the RTL of release 1.0
+it fails at the first of them::
+
+    eco1 bench: zero_interval on the patched RTL passes as expected
+    eco1 bench: zero_interval on the RTL of release 1.0 fails as expected:
+    BENCH FAIL edge 129 (115.126 ns): sample 0 (expected word 0) differs
+
+No case of release 1.0 changes under the new rule: every regenerated
+``.stim`` and ``.exp`` file equals the committed one. On the patched copy
+the sign-off command found the bench passing (11 runs), coverage at 99.3%
+of lines and 99.3% of branches, and 30 of 30 mutants and 20 of 20 control
+mutants caught, so no test had to be improved.
+
+2. Cone
 -------
 
 The patched RTL was synthesised with the release's synthesis script. Its
@@ -45,7 +67,7 @@ and the old data net keeps its driver. No gate was left dead (the sweep
 found none). The equivalence check then proved the changed layout equal to
 the new netlist, and the rtl check equal to the patched RTL.
 
-2. Attempts
+3. Attempts
 -----------
 
 Four layouts were built, each from the same start database. The first two
@@ -75,7 +97,7 @@ repair could size, rebuild and buffer only the cone's own logic. It rebuilt
 31 of its cones and ended 40 cells below the copied cone. Each leaf register
 now drives exactly one more pin, a BUFx2 placed next to it.
 
-3. Frozen Figures
+4. Frozen Figures
 -----------------
 
 The frozen check compares the ECO's final DEF with the final DEF of
@@ -101,7 +123,7 @@ The five neighbours are ``_15177_``, ``_21966_``, ``_26677_``, ``net2617`` and
 leaf nets and the old data net of ``sample_word[46]`` changed pins. The
 kept pins, pin order, outline, placement and clock tree passed.
 
-4. Timing Before and After
+5. Timing Before and After
 --------------------------
 
 The worst slacks of both sign-off runs (r08 for release 1.0, r09 here)
@@ -150,7 +172,7 @@ wires and pins and rose from 8.64 to 10.21 fF. The full list is
 ``build/eco1/timing/slack_diff.txt``. The picture ``r09_eco1_cells.png``
 shows the added cells over the layout of release 1.0.
 
-5. Not Checked
+6. Not Checked
 --------------
 
 The router moved five neighbours, and the new wires couple to unchanged
