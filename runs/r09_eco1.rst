@@ -32,7 +32,7 @@ ticks apart, each elapsed time 0 alone, with the other 2^k ticks apart for
 k of 1 to 19, both 0 on ranges that retire 4, 8 and 16 records, and ranges
 on a closed, a never opened and a freshly scrubbed segment, which stay
 invalid with interval 0. Seven of its samples take the new rule. ``make
-eco1-bench- self-test`` runs it on both RTLs, and on the RTL of release 1.0
+eco1-bench-self-test`` runs it on both RTLs, and on the RTL of release 1.0
 it fails at the first of them::
 
     eco1 bench: zero_interval on the patched RTL passes as expected
