@@ -141,6 +141,8 @@ func    FF      setup   +240.6     +240.7
 func    FF      hold    +8.3       +8.4
 shift   SS      setup   +5,516.3   +5,516.5
 shift   SS      hold    +28.6      +29.1
+shift   TT      setup   +5,653.0   +5,652.6
+shift   TT      hold    +25.4      +25.4
 shift   FF      setup   +5,728.0   +5,728.1
 shift   FF      hold    +8.3       +8.4
 ======  ======  ======  =========  ========
@@ -166,7 +168,23 @@ unchanged and its extracted capacitance up by at most 1.9 fF
 The changed endpoint                                            12     -37.0 ps  +38.6 ps
 ==============================================================  =====  ========  ========
 
-No moved endpoint was left without a cause. An example of coupling is
+No moved endpoint was left without a cause. The moved endpoints with the
+least slack after the ECO, in func, are listed below (shift gives the same
+setup endpoints at SS).
+
+=====  ======  ======  =====================================  =========================  ===========================
+Side   Corner  Change  After                                  Start                      Cause
+=====  ======  ======  =====================================  =========================  ===========================
+setup  SS      -7.8    +14.4 ``sample_word[47]/D``            ``s7_word[26]``            leaf register
+setup  SS      -37.0   +16.8 ``sample_word[46]/D``            ``s7_word[26]``            changed endpoint
+setup  SS      -7.9    +41.5 ``sample_word[49]/D``            ``s7_word[26]``            leaf register
+setup  SS      -9.0    +535.5 ``s7_newest[43]/D``             ``out_newest[43]``         coupling, ``_18350_``
+hold   FF      +2.2    +18.0 ``s7_newest[82]/SI``             ``s7_newest[80]``          leaf register
+hold   FF      +2.6    +22.3 ``s7_newest[8]/SI``              ``s7_newest[7]``           leaf register
+=====  ======  ======  =====================================  =========================  ===========================
+
+The scan inputs gain hold because the leaf register that feeds them is
+slower by the added pin. An example of coupling is
 ``s7_newest[43]/D`` (-9.0 ps at SS), whose path net ``_18350_`` kept its
 wires and pins and rose from 8.64 to 10.21 fF. The full list is
 ``build/eco1/timing/slack_diff.txt``. The picture ``r09_eco1_cells.png``
