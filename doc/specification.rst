@@ -851,10 +851,92 @@ tied low. Scan insertion after synthesis connects ``scan_in`` and drives
 ``scan_out`` from the chains.
 
 Clock gates (``ICGx*_ASAP7_75t_*``) are instantiated behind the wrapper
-``drs_clock_gate`` on the data registers of pipeline stages that hold a
-valid bit, enabled by that valid bit. ``scan_en`` is their test enable.
-Reset registers are either ungated or carry the reset in the gate enable,
-so that they see their clearing edges.
+``drs_clock_gate``. ``scan_en`` is the test enable of every gate, so every
+gate is open in ``shift``. A gate whose registers are cleared by reset has
+``reset`` (the last stage of the reset tree) in its enable, so that those
+registers see their clearing edges. Every enable is driven from
+reset-cleared state, so no enable is unknown after reset.
+
+The gates are listed below. ``b`` is a bank (0 to 7), ``g`` a group of 16
+connection numbers (0 to 15, connections 16g to 16g + 15), and ``e`` an
+entry of a queue. Release 1.2 added the gates marked 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 30 6
+
+   * - Gate
+     - Clocked registers
+     - Enable
+     - Since
+   * - ``u_bank_arbiter.gen_bank[b].u_macro_gate``
+     - clock pins of the bank's two macros ``u_low`` and ``u_high``
+     - the bank's macro enable, the ``ce_in`` of both macros (walk read,
+       append write or scrub write)
+     - 1.2
+   * - ``u_bank_arbiter.gen_bank[b].u_gate``
+     - S3 bank read registers ``s3_row``, ``s3_syndrome``, ``s3_parity``
+     - ``s2_read[b]``, the bank was read at S2
+     - 1.0
+   * - ``u_read_lanes.u_lane_gate``
+     - S4 lane registers
+     - ``s3_walk``
+     - 1.0
+   * - ``u_reduction.u_pair_gate``
+     - S5 pair registers (``pair_bytes`` to ``pair_newest``, ``pair_first``,
+       ``pair_sideband``)
+     - ``in_valid``, a walk cycle at S4
+     - 1.2
+   * - ``u_reduction.u_total_gate``
+     - S6 range totals (``out_bytes`` to ``out_any``)
+     - ``pair_valid``
+     - 1.2
+   * - ``u_reduction.u_newest_gate``
+     - S6 newest record ``out_newest``
+     - ``pair_valid`` and a record retired in the cycle
+     - 1.2
+   * - ``u_sample_arith.u_s7_gate``
+     - S7 data registers
+     - ``s6_valid``
+     - 1.0
+   * - ``u_sample_arith.u_s8_gate``
+     - S8 sample word
+     - ``s7_sample``
+     - 1.0
+   * - ``u_sample_arith.u_conn_state.gen_location[g].u_gate``
+     - location table entries of group ``g``
+     - ``reset``, or a state write to a connection of group ``g``
+     - 1.2
+   * - ``u_segment_table.gen_group[g].u_gate``
+     - valid and placement bits of the entries of group ``g``
+     - ``reset``, or a segment write (open, move or close) to a connection of
+       group ``g``
+     - 1.2
+   * - ``u_append.gen_entry[e].u_gate``
+     - pending-write queue entry ``e``
+     - a write to entry ``e``
+     - 1.0
+   * - ``u_append.u_head_gate``
+     - pending-write queue head
+     - a head load or clear
+     - 1.0
+   * - ``u_sample_queue.gen_entry[e].u_gate``
+     - output queue entry ``e``
+     - a push into entry ``e``
+     - 1.0
+   * - ``u_sample_queue.u_next_gate``
+     - output queue next register
+     - ``next_load``
+     - 1.0
+
+Outside reset and with ``scan_en`` low, a bank macro has a clock edge in
+exactly the cycles in which its ``ce_in`` is high, and every gated register
+changes only in cycles in which its gate's enable is high. The
+connection-state macros are not gated and have an edge in every cycle. The
+registers left on the ungated clock are the transmit bus stages, which take
+a new word in every cycle, the port buffers, whose entries sample the pins
+in every cycle to keep ``in_valid`` off their load enables, the valid and
+control bits of the pipeline, and the output queue head.
 
 
 16. Timing Budgets

@@ -188,6 +188,7 @@ module drs
   drs_segment_table u_segment_table (
     .clk          (clk),
     .reset        (reset),
+    .scan_en      (scan_en),
     .ack_conn     (ack_lookup_conn),
     .ack_entry    (ack_lookup_entry),
     .send_conn    (send_lookup_conn),
@@ -300,6 +301,7 @@ module drs
   ) u_reduction (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
     .in_valid           (s4_walk),
     .in_first           (s4_first),
     .lane_retired       (s4_retired),

@@ -83,6 +83,8 @@ module drs_bank_arbiter (
   end
 
   for (genvar b = 0; b < 8; b++) begin : gen_bank
+    logic         macro_enable;
+    logic         macro_clk;
     logic [63:0]  low_data;
     logic [63:0]  high_data;
     logic [127:0] read_row;
@@ -93,9 +95,20 @@ module drs_bank_arbiter (
     logic [6:0]   s3_syndrome;
     logic         s3_parity;
 
+    assign macro_enable = read_enable[b] || write_enable[b];
+
+    // The macro views charge the clock pin on every edge, enabled or not, so
+    // each bank's pair is clocked only in cycles that access it.
+    drs_clock_gate u_macro_gate (
+      .clk         (clk),
+      .enable      (macro_enable),
+      .test_enable (scan_en),
+      .gated_clk   (macro_clk)
+    );
+
     drs_sram_256x64 u_low (
-      .clk        (clk),
-      .enable     (read_enable[b] || write_enable[b]),
+      .clk        (macro_clk),
+      .enable     (macro_enable),
       .write      (write_enable[b]),
       .address    (bank_address[b]),
       .write_data (write_data[63:0]),
@@ -103,8 +116,8 @@ module drs_bank_arbiter (
     );
 
     drs_sram_256x64 u_high (
-      .clk        (clk),
-      .enable     (read_enable[b] || write_enable[b]),
+      .clk        (macro_clk),
+      .enable     (macro_enable),
       .write      (write_enable[b]),
       .address    (bank_address[b]),
       .write_data (write_data[127:64]),

@@ -6,6 +6,7 @@
 module drs_conn_state (
   input  logic         clk,
   input  logic         reset,
+  input  logic         scan_en,
   input  logic         read_enable,
   input  logic [7:0]   read_conn,
   output logic [127:0] read_word,
@@ -27,12 +28,31 @@ module drs_conn_state (
   assign read_copy  = location[read_conn];
   assign write_copy = read_enable && !read_copy;
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      location <= '0;
-    end else if (write_enable) begin
-      location[write_conn] <= write_copy;
+  // Each group of 16 entries is clocked when one of them is written. Reset
+  // clears the table through the same clock, so reset opens every gate.
+  for (genvar g = 0; g < 16; g++) begin : gen_location
+    logic        group_write;
+    logic        group_clk;
+    logic [15:0] group_location;
+
+    assign group_write = write_enable && (write_conn[7:4] == 4'(g));
+
+    drs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (reset || group_write),
+      .test_enable (scan_en),
+      .gated_clk   (group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (reset) begin
+        group_location <= '0;
+      end else if (group_write) begin
+        group_location[write_conn[3:0]] <= write_copy;
+      end
     end
+
+    assign location[g*16 +: 16] = group_location;
   end
 
   // --------------------------------------------------------------------------

@@ -9,6 +9,7 @@ module drs_reduction #(
 ) (
   input  logic                 clk,
   input  logic                 reset,
+  input  logic                 scan_en,
   input  logic                 in_valid,
   input  logic                 in_first,
   input  logic [LANES-1:0]     lane_retired,
@@ -71,7 +72,18 @@ module drs_reduction #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The pair registers load only on walk cycles. Every later use of them
+  // is qualified by pair_valid.
+  logic pair_clk;
+
+  drs_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     pair_first    <= in_first;
     pair_sideband <= in_sideband;
   end
@@ -86,7 +98,7 @@ module drs_reduction #(
     assign low_size  = retired[LOW]  ? record[LOW*RECORD+20 +: 14]  : 14'd0;
     assign high_size = retired[HIGH] ? record[HIGH*RECORD+20 +: 14] : 14'd0;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge pair_clk) begin
       pair_bytes[pair]         <= {1'b0, low_size} + {1'b0, high_size};
       pair_retired[pair]       <= {1'b0, retired[LOW]} + {1'b0, retired[HIGH]};
       pair_mismatched[pair]    <= {1'b0, mismatched[LOW]} + {1'b0, mismatched[HIGH]};
@@ -211,7 +223,24 @@ module drs_reduction #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic total_clk;
+  logic newest_clk;
+
+  drs_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (pair_valid),
+    .test_enable (scan_en),
+    .gated_clk   (total_clk)
+  );
+
+  drs_clock_gate u_newest_gate (
+    .clk         (clk),
+    .enable      (pair_valid && cycle_any),
+    .test_enable (scan_en),
+    .gated_clk   (newest_clk)
+  );
+
+  always_ff @(posedge total_clk) begin
     if (pair_valid) begin
       out_bytes         <= carry_bytes + 26'(cycle_bytes);
       out_retired       <= carry_retired + 12'(cycle_retired);
@@ -219,10 +248,16 @@ module drs_reduction #(
       out_corrected     <= corrected_sum[4] ? 4'd15 : corrected_sum[3:0];
       out_uncorrectable <= uncorrectable_sum[4] ? 4'd15 : uncorrectable_sum[3:0];
       out_any           <= carry_any || cycle_any;
-      if (cycle_any) begin
-        out_newest <= cycle_newest;
-      end
     end
+  end
+
+  always_ff @(posedge newest_clk) begin
+    if (pair_valid && cycle_any) begin
+      out_newest <= cycle_newest;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     out_sideband <= pair_sideband;
   end
 
