@@ -59,6 +59,8 @@
       "+test=config",
       "+test=review",
       "+test=hazards",
+      "+test=zero_interval",
+      "+test=reset_stale",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=backpressure"

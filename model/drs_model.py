@@ -304,7 +304,9 @@ class Model:
         sample.app_limited = newest.app_limited
         sample.round_start = int(round_start)
         sample.delivered = (state.delivered - newest.delivered) & DELIVERED_MASK
-        sample.interval = max(send_elapsed, sample.ack_elapsed)
+        # The rate divides by the interval, so from release 1.1 on both elapsed
+        # times at 0 give an interval of 1.
+        sample.interval = max(send_elapsed, sample.ack_elapsed, 1)
         sample.lost = (state.lost - newest.lost) & LOST_MASK
         sample.round_count = state.round_count
         sample.retired = len(retired)

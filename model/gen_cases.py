@@ -894,6 +894,167 @@ def hazards():
     return case
 
 
+def zero_interval():
+    case = Case("zero_interval")
+
+    # 1: one record acknowledged at its send time
+    case.ack(open_word(5, 0, 0, 100))
+    case.packet(5, 0, 1000, time=110, restart=1)
+    case.range(5, 0, 1, time=110)
+
+    # 2: equal ticks at both ends of the tick range
+    conn = 6
+    case.open(conn, 1, 0)
+    case.packet(conn, 0, 1500, time=TIME_MASK, restart=1)
+    case.packet(conn, 1, 1500, time=0, restart=1)
+    case.range(conn, 0, 1, time=TIME_MASK)
+    case.range(conn, 1, 1, time=0)
+
+    # 3: a full 2^20 ticks apart, across the tick wrap
+    conn = 7
+    case.open(conn, 2, 0)
+    start = (1 << 20) - 20
+    case.packet(conn, 0, 900, time=start, restart=1)
+    case.range(conn, 0, 1, time=start + 50)
+    case.packet(conn, 1, 900, time=start + (1 << 20))
+    case.range(conn, 1, 1, time=start + 50 + (1 << 20))
+
+    # 4: send_elapsed 0 alone, ack times one bit apart
+    conn = 8
+    case.open(conn, 8, 3)
+    sent = 0xA5A5A
+    for bit in range(1, 20):
+        case.packet(conn, bit, 1000 + bit, time=sent, restart=1)
+    for bit in range(1, 20):
+        case.range(conn, bit, 1, time=sent ^ 1 << bit)
+
+    # 5: ack_elapsed 0 alone, send times one bit apart
+    conn = 9
+    case.open(conn, 16, 3)
+    first = 0x5A5A5
+    case.packet(conn, 0, 700, time=first, restart=1)
+    for bit in range(1, 20):
+        case.packet(conn, bit, 700 + bit, time=first ^ 1 << bit)
+    for bit in range(1, 20):
+        case.range(conn, bit, 1, time=first)
+
+    # 6: ranges of several records
+    conn = 10
+    case.open(conn, 4, 1)
+    for pn, gap in enumerate((0, 10, 20, 30)):
+        case.packet(conn, pn, 1200 + pn, time=3000 + gap, restart=int(gap in (0, 30)))
+    case.range(conn, 0, 4, time=3030)
+
+    # P the last of 16
+    for pn in range(16, 32):
+        case.packet(conn, pn, 400 + pn, time=5000 + 7 * pn, restart=int(pn in (16, 31)))
+    case.range(conn, 16, 16, time=5000 + 7 * 31)
+
+    # P ahead of four mismatched records
+    for pn in range(32, 40):
+        case.packet(conn, pn, 600 + pn, time=7000 + pn, restart=int(pn in (32, 39)))
+    case.range(conn, 32, 12, time=7039)
+
+    # an older record with both elapsed times 0 is not P
+    case.packet(conn, 44, 800, time=9000, restart=1)
+    case.packet(conn, 45, 801, time=9006)
+    case.range(conn, 44, 2, time=9000)
+
+    # 7: no sample with valid 0 takes the rule
+    case.close(5)
+    case.range(5, 0, 1, time=110)
+    case.range(200, 0, 1, time=0)
+    case.ack(open_word(11, 32, 0, 0))
+    case.range(11, 0, 8, time=0)
+    case.drain()
+    return case
+
+
+def reset_stale():
+    case = Case("reset_stale", seed=17)
+    layout = [(3, 0, 4), (17, 16, 3), (100, 24, 3), (250, 32, 2)]
+    flows = []
+    for conn, base, size_code in layout:
+        case.open(conn, base, size_code)
+        flows.append(Flow(conn, base, size_code, case.random.randint(0, 65535)))
+    by_conn = {flow.conn: flow for flow in flows}
+    traffic = Traffic(case, flows)
+
+    def place(flow, base, size_code):
+        flow.base, flow.size_code, flow.capacity = base, size_code, 8 << size_code
+        case.open(flow.conn, base, size_code)
+
+    def reset_in_traffic(length):
+        """Packets in flight at a reset behind back-to-back ranges and sends."""
+        for flow in flows:
+            traffic.acknowledge(flow, 4)
+            traffic.send(flow)
+        in_flight = {flow.conn: list(flow.in_flight) for flow in flows}
+        case.reset(length)
+        for flow in flows:
+            flow.in_flight.clear()
+        return in_flight
+
+    def send_closed(flow, size):
+        case.packet(flow.conn, flow.next_pn, size)
+        case.range(flow.conn, flow.next_pn, 1)
+        flow.next_pn = (flow.next_pn + 1) & 0xFFFF
+
+    def probe_closed(in_flight, loss_conn):
+        for flow in flows:
+            case.packet(flow.conn, flow.next_pn, 1000)
+            case.range(flow.conn, in_flight[flow.conn][0], 4)
+        case.loss(loss_conn, 2)
+        for flow in flows:
+            case.range(flow.conn, flow.next_pn, 1)
+            case.range(flow.conn, in_flight[flow.conn][-1], 1)
+
+    def reopen(flow, base, size_code, in_flight):
+        place(flow, base, size_code)
+        old = in_flight[flow.conn]
+        case.range(flow.conn, old[0], len(old))
+        for _ in range(4):
+            traffic.send(flow)
+        # Four packets from before the reset and the four sent after the open
+        case.wait(APPEND_DISTANCE)
+        case.range(flow.conn, flow.next_pn - 8, 8)
+        flow.in_flight.clear()
+
+    def resume(flow, steps, closed):
+        traffic.flows = [flow]
+        for step in range(steps):
+            traffic.step(limit=8)
+            if step % 30 == 29:
+                send_closed(closed[step // 30 % len(closed)], 700)
+        traffic.settle_all()
+        traffic.flows = flows
+
+    # traffic in four groups of 16 connections
+    for _ in range(300):
+        traffic.step(limit=8)
+
+    # minimum reset, then 100 reopened in place
+    in_flight = reset_in_traffic(4)
+    probe_closed(in_flight, 250)
+    reopen(by_conn[100], 24, 3, in_flight)
+    resume(by_conn[100], 150, [by_conn[3], by_conn[17], by_conn[250]])
+
+    # all four open again, 250 elsewhere
+    place(by_conn[3], 0, 4)
+    place(by_conn[17], 16, 3)
+    place(by_conn[250], 36, 2)
+    for _ in range(300):
+        traffic.step(limit=8)
+
+    # longer reset, then 17 reopened elsewhere
+    in_flight = reset_in_traffic(7)
+    probe_closed(in_flight, 3)
+    reopen(by_conn[17], 40, 3, in_flight)
+    resume(by_conn[17], 150, [by_conn[3], by_conn[100], by_conn[250]])
+    case.drain()
+    return case
+
+
 def random_case():
     case = Case("random", seed=2024)
     rng = case.random
@@ -1017,6 +1178,8 @@ CASES = {
     "config": config,
     "review": review,
     "hazards": hazards,
+    "zero_interval": zero_interval,
+    "reset_stale": reset_stale,
     "random": random_case,
 }
 
@@ -1039,7 +1202,7 @@ def main():
         case = build(name, options.lanes)
         case.write(options.out)
         samples = sum(1 for word in case.exp if word >> 160 == TAG_SAMPLE)
-        print(f"{name:10s} {len(case.stim):6d} lines {samples:6d} samples "
+        print(f"{name:13s} {len(case.stim):6d} lines {samples:6d} samples "
               f"{case.cycles():7d} cycles (estimate)")
 
 

@@ -210,6 +210,65 @@ class TimingTest(unittest.TestCase):
         self.assertEqual([s["sequence"] for s in samples], [0, 1, 2, 3])
 
 
+class IntervalTest(unittest.TestCase):
+    def sample(self, send_time, ack_time, restart=1, history=()):
+        """Sample of pn 0, after a send and a range for each history pair."""
+        model = Model()
+        items = ack(open_word(4, 0, 1, 0))
+        for pn, (sent, acked) in enumerate(history, 1):
+            items += sends(4, [pn], 300, sent, restart=int(pn == 1))
+            items += ack(range_word(4, pn, 1, acked))
+        items += sends(4, [0], 1000, send_time, restart=restart)
+        return run(model, items + ack(range_word(4, 0, 1, ack_time)))[-1]
+
+    def test_both_zero(self):
+        model = Model()
+        run(model, ack(open_word(5, 0, 0, 100)) + sends(5, [0], 1000, 110, restart=1)
+            + sends(5, [1], 500, 120))
+        word = model.ack_item(range_word(5, 0, 1, 110))
+        self.assertEqual(word, 0x000000000101000000000000000040003E850005)
+        release_1_0 = Sample(conn=5, sequence=0, valid=1, round_start=1, delivered=1000,
+                             round_count=1, retired=1).pack()
+        self.assertEqual(word ^ 1 << 46, release_1_0)
+
+    def test_send_elapsed_zero_alone(self):
+        sample = self.sample(5000, 5002)
+        self.assertEqual((sample["interval"], sample["ack_elapsed"]), (2, 2))
+        self.assertEqual(self.sample(5000, 5001)["interval"], 1)
+
+    def test_ack_elapsed_zero_alone(self):
+        sample = self.sample(5002, 5000, restart=0, history=[(5000, 5000)])
+        self.assertEqual((sample["interval"], sample["ack_elapsed"]), (2, 0))
+        sample = self.sample(4998, 5000, restart=0, history=[(5000, 5000)])
+        self.assertEqual(sample["interval"], (1 << 20) - 2)
+
+    def test_wrap_around(self):
+        start = (1 << 20) - 20
+        sample = self.sample(start + (1 << 20), start + 50 + (1 << 20), restart=0,
+                             history=[(start, start + 50)])
+        self.assertEqual((sample["interval"], sample["ack_elapsed"]), (1, 0))
+        self.assertEqual(sample["delivered"], 1000)
+
+    def test_newest_record_decides(self):
+        model = Model()
+        items = ack(open_word(3, 0, 1, 0))
+        items += sends(3, [0], 100, 900, restart=1) + sends(3, [1], 100, 906)
+        items += sends(3, [2], 100, 950, restart=1)
+        samples = run(model, items + ack(range_word(3, 0, 2, 900)) + ack(range_word(3, 2, 3, 950)))
+        self.assertEqual([s["interval"] for s in samples], [6, 1])
+        self.assertEqual([(s["retired"], s["mismatched"]) for s in samples], [(2, 0), (1, 2)])
+
+    def test_not_valid(self):
+        model = Model()
+        run(model, ack(open_word(5, 0, 0, 0)) + sends(5, [0], 1000, 0, restart=1))
+        words = [model.ack_item(range_word(5, 8, 1, 0))]
+        run(model, ack(close_word(5, 0)))
+        words += [model.ack_item(range_word(5, 0, 1, 0)), model.ack_item(range_word(77, 0, 1, 0))]
+        for word in words:
+            self.assertEqual(unpack_sample(word)["valid"], 0)
+            self.assertEqual(word >> 17 & (1 << 95) - 1, 0)
+
+
 # ------------------------------------------------------------------------------
 # Model: store, configuration, reset
 # ------------------------------------------------------------------------------
@@ -326,14 +385,14 @@ class VectorTest(unittest.TestCase):
             self.generate(second)
             names = sorted(os.listdir(first))
             self.assertEqual(names, sorted(os.listdir(second)))
-            self.assertEqual(len(names), 16)
+            self.assertEqual(len(names), 2 * len(gen_cases.CASES))
             match, mismatch, errors = filecmp.cmpfiles(first, second, names, shallow=False)
             self.assertEqual((mismatch, errors), ([], []))
 
     def test_committed_vectors_replay(self):
         folder = os.path.join(HERE, "..", "tests", "cases")
         names = [name[:-5] for name in os.listdir(folder) if name.endswith(".stim")]
-        self.assertTrue(names)
+        self.assertEqual(sorted(names), sorted(gen_cases.CASES))
         for name in names:
             with open(os.path.join(folder, name + ".stim")) as handle:
                 stim = [int(line, 16) for line in handle]
@@ -456,6 +515,17 @@ class UncorrectedBank(Model):
             drs_model.decode = original
 
 
+class KeptSegments(Model):
+    """Model whose reset leaves segments, rows and state words as they were."""
+
+    def reset(self):
+        if not hasattr(self, "segments"):
+            return super().reset()
+        kept = self.segments, self.rows, self.states
+        super().reset()
+        self.segments, self.rows, self.states = kept
+
+
 class CoverageTest(unittest.TestCase):
     def test_distinct_size(self):
         sizes = {gen_cases.distinct_size(number) for number in range(16384)}
@@ -492,6 +562,14 @@ class CoverageTest(unittest.TestCase):
             for reads_only in (False, True):
                 faulty = replay(StuckIndexBit(bit, reads_only), stim)
                 self.assertNotEqual(faulty, expected, (bit, reads_only))
+
+    def test_kept_segments_change_reset_stale_samples(self):
+        stim = gen_cases.reset_stale().stim
+        expected = replay(Model(), stim)
+        faulty = replay(KeptSegments(), stim)
+        self.assertEqual(len(faulty), len(expected))
+        changed = {word & 0xFF for word, other in zip(expected, faulty) if word != other}
+        self.assertLessEqual({3, 17, 100, 250}, changed)
 
 
 if __name__ == "__main__":
