@@ -134,6 +134,7 @@ own-checks-self-test:
 	  --work $(CHECKS)/scan_self_test --simulator '$(GATE_SIM)'
 	python3 scripts/xprop.py --self-test --models $(STDCELL_MODELS) \
 	  --work $(CHECKS)/xprop_self_test --simulator '$(GATE_SIM)'
+	python3 scripts/gating_summary.py --self-test
 
 # ------------------------------------------------------------------------------
 # Hold buffers by class

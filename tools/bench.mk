@@ -1,6 +1,6 @@
 # ==============================================================================
 # bench.mk
-# Self-test of the testbench's figure bounds
+# Self-tests of the testbench's bounds and gating checker
 # ==============================================================================
 
 # The latency run fails when a start bank's worst latency exceeds the bound
@@ -66,4 +66,80 @@ bench-bounds-self-test:
 	$(call bench_bounds_run,workload-bound-8.5,+test=workload +throughput_bound=8.5,fail,$(BENCH_THROUGHPUT_MESSAGE)) || status=1; \
 	if [ $$status -eq 0 ]; then echo "bench-bounds: all four runs behave as expected"; \
 	else echo "bench-bounds: FAILED, logs in $(BENCH_BOUNDS_OUT)"; fi; \
+	exit $$status
+
+# ==============================================================================
+# Clock-gating checker
+# ==============================================================================
+
+# tb/drs_gating_check.sv binds assertions on every clock gate into the design.
+# Sign-off's bench may not reach inside the design, so the checker runs here:
+# gating-check runs every bench run of design.json with it, and each must end
+# in BENCH PASS with the checker's summary and no error. The self-test runs the latency case three times in the simulator with the
+# checker: as it is, which must pass and print the checker's summary, and with
+# the ENA pin of bank 0's macro gate held at 1 and at 0 (+gating_force=on,
+# +gating_force=off), which must both fail with the checker's message for a
+# bank 0 macro.
+
+BENCH_GATING_DIR     ?= $(BENCH_ROOT)/build/gating-self-test
+BENCH_GATING_OUT      = $(abspath $(BENCH_GATING_DIR))
+BENCH_GATING_CHECKER := tb/drs_gating_check.sv
+BENCH_GATING_CASE    := +test=latency
+BENCH_GATING_SIM      = $(SIM_TOOL) sim -f $(BENCH_GATING_OUT)/files.f --top drs_tb --timescale $(BENCH_TIMESCALE)
+
+BENCH_GATING_SUMMARY := ^GATING CHECK:
+BENCH_GATING_MESSAGE := gating check: bank macro u_bank_arbiter.gen_bank\[0\]\.
+
+# One run from the repository root. $(1) name, $(2) plusargs, $(3) pass or
+# fail. The simulator prints each $error on a line starting with ERROR and
+# then exits with 1.
+define bench_gating_run
+( log=$(BENCH_GATING_OUT)/$(1).log; rc=0; \
+  cd $(BENCH_ROOT) && $(BENCH_GATING_SIM) $(2) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 || rc=$$?; \
+  banks=$$(grep -E '$(BENCH_GATING_SUMMARY)' $$log | sed -E 's/^GATING CHECK: ([^;]*);.*/\1/'); \
+  messages=$$(grep -c '$(BENCH_GATING_MESSAGE)' $$log || true); \
+  if [ "$(3)" = pass ]; then \
+    if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q -E '^ERROR|BENCH FAIL' $$log \
+       && [ -n "$$banks" ]; then \
+      verdict="passes as expected ($$banks)"; ok=1; else verdict="FAILS, but must pass (exit $$rc)"; ok=0; fi; \
+  else \
+    if [ $$rc -ne 0 ] && grep -q -E '^ERROR.*$(BENCH_GATING_MESSAGE)' $$log; then \
+      verdict="fails as expected (exit $$rc, $$messages bank 0 macro messages)"; ok=1; \
+    else verdict="does not fail with the checker's bank 0 message, but must (exit $$rc)"; ok=0; fi; \
+  fi; \
+  echo "gating-self-test: $(1) ($(2)): $$verdict" | tee -a $(BENCH_GATING_OUT)/summary.txt; \
+  [ $$ok -eq 1 ] || { grep -E '^ERROR|BENCH FAIL|FATAL' $$log | head -n 12; exit 1; } )
+endef
+
+.PHONY: gating-self-test
+gating-self-test:
+	@mkdir -p $(BENCH_GATING_OUT)
+	@rm -f $(BENCH_GATING_OUT)/summary.txt $(BENCH_GATING_OUT)/*.log
+	@{ printf '%s\n' $(filter-out $(BENCH_GATING_CHECKER),$(BENCH_FILES)) $(BENCH_GATING_CHECKER); echo "-v $(BENCH_CELLS)"; } > $(BENCH_GATING_OUT)/files.f
+	@status=0; \
+	$(call bench_gating_run,plain,$(BENCH_GATING_CASE),pass) || status=1; \
+	$(call bench_gating_run,forced-on,$(BENCH_GATING_CASE) +gating_force=on,fail) || status=1; \
+	$(call bench_gating_run,forced-off,$(BENCH_GATING_CASE) +gating_force=off,fail) || status=1; \
+	if [ $$status -eq 0 ]; then echo "gating-self-test: all three runs behave as expected"; \
+	else echo "gating-self-test: FAILED, logs in $(BENCH_GATING_OUT)"; fi; \
+	exit $$status
+
+.PHONY: gating-check
+gating-check:
+	@mkdir -p $(BENCH_GATING_OUT)/runs
+	@rm -f $(BENCH_GATING_OUT)/runs/*
+	@{ printf '%s\n' $(filter-out $(BENCH_GATING_CHECKER),$(BENCH_FILES)) $(BENCH_GATING_CHECKER); echo "-v $(BENCH_CELLS)"; } > $(BENCH_GATING_OUT)/files.f
+	@cd $(BENCH_ROOT) && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(BENCH_GATING_OUT)/runs/plusargs.txt
+	@status=0; count=0; \
+	while read -r plusargs; do \
+	  count=$$((count + 1)); log=$(BENCH_GATING_OUT)/runs/run_$$count.log; rc=0; \
+	  ( cd $(BENCH_ROOT) && $(BENCH_GATING_SIM) $$plusargs +period_ns=$(BENCH_PERIOD_NS) ) > $$log 2>&1 || rc=$$?; \
+	  summary=$$(grep -E '$(BENCH_GATING_SUMMARY)' $$log | cut -c1-80); \
+	  if [ $$rc -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q -E '^ERROR|BENCH FAIL' $$log \
+	     && [ -n "$$summary" ]; then echo "gating-check: $$plusargs: passes ($$summary)"; \
+	  else echo "gating-check: $$plusargs: FAILS (exit $$rc)"; grep -E '^ERROR|BENCH FAIL' $$log | head -n 6; status=1; fi; \
+	done < $(BENCH_GATING_OUT)/runs/plusargs.txt; \
+	if [ $$count -eq 0 ]; then echo "gating-check: no bench run found"; status=1; fi; \
+	echo "gating-check: $$count runs, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status

@@ -3,7 +3,7 @@
 # Tool command lines of the ECO stages
 # ==============================================================================
 
-# The root Makefile sets ECO1, ECO1_SRC, ECO1_RTL and the ECO's final paths,
+# The root Makefile sets ECO_DIR, ECO_RTL, ECO_CONE and the ECO's final paths,
 # then includes this file after backend.mk and handoff.mk.
 
 # ------------------------------------------------------------------------------
@@ -11,37 +11,29 @@
 # ------------------------------------------------------------------------------
 
 # The release's synthesis script and settings, on the patched copy
-ECO1_SYNTH_ENV = \
+ECO_SYNTH_ENV = \
   SYNTH_LIBS="$(call liberty_ss,$(SYNTH_VT)) $(MACRO_LIBS)" \
   SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
   SYNTH_DONT_USE="$(DONT_USE)" \
-  SYNTH_RTL="$(ECO1_RTL)" \
+  SYNTH_RTL="$(ECO_RTL)" \
   SYNTH_SDC="$(SDC)" \
   SYNTH_PARAMS="LANES=$(LANES)" \
-  SYNTH_OUT="$(ECO1)/synth" \
+  SYNTH_OUT="$(ECO_DIR)/synth" \
   SYNTH_THREADS="$(THREADS)"
 
-run_eco1_synth = start=$$(date +%s) && $(ECO1_SYNTH_ENV) $(PINNED) $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl \
-  > $(ECO1)/synth/synth.log 2>&1 && echo "eco1 synthesis: $$(( $$(date +%s) - start )) s"
+run_eco_synth = start=$$(date +%s) && $(ECO_SYNTH_ENV) $(PINNED) $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl \
+  > $(ECO_DIR)/synth/synth.log 2>&1 && echo "$(ECO) synthesis: $$(( $$(date +%s) - start )) s"
 
 # ------------------------------------------------------------------------------
 # Layout change on the routed database
 # ------------------------------------------------------------------------------
 
-ECO1_ENV = \
+ECO_ENV = \
   ECO_START="$(FINAL_DB)" \
   ECO_START_SPEF="$(BACKEND)/final/drs.spef" \
-  ECO_CONE="$(ECO1_CONE)" \
-  ECO_OUT="$(ECO1)/final"
+  ECO_CONE="$(ECO_CONE)" \
+  ECO_OUT="$(ECO_DIR)/final"
 
-run_eco1_layout = start=$$(date +%s) && $(PNR_ENV) $(BACKEND_ENV) $(ECO1_ENV) $(PINNED) \
-  $(PNR_TOOL) -no_init -no_splash -exit flow/eco.tcl > $(ECO1)/final/eco.log 2>&1 \
-  && echo "eco1 layout: $$(( $$(date +%s) - start )) s"
-
-# ------------------------------------------------------------------------------
-# Bench runs on a copy
-# ------------------------------------------------------------------------------
-
-# $(1) copy, $(2) plusargs, $(3) log
-run_eco_bench = cd $(CURDIR) && $(SIM_TOOL) sim -f $(1)/bench.f --top drs_tb \
-  --timescale $(BENCH_TIMESCALE) $(2) +period_ns=$(BENCH_PERIOD_NS) > $(3) 2>&1
+run_eco_layout = start=$$(date +%s) && $(PNR_ENV) $(BACKEND_ENV) $(ECO_ENV) $(PINNED) \
+  $(PNR_TOOL) -no_init -no_splash -exit flow/eco.tcl > $(ECO_DIR)/final/eco.log 2>&1 \
+  && echo "$(ECO) layout: $$(( $$(date +%s) - start )) s"
