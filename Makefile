@@ -225,210 +225,83 @@ layout-script:
 	$(call run_stage,$(SCRIPT),$(or $(LOG),$(FLOW)/script.log))
 
 # ==============================================================================
-# ECO 1: a valid sample never carries interval 0
+# ECO stage
 # ==============================================================================
 
-# Release 1.0 stays as it is built above. The ECO patches a copy of the
-# sources under build/, synthesises it with the release's script, and changes
-# the routed database of release 1.0 by a script of its own.
+# A functional change to a signed-off layout is made on its routed database,
+# so that the frozen RTL and scripts still rebuild the release. The RTL and
+# test changes are patches in eco/NAME/, applied to a copy under build/NAME.
+# The copy is synthesised with the release's script, and flow/eco.tcl copies
+# the cone of the changed register, cut at a kept net, into the final
+# database with every existing cell locked, and routes the changed nets.
+# ECO 1 of release 1.1 (commit 72a9d6c) was made this way; its patches and
+# sign-off configuration stay in that commit. Example:
+#   make eco-layout ECO=eco2 ECO_REGISTER='u_unit.flag$$_DFF_P_' ECO_NET=u_unit.flag_next
 
-ECO1         := $(CURDIR)/build/eco1
-ECO1_SRC     := $(ECO1)/design
-ECO1_BASE    := $(ECO1)/base
-ECO1_PATCHES := eco/eco1/rtl.patch eco/eco1/bench.patch
-ECO1_RTL     := $(addprefix $(ECO1_SRC)/,$(RTL))
-ECO1_NETLIST := $(ECO1)/synth/drs.v
-ECO1_CONE    := $(ECO1)/cone/cone.tcl
-ECO1_DB      := $(ECO1)/final/drs.odb
-ECO1_DEF     := $(ECO1)/final/drs.def
-ECO1_V       := $(ECO1)/final/drs.v
-ECO1_GDS     := $(ECO1)/final/drs.gds
-
-# The changed register, and the kept net at which its new cone is cut
-ECO1_REGISTER := u_sample_arith.sample_word[46]$$_DFF_P_
-ECO1_NET      := u_sample_arith.interval_zero
+ECO          ?=
+ECO_REGISTER ?=
+ECO_NET      ?=
+ECO_DIR      := $(CURDIR)/build/$(ECO)
+ECO_SRC      := $(ECO_DIR)/design
+ECO_PATCHES   = $(sort $(wildcard eco/$(ECO)/*.patch))
+ECO_RTL      := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_NETLIST  := $(ECO_DIR)/synth/drs.v
+ECO_CONE     := $(ECO_DIR)/cone/cone.tcl
+ECO_DEF      := $(ECO_DIR)/final/drs.def
+ECO_GDS      := $(ECO_DIR)/final/drs.gds
 
 include tools/eco.mk
 
-# ------------------------------------------------------------------------------
-# Patched copies
-# ------------------------------------------------------------------------------
+eco_needs = $(if $(and $(ECO),$(ECO_PATCHES)),,$(error ECO=NAME with patches in eco/NAME/ is required))
 
-# design: every patch. base: the bench patch alone, on the RTL of release 1.0.
 ECO_SOURCES = $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' | sort) design.json
+eco_copy = python3 scripts/eco_copy.py --out $(ECO_SRC) $(foreach patch,$(ECO_PATCHES),--patch $(patch))
 
-# $(1) copy, $(2) patches
-eco_copy = python3 scripts/eco_copy.py --out $(1) $(foreach patch,$(2),--patch $(patch))
+$(ECO_DIR)/keys/design: FORCE
+	$(eco_needs)
+	$(call content_key,$@,$(ECO_SOURCES) $(ECO_PATCHES) scripts/eco_copy.py,$(eco_copy))
 
-$(ECO1)/keys/design: FORCE
-	$(call content_key,$@,$(ECO_SOURCES) $(ECO1_PATCHES) scripts/eco_copy.py,$(call eco_copy,$(ECO1_SRC),$(ECO1_PATCHES)))
+$(ECO_SRC)/design.json: $(ECO_DIR)/keys/design
+	@$(eco_copy)
 
-$(ECO1_SRC)/design.json: $(ECO1)/keys/design
-	@$(call eco_copy,$(ECO1_SRC),$(ECO1_PATCHES))
+$(ECO_DIR)/keys/synth: $(ECO_SRC)/design.json FORCE
+	$(call content_key,$@,$(ECO_RTL) $(SDC) tools/synth.tcl,$(run_eco_synth))
 
-$(ECO1)/keys/base: FORCE
-	$(call content_key,$@,$(ECO_SOURCES) eco/eco1/bench.patch scripts/eco_copy.py,$(call eco_copy,$(ECO1_BASE),eco/eco1/bench.patch))
-
-$(ECO1_BASE)/design.json: $(ECO1)/keys/base
-	@$(call eco_copy,$(ECO1_BASE),eco/eco1/bench.patch)
-
-.PHONY: eco1-design eco1-model-test
-eco1-design: $(ECO1_SRC)/design.json
-
-eco1-model-test: $(ECO1_SRC)/design.json
-	cd $(ECO1_SRC)/model && python3 -m unittest test_model
-
-# ------------------------------------------------------------------------------
-# Zero-interval case on both RTLs
-# ------------------------------------------------------------------------------
-
-# The directed case must pass on the patched RTL and fail on that of release
-# 1.0, with the bench's mismatch message and no other failure.
-ECO1_CASE     := +test=zero_interval
-ECO1_BENCH    := $(ECO1)/bench
-eco_bench_files = { python3 -c 'import json; d = json.load(open("$(1)/design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'; \
-  echo "-v $(BENCH_CELLS)"; } > $(1)/bench.f
-
-.PHONY: eco1-bench-self-test
-eco1-bench-self-test: $(ECO1_SRC)/design.json $(ECO1_BASE)/design.json
-	@mkdir -p $(ECO1_BENCH)
-	@$(call eco_bench_files,$(ECO1_SRC))
-	@$(call eco_bench_files,$(ECO1_BASE))
-	@status=0; \
-	( $(call run_eco_bench,$(ECO1_SRC),$(ECO1_CASE) +cases=build/eco1/design/tests/cases/,$(ECO1_BENCH)/patched.log) ) || true; \
-	if [ "$$(tail -n 1 $(ECO1_BENCH)/patched.log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(ECO1_BENCH)/patched.log; then \
-	  echo "eco1 bench: zero_interval on the patched RTL passes as expected"; \
-	else echo "eco1 bench: zero_interval on the patched RTL FAILS, but must pass"; status=1; fi; \
-	( $(call run_eco_bench,$(ECO1_BASE),$(ECO1_CASE) +cases=build/eco1/base/tests/cases/,$(ECO1_BENCH)/release_1_0.log) ) || true; \
-	if grep -q '^BENCH FAIL edge' $(ECO1_BENCH)/release_1_0.log && ! grep -q '^BENCH PASS' $(ECO1_BENCH)/release_1_0.log; then \
-	  echo "eco1 bench: zero_interval on the RTL of release 1.0 fails as expected:"; \
-	  grep -m 1 '^BENCH FAIL edge' $(ECO1_BENCH)/release_1_0.log; \
-	else echo "eco1 bench: zero_interval on the RTL of release 1.0 does not fail, but must"; status=1; fi; \
-	exit $$status
-
-# ------------------------------------------------------------------------------
-# Synthesis, cone and layout change
-# ------------------------------------------------------------------------------
-
-$(ECO1)/keys/synth: $(ECO1_SRC)/design.json FORCE
-	$(call content_key,$@,$(ECO1_RTL) $(SDC) tools/synth.tcl,$(run_eco1_synth))
-
-$(ECO1_NETLIST): $(ECO1)/keys/synth
-	@mkdir -p $(ECO1)/synth
-	@$(run_eco1_synth)
-
-run_eco1_cone = python3 flow/eco_cone.py --netlist $(ECO1_NETLIST) --net '$(ECO1_NET)' \
-  --register '$(ECO1_REGISTER)' --tcl $(ECO1_CONE) > $(ECO1)/cone/cone.txt
-
-$(ECO1)/keys/cone: $(ECO1_NETLIST) FORCE
-	$(call content_key,$@,$(ECO1_NETLIST) flow/eco_cone.py,$(run_eco1_cone))
-
-$(ECO1_CONE): $(ECO1)/keys/cone
+$(ECO_NETLIST): $(ECO_DIR)/keys/synth
 	@mkdir -p $(@D)
-	@$(run_eco1_cone)
-	@cat $(ECO1)/cone/cone.txt
+	@$(run_eco_synth)
 
-$(ECO1)/keys/layout: $(FINAL_DEF) $(ECO1_CONE) FORCE
-	$(call content_key,$@,$(FINAL_DB) $(BACKEND)/final/drs.spef $(ECO1_CONE) $(SDC) flow/eco.tcl $(BACKEND_COMMON),$(run_eco1_layout))
+run_eco_cone = python3 flow/eco_cone.py --netlist $(ECO_NETLIST) --net '$(ECO_NET)' \
+  --register '$(ECO_REGISTER)' --tcl $(ECO_CONE) > $(ECO_DIR)/cone/cone.txt
 
-$(ECO1_DEF): $(ECO1)/keys/layout
+$(ECO_DIR)/keys/cone: $(ECO_NETLIST) FORCE
+	$(call content_key,$@,$(ECO_NETLIST) flow/eco_cone.py,$(run_eco_cone))
+
+$(ECO_CONE): $(ECO_DIR)/keys/cone
 	@mkdir -p $(@D)
-	@$(run_eco1_layout)
+	@$(run_eco_cone)
+	@cat $(ECO_DIR)/cone/cone.txt
 
-$(ECO1_V) $(ECO1_DB): $(ECO1_DEF)
+$(ECO_DIR)/keys/layout: $(FINAL_DEF) $(ECO_CONE) FORCE
+	$(call content_key,$@,$(FINAL_DB) $(BACKEND)/final/drs.spef $(ECO_CONE) $(SDC) flow/eco.tcl $(BACKEND_COMMON),$(run_eco_layout))
 
-run_eco1_gds = $(PINNED) $(PYTHON_EXE) flow/gds.py --def $(ECO1_DEF) --tech $(KLAYOUT_TECH) \
+$(ECO_DEF): $(ECO_DIR)/keys/layout
+	@mkdir -p $(@D)
+	@$(run_eco_layout)
+
+run_eco_gds = $(PINNED) $(PYTHON_EXE) flow/gds.py --def $(ECO_DEF) --tech $(KLAYOUT_TECH) \
   --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) --allow-empty ^fakeram \
-  --output $(ECO1_GDS) > $(ECO1)/final/gds.log 2>&1
+  --output $(ECO_GDS) > $(ECO_DIR)/final/gds.log 2>&1
 
-$(ECO1)/keys/gds: $(ECO1_DEF) FORCE
-	$(call content_key,$@,$(ECO1_DEF) flow/gds.py $(KLAYOUT_TECH) $(CELL_GDS),$(run_eco1_gds))
+$(ECO_GDS): $(ECO_DEF)
+	$(run_eco_gds)
 
-$(ECO1_GDS): $(ECO1)/keys/gds
-	$(run_eco1_gds)
-
-.PHONY: eco1-synth eco1-cone eco1-layout eco1-gds
-eco1-synth:  $(ECO1_NETLIST)
-eco1-cone:   $(ECO1_CONE)
-eco1-layout: $(ECO1_DEF)
-eco1-gds:    $(ECO1_GDS)
-
-# ------------------------------------------------------------------------------
-# Own checks and views of the ECO layout
-# ------------------------------------------------------------------------------
-
-.PHONY: eco1-own-checks eco1-floorplan-check
-eco1-own-checks: $(ECO1_DEF)
-	$(call own_checks,$(ECO1_DEF),$(ECO1_V),$(ECO1)/final/clock.tsv,$(ECO1)/checks)
-
-eco1-floorplan-check: $(ECO1_DEF)
-	@python3 scripts/check_floorplan.py --def $(ECO1)/final/drs_unfilled.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
-	  --plan $(FLOW)/floorplan/plan.json --settings flow/settings.tcl --chains $(FLOW)/scan_chains.txt \
-	  | tee $(ECO1)/checks/floorplan.txt
-
-# The views of release 1.1 are written by the same rules as those of release
-# 1.0, from the ECO's final layout into a folder of their own.
-ECO1_HANDOFF := $(ECO1)/handoff
-ECO1_VIEWS   := $(addprefix $(ECO1_HANDOFF)/,drs.gds drs.lef drs_ss.lib drs_tt.lib drs_ff.lib drs.v drs.spef drs.sdc pins.csv)
-ECO1_VIEW_SETTINGS = HANDOFF=$(ECO1_HANDOFF) HANDOFF_DB=$(ECO1_DB) HANDOFF_DEF=$(ECO1_DEF) \
-  HANDOFF_V=$(ECO1_V) HANDOFF_GDS=$(ECO1_GDS)
-
-# Cells that the ECO added, over the layout of release 1.0
-ECO1_PNG := $(ECO1)/pictures/eco1_cells.png
-
-.PHONY: eco1-picture
-eco1-picture: $(ECO1_DEF)
-	@mkdir -p $(ECO1)/pictures
-	python3 flow/picture_eco.py --def $(ECO1)/final/drs_unfilled.def --start $(FINAL_DEF) \
-	  --lef $(CELL_LEFS) $(MACRO_LEFS) --cone $(ECO1)/cone/cone.txt --register '$(ECO1_REGISTER)' --png $(ECO1_PNG)
-	convert $(ECO1_PNG) -resize 900x -colors 64 -strip runs/r09_eco1_cells.png
-
-.PHONY: eco1-handoff eco1-handoff-commit
-eco1-handoff: $(ECO1_GDS)
-	@$(MAKE) --no-print-directory handoff $(ECO1_VIEW_SETTINGS)
-
-# Release 1.1 keeps the abstract and the pin order of release 1.0, so only its
-# models and constraints are committed, in a folder of their own.
-eco1-handoff-commit: eco1-handoff
-	mkdir -p handoff/eco1
-	cp $(addprefix $(ECO1_HANDOFF)/,drs_ss.lib drs_tt.lib drs_ff.lib drs.sdc) handoff/eco1/
-
-# ------------------------------------------------------------------------------
-# Timing against release 1.0
-# ------------------------------------------------------------------------------
-
-# Compares the endpoint slacks of the two last whole sign-off runs, and gives
-# each endpoint that moved by more than 2 ps its cause: the changed register,
-# a start at a leaf register of the cone, a net that the ECO rewired, or
-# coupling to the new wires (extracted capacitance changed, wires unchanged).
-ECO1_TIMING := $(ECO1)/timing
-ECO1_SLACK_DIFF = python3 scripts/slack_diff.py --before build/signoff/drs --after build/signoff/drs_eco1 \
-  --leaves $(ECO1)/cone/cone.txt --endpoint '$(ECO1_REGISTER)/D'
-
-.PHONY: eco1-timing-diff
-eco1-timing-diff:
-	@mkdir -p $(ECO1_TIMING)
-	@python3 scripts/spef_diff.py build/signoff/drs/parasitics/SS.spef build/signoff/drs_eco1/parasitics/SS.spef \
-	  --bound 0.05 --out $(ECO1_TIMING)/capacitance.tsv
-	@$(ECO1_SLACK_DIFF) --write-endpoints $(ECO1_TIMING)/endpoints.all > /dev/null
-	@sort -u $(ECO1_TIMING)/endpoints.all > $(ECO1_TIMING)/endpoints.txt
-	@PATH_DB=$(ECO1_DB) PATH_SPEF=$(ECO1)/final/drs.spef PATH_ENDPOINTS=$(ECO1_TIMING)/endpoints.txt \
-	  PATH_NETS=$(ECO1_TIMING)/path_nets.tsv $(call run_backend,flow/report_path_nets.tcl,$(ECO1_TIMING)/path_nets.log)
-	@$(ECO1_SLACK_DIFF) --path-nets $(ECO1_TIMING)/path_nets.tsv --cap-diff $(ECO1_TIMING)/capacitance.tsv \
-	  --wire-changes $(ECO1)/final/nets.tsv > $(ECO1_TIMING)/slack_diff.txt
-	@sed -n '1,/^endpoints whose/p;/by cause/,$$p' $(ECO1_TIMING)/slack_diff.txt | grep -v '^endpoints whose'
-
-# ------------------------------------------------------------------------------
-# Sign-off of the ECO
-# ------------------------------------------------------------------------------
-
-.PHONY: eco1-signoff
-eco1-signoff: $(ECO1_GDS) eco1-handoff
-	status=0; \
-	$(PINNED) signoff run signoff/drs_eco1.toml $(SIGNOFF_ARGS) --out build/signoff/drs_eco1 || status=1; \
-	$(MAKE) --no-print-directory eco1-own-checks eco1-floorplan-check || status=1; \
-	$(MAKE) --no-print-directory eco1-timing-diff eco1-picture || status=1; \
-	exit $$status
+.PHONY: eco-design eco-synth eco-cone eco-layout eco-gds
+eco-design: $(ECO_SRC)/design.json
+eco-synth:  $(ECO_NETLIST)
+eco-cone:   $(ECO_CONE)
+eco-layout: $(ECO_DEF)
+eco-gds:    $(ECO_GDS)
 
 # ==============================================================================
 # Tests
@@ -443,18 +316,32 @@ model-test:
 bench-check:
 	signoff run signoff/drs.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-# ECO 1: the patched copy, its model tests and bench runs through sign-off,
-# and the zero-interval case on both RTLs.
-.PHONY: eco1-bench-check
-eco1-bench-check: $(ECO1_SRC)/design.json
-	signoff run signoff/drs_eco1.toml --only lock,design,bench --out build/signoff-eco1-ci
-
-test: model-test bench-check bench-bounds-self-test own-checks-self-test \
-  eco1-model-test eco1-bench-check eco1-bench-self-test ci-flow
+test: model-test bench-check bench-bounds-self-test gating-check gating-self-test own-checks-self-test ci-flow
 
 # ==============================================================================
 # Sign-off
 # ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Clock-gating checks
+# ------------------------------------------------------------------------------
+
+# Setup and hold slack of the enable of every clock gate, from the layout and
+# parasitics of the last whole sign-off run, one session for each mode and
+# corner.
+GATING_DIR := $(CURDIR)/build/gating-report
+gating_run = GATING_RUN=build/signoff/drs GATING_MODE=$(1) GATING_CORNER=$(2) \
+  GATING_SDC=constraints/drs_$(1).sdc GATING_TSV=$(GATING_DIR)/$(1)_$(2).tsv \
+  $(call run_backend,flow/report_gating.tcl,$(GATING_DIR)/$(1)_$(2).log)
+
+.PHONY: gating-report
+gating-report:
+	@mkdir -p $(GATING_DIR)
+	$(call gating_run,func,SS)
+	$(call gating_run,func,FF)
+	$(call gating_run,shift,SS)
+	$(call gating_run,shift,FF)
+	python3 scripts/gating_summary.py $(GATING_DIR)/*.tsv | tee $(GATING_DIR)/summary.txt
 
 # ------------------------------------------------------------------------------
 # Power by group
@@ -477,14 +364,13 @@ layout-reports: hold-report unit-picture picture
 
 # Rebuilds every stage to the GDS and the hand-off views, runs the sign-off
 # command, which compares the committed views with the new ones, then the
-# project's own checks of what it does not measure. ECO 1 then changes that
-# layout and goes through the same checks under its own configuration. Every
-# part runs even when an earlier one fails, and the target fails if any does.
+# project's own checks of what it does not measure, and the reports of the
+# documents. Every part runs even when an earlier one fails, and the target
+# fails if any does.
 .PHONY: signoff
 signoff: $(FINAL_GDS) $(HANDOFF_VIEWS)
 	status=0; \
 	$(PINNED) signoff run signoff/drs.toml $(SIGNOFF_ARGS) --out build/signoff/drs || status=1; \
 	$(MAKE) --no-print-directory own-checks floorplan-check || status=1; \
-	$(MAKE) --no-print-directory layout-reports power-groups || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
+	$(MAKE) --no-print-directory layout-reports power-groups gating-report || status=1; \
 	exit $$status

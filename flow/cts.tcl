@@ -15,7 +15,9 @@ file mkdir $stage_dir
 
 # The macro clock pins come off the net first. Built together, the tree puts the
 # macros on a branch of their own that arrives early and costs hold buffers at
-# every macro input.
+# every macro input. The connection-state macros hang on clk itself, and each
+# bank's pair behind the bank's clock gate, whose clock pin comes off the net
+# instead.
 set macro_cells {}
 foreach cell [get_cells *] {
     if {[is_block $cell]} {
@@ -27,8 +29,32 @@ if {![llength $macro_cells] || [llength $macro_clocks] != [llength $macro_cells]
     error "found [llength $macro_clocks] clock pins on [llength $macro_cells] macros"
 }
 set clock_net [get_nets -of_objects [get_ports clk]]
+set state_clocks {}
+set bank_gates {}
 foreach pin $macro_clocks {
+    set net [get_nets -of_objects $pin]
+    if {[get_full_name $net] eq [get_full_name $clock_net]} {
+        lappend state_clocks $pin
+        continue
+    }
+    set driver [get_pins -of_objects $net -filter "direction == output"]
+    set gate [get_cells -of_objects $driver]
+    if {![string match ICG* [get_property [get_lib_cells -of_objects $gate] name]]} {
+        error "[get_full_name $pin] is driven by [get_full_name $gate], neither clk nor a clock gate"
+    }
+    dict lappend bank_gates [get_full_name $gate] $pin
+}
+if {[llength $state_clocks] != 2 || [dict size $bank_gates] != 8} {
+    error "found [llength $state_clocks] macros on clk and [dict size $bank_gates] bank gates, expected 2 and 8"
+}
+foreach pin $state_clocks {
     disconnect_pin $clock_net $pin
+}
+dict for {gate pins} $bank_gates {
+    if {[llength $pins] != 2} {
+        error "bank gate $gate clocks [llength $pins] macros"
+    }
+    disconnect_pin $clock_net [get_pins $gate/CLK]
 }
 
 set clock_root     BUFx12f_ASAP7_75t_L
@@ -48,10 +74,12 @@ clock_tree_synthesis {*}$tree_options
 # ------------------------------------------------------------------------------
 
 # Each macro gets a buffer of its own beside its clock pin, so that its 25 fF
-# pin stays off the leaf nets. The buffer is fed from the nearest leaf net that
-# no clock gate precedes, or from one or two levels above it, and takes one of
-# three sizes, whichever brings the macro nearest to the mean arrival at the
-# registers.
+# pin stays off the leaf nets. A connection-state macro's buffer is fed from
+# the nearest leaf net that no clock gate precedes, or from one or two levels
+# above it. A bank's gate stands between its two buffers and the tree, so its
+# clock pin is fed the same way from up to three levels above the leaf, to make
+# up for the gate's own delay. Gate and buffers take the sizes and the feed that
+# bring the macros nearest to the mean arrival at the registers.
 proc ungated_leaf_nets {} {
     set leaves {}
     foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -105,14 +133,8 @@ proc net_above {net} {
     get_nets -of_objects $input
 }
 
-set leaves [ungated_leaf_nets]
-if {![dict size $leaves]} {
-    error "the tree has no ungated leaf net"
-}
-set macro_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-set macro_taps {}
-foreach pin $macro_clocks {
-    lassign [pin_location $pin] x y
+# The nearest ungated leaf and up to $levels nets above it.
+proc tree_feeds {leaves x y levels} {
     set best ""
     dict for {net place} $leaves {
         lassign $place leaf_x leaf_y
@@ -122,35 +144,91 @@ foreach pin $macro_clocks {
             set nearest $distance
         }
     }
-    set leaf [get_nets $best]
-    connect_pin $leaf $pin
-    set index [llength $macro_taps]
-    set buffer [insert_buffer -buffer_cell [lindex $macro_buffers 0] -load_pins [list $pin] \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name macro_clock_buffer_$index -net_name macro_clock_$index]
-    set feeds [list $leaf]
-    set above [net_above $leaf]
-    while {$above ne "" && [llength $feeds] < 3} {
+    set feeds [list [get_nets $best]]
+    set above [net_above [lindex $feeds 0]]
+    while {$above ne "" && [llength $feeds] <= $levels} {
         lappend feeds $above
         set above [net_above $above]
     }
-    lappend macro_taps [list $pin $buffer $feeds]
+    return $feeds
+}
+
+proc move_pin {pin net} {
+    disconnect_pin [get_nets -of_objects $pin] $pin
+    connect_pin $net $pin
+}
+
+# Worst distance of the pins' arrivals from the register mean, in ps, signed
+proc worst_offset {pins mean} {
+    set worst 0.0
+    foreach pin $pins {
+        set late [expr {[clock_arrival $pin slow] - $mean}]
+        if {abs($late) >= abs($worst)} {
+            set worst $late
+        }
+    }
+    return $worst
+}
+
+set leaves [ungated_leaf_nets]
+if {![dict size $leaves]} {
+    error "the tree has no ungated leaf net"
+}
+set macro_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set bank_gate_cells {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+
+# Buffers, the gates beside their macros, and the candidate feeds
+set index 0
+set state_taps {}
+foreach pin $state_clocks {
+    lassign [pin_location $pin] x y
+    set feeds [tree_feeds $leaves $x $y 2]
+    connect_pin [lindex $feeds 0] $pin
+    set buffer [insert_buffer -buffer_cell [lindex $macro_buffers 0] -load_pins [list $pin] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name macro_clock_buffer_$index -net_name macro_clock_$index]
+    incr index
+    lappend state_taps [list $pin $buffer $feeds]
+}
+
+set bank_taps {}
+dict for {gate pins} $bank_gates {
+    set buffers {}
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [pin_location $pin] x y
+        lappend buffers [insert_buffer -buffer_cell [lindex $macro_buffers 0] -load_pins [list $pin] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name macro_clock_buffer_$index -net_name macro_clock_$index]
+        incr index
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    set instance [[ord::get_db_block] findInst $gate]
+    $instance setLocation $x $y
+    $instance setPlacementStatus PLACED
+    set feeds [tree_feeds $leaves $x $y 3]
+    connect_pin [lindex $feeds 0] [get_pins $gate/CLK]
+    lappend bank_taps [list $gate $pins $buffers $feeds]
 }
 detailed_placement
 
+# Feeds and sizes by arrival at the slow corner
 estimate_parasitics -placement
 set register_mean [mean_register_arrival slow]
-foreach tap $macro_taps {
+foreach tap $state_taps {
     lassign $tap pin buffer feeds
     set input [get_pins -of_objects $buffer -filter "direction == input"]
     set choice ""
     foreach feed $feeds {
-        disconnect_pin [get_nets -of_objects $input] $input
-        connect_pin $feed $input
+        move_pin $input $feed
         foreach cell $macro_buffers {
             replace_cell $buffer $cell
             estimate_parasitics -placement
-            set late [expr {[clock_arrival $pin slow] - $register_mean}]
+            set late [worst_offset [list $pin] $register_mean]
             if {$choice eq "" || abs($late) < abs($offset)} {
                 set choice [list $feed $cell]
                 set offset $late
@@ -158,12 +236,47 @@ foreach tap $macro_taps {
         }
     }
     lassign $choice feed cell
-    disconnect_pin [get_nets -of_objects $input] $input
-    connect_pin $feed $input
+    move_pin $input $feed
     replace_cell $buffer $cell
     puts [format "%s fed from %s by %s, %+.1f ps from the register mean" \
         [get_full_name $pin] [get_full_name $feed] $cell $offset]
 }
+
+foreach tap $bank_taps {
+    lassign $tap gate pins buffers feeds
+    set clock_pin [get_pins $gate/CLK]
+    set choice ""
+    foreach feed $feeds {
+        move_pin $clock_pin $feed
+        foreach gate_cell $bank_gate_cells {
+            replace_cell [get_cells $gate] $gate_cell
+            foreach cell $macro_buffers {
+                foreach buffer $buffers {
+                    replace_cell $buffer $cell
+                }
+                estimate_parasitics -placement
+                set late [worst_offset $pins $register_mean]
+                if {$choice eq "" || abs($late) < abs($offset)} {
+                    set choice [list $feed $gate_cell $cell]
+                    set offset $late
+                }
+            }
+        }
+    }
+    lassign $choice feed gate_cell cell
+    move_pin $clock_pin $feed
+    replace_cell [get_cells $gate] $gate_cell
+    foreach buffer $buffers {
+        replace_cell $buffer $cell
+    }
+    estimate_parasitics -placement
+    foreach pin $pins {
+        puts [format "%s behind %s (%s) fed from %s, buffer %s, %+.1f ps from the register mean" \
+            [get_full_name $pin] $gate $gate_cell [get_full_name $feed] $cell \
+            [expr {[clock_arrival $pin slow] - $register_mean}]]
+    }
+}
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # Scan order

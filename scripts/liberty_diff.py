@@ -123,6 +123,8 @@ def main():
     parser.add_argument("before")
     parser.add_argument("after")
     parser.add_argument("--top", type=int, default=8)
+    parser.add_argument("--by-interface", action="store_true",
+                        help="largest and smallest value of each arc kind per port prefix")
     args = parser.parse_args()
 
     before, before_caps = read_model(args.before)
@@ -156,6 +158,27 @@ def main():
         print(f"  {pin:24s} from {related or '-':8s} {kind:24s} {worst:+.2f} ps")
     for pin, old, new in cap_changes[:args.top]:
         print(f"  {pin:24s} capacitance {old} -> {new}")
+    if args.by_interface:
+        print_by_interface(before, after)
+
+
+def print_by_interface(before, after):
+    """Range of each arc kind over the ports of one prefix, before and after,
+    each arc at the largest of its tables."""
+    ranges = {}
+    for key in before:
+        pin, _, kind, _ = key
+        prefix = re.sub(r"(_.*|\[\d+\])$", "", pin) + "_" if "_" in pin else pin
+        for side, model in (("before", before), ("after", after)):
+            value = max(model[key].values())
+            entry = ranges.setdefault((prefix, kind), {}).setdefault(side, [value, value])
+            entry[0] = min(entry[0], value)
+            entry[1] = max(entry[1], value)
+    print(f"{'ports':10s} {'arc':16s} {'before ps':>19s} {'after ps':>19s}")
+    for (prefix, kind), entry in sorted(ranges.items()):
+        low_b, high_b = entry["before"]
+        low_a, high_a = entry["after"]
+        print(f"{prefix:10s} {kind:16s} {low_b:8.1f} to {high_b:7.1f} {low_a:8.1f} to {high_a:7.1f}")
 
 
 if __name__ == "__main__":

@@ -373,7 +373,7 @@ def macro_figures(cell, names, view, instances, by_pin, stated):
     entry = {"count": len(names), "stated_mw": stated, "liberty": empty(),
              "clock_energy_pj": sum(energy for energy, _ in view["pins"][clock_pins[0]]["energy_pj"]),
              "clock_pin_mw": 0.0, "scalar_pins_mw": 0.0, "bus_pins_mw": 0.0,
-             "enable_duty": 0.0, "write_duty": 0.0, "enabled_clock_mw": 0.0}
+             "enable_duty": 0.0, "write_duty": 0.0, "enabled_clock_mw": 0.0, "clock_records": []}
     for name in names:
         add(entry["liberty"], instances[name][1])
         duty = {}
@@ -393,7 +393,7 @@ def macro_figures(cell, names, view, instances, by_pin, stated):
             power = sum(density for density, _ in bits) * energy * 1e-9
             if pin in clock_pins:
                 entry["clock_pin_mw"] += power
-                entry["enabled_clock_mw"] += power * duty["ce_in"]
+                entry["clock_records"].append((power, sum(density for density, _ in bits), duty["ce_in"]))
             elif data["kind"] == "bus":
                 entry["bus_pins_mw"] += power
             else:
@@ -401,6 +401,45 @@ def macro_figures(cell, names, view, instances, by_pin, stated):
         entry["enable_duty"] += duty["ce_in"] / len(names)
         entry["write_duty"] += duty["we_in"] / len(names)
     return entry
+
+
+# Register and macro groups of the power-recovery measures: each sink's own
+# power and its share of the clock network, gates and clock buffers included.
+MEASURE_GROUPS = [
+    ("Record-bank macros", r"^u_bank_arbiter\.gen_bank\[\d+\]\.u_(low|high)\.u_macro$"),
+    ("Segment table", r"^u_segment_table\."),
+    ("Location table", r"^u_sample_arith\.u_conn_state\.(gen_location\[\d+\]\.group_)?location"),
+    ("Reduction S5 and S6 registers", r"^u_reduction\.(pair|out)_"),
+    ("Connection-state macros", r"^u_sample_arith\.u_conn_state\.u_copy\d\.u_macro$"),
+    ("Transmit bus stages", r"^u_through_bus\."),
+]
+
+
+def measure_groups(instances, shares):
+    result = []
+    for title, pattern in MEASURE_GROUPS:
+        expression = re.compile(pattern)
+        names = [name for name in instances if expression.match(name)]
+        own = sum(instances[name][1]["total"] for name in names)
+        tree = sum(shares.get(name, 0.0) for name in names)
+        result.append((title, len(names), own, tree))
+    return result
+
+
+def enabled_clock_power(macros):
+    """Clock-pin power of each macro as if charged only in cycles with ce_in
+    high. A pin whose clock is gated already toggles in those cycles alone, so
+    each pin's edge rate is taken against the fastest macro clock pin, which
+    an ungated macro has."""
+    records = [record for entry in macros.values() for record in entry["clock_records"]]
+    if not records:
+        raise Failure("no macro clock pin with activity")
+    fastest = max(density for _, density, _ in records)
+    if fastest <= 0:
+        raise Failure("no macro clock pin toggles")
+    for entry in macros.values():
+        for power, density, duty in entry["clock_records"]:
+            entry["enabled_clock_mw"] += power * min(1.0, duty * fastest / density) if density else 0.0
 
 
 def repeated_origin(instance, driver, design, macro_cells):
@@ -523,6 +562,7 @@ def analyse(run, netlist_path, limits_path, clock, plan_mw):
     for cell in sorted(macro_cells):
         names = sorted(name for name in macro_names if instances[name][0] == cell)
         macros[cell] = macro_figures(cell, names, libraries[cell], instances, by_pin, stated_mw[cell])
+    enabled_clock_power(macros)
 
     # Inserted buffers by what they repeat
     driver = {}
@@ -538,7 +578,9 @@ def analyse(run, netlist_path, limits_path, clock, plan_mw):
             entry["cells"] += 1
             entry["power"] += instances[instance.name][1]["total"]
 
-    return {"groups": groups, "counts": counts, "stated": stated, "figures": figures,
+    measures = measure_groups(instances, shares)
+
+    return {"groups": groups, "counts": counts, "stated": stated, "figures": figures, "measures": measures,
             "table_total": table_total, "macro_liberty": macro_views, "registers": registers,
             "gates": gates, "network_total": network_total, "unattributed": unattributed,
             "macros": macros, "repeated": repeated, "plan_mw": plan_mw, "period_ns": figures["period_ns"],
@@ -614,6 +656,12 @@ def report(result):
     say(f"Flops behind a clock gate: {gated:,d} of {flops:,d} ({100 * gated / flops:.1f}%)")
     say(f"Clock network {mw(result['network_total']):.2f} mW, shared out to its sinks "
         f"({mw(result['unattributed']):.3f} mW on cells without a sink)")
+    say("")
+
+    say("Groups of the power-recovery measures, own power and share of the clock network (mW)")
+    say(f"{'group':36} {'cells':>6} {'own':>8} {'tree':>7} {'total':>8}")
+    for title, count, own, tree in result["measures"]:
+        say(f"{title:36} {count:6,d} {mw(own):8.3f} {mw(tree):7.3f} {mw(own + tree):8.3f}")
     say("")
 
     say("Largest registers clocked every cycle without a gate")
@@ -692,6 +740,9 @@ def write_tsv(result, out):
         writer.writerow(["group", "Total of the groups", sum(result["counts"].values()),
                          *(f"{result['table_total'][k]:.4f}" for k in COMPONENTS[:3]),
                          f"{summed:.4f}", "", f"{100 * summed / total:.2f}"])
+
+        for title, count, own, tree in result["measures"]:
+            writer.writerow(["measure_group", title, count, "", "", "", f"{mw(own):.4f}", f"{mw(tree):.4f}", ""])
 
         # The share of an ungated register is of the clock network, not of the total.
         for name, entry in sorted(result["registers"].items(), key=lambda item: (-item[1]["flops"], item[0])):

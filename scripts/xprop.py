@@ -15,23 +15,39 @@ import netlist as verilog  # noqa: E402
 
 PERIOD_NS = 889 / 1000.0
 CONTROLS = ("send_ready", "ack_ready", "sample_valid")
+GATE_CELL = re.compile(r"^ICGx")
+GATE_ENABLE = "ENA"
 
 
-def testbench(design, controls, reset_cycles, cycles):
+def gate_enables(design):
+    """Hierarchical names of the enable pins of every clock gate."""
+    return [f"dut.\\{instance.name} .{GATE_ENABLE}" for instance in design.instances
+            if GATE_CELL.match(instance.cell)]
+
+
+def testbench(design, controls, gates, reset_cycles, cycles):
     """Every register and memory starts unknown. rst_n is held low for the
     minimum reset length with all other inputs low, then released, and the
-    control outputs are checked at every falling edge that follows."""
+    control outputs and the clock-gate enables are checked at every falling
+    edge that follows."""
     declarations, connections = gatesim.port_declarations(design)
     others = [name for name, (direction, _, _) in design.ports.items()
               if direction == "input" and name not in ("clk", "rst_n")]
     watched = " ".join(f"{name}=%b" for name in controls)
     values = ", ".join(controls)
     any_unknown = " || ".join(f"$isunknown({name})" for name in controls)
+    gate_checks = "\n".join(
+        f"""      if ($isunknown({pin})) begin
+        gate_unknown = gate_unknown + 1;
+        if (gate_unknown <= 5)
+          $display("XPROP cycle %0d after reset: unknown enable at {pin.replace(chr(92), chr(92) * 2)}", cycle);
+      end""" for pin in gates)
     return f"""`timescale 1ns/1ps
 module xprop_tb;
 {declarations}
   integer cycle;
   integer unknown;
+  integer gate_unknown;
 
   drs dut (
 {connections}
@@ -44,6 +60,7 @@ module xprop_tb;
 {chr(10).join(f"    {name} = '0;" for name in others)}
     rst_n = 1'b0;
     unknown = 0;
+    gate_unknown = 0;
     repeat ({reset_cycles}) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
@@ -54,9 +71,11 @@ module xprop_tb;
         if (unknown <= 5)
           $display("XPROP cycle %0d after reset: {watched}", cycle, {values});
       end
+{gate_checks}
     end
     $display("XPROP %0d cycles checked, %0d with an unknown control output", {cycles}, unknown);
-    if (unknown != 0)
+    $display("XPROP {len(gates)} clock-gate enables checked, %0d unknown in a cycle", gate_unknown);
+    if (unknown != 0 || gate_unknown != 0)
       $error("XPROP FAIL");
     else
       $display("XPROP PASS");
@@ -85,7 +104,7 @@ def simulate(netlist_path, kit_models, macro_models, work, simulator, reset_cycl
         return False
     bench = os.path.join(work, "xprop_tb.sv")
     with open(bench, "w") as source:
-        source.write(testbench(design, CONTROLS, reset_cycles, cycles))
+        source.write(testbench(design, CONTROLS, gate_enables(design), reset_cycles, cycles))
     code, output = gatesim.run(simulator, models + list(macro_models) + [netlist_path, bench],
                                "xprop_tb", work, os.path.join(work, "simulation.log"))
     for line in output.splitlines():
@@ -102,12 +121,20 @@ def simulate(netlist_path, kit_models, macro_models, work, simulator, reset_cycl
 # Self-test
 # ------------------------------------------------------------------------------
 
-def small_netlist(reset_all):
-    """Three control registers with a synchronous reset; without reset_all the
-    last one is not reset and stays unknown."""
+def small_netlist(reset_all, reset_gate=True):
+    """Three control registers with a synchronous reset and a clock gate whose
+    enable comes from a fourth. Without reset_all the last control register is
+    not reset and stays unknown; without reset_gate the enable register is not
+    reset."""
     lines = ["module drs (clk, rst_n, go, send_ready, ack_ready, sample_valid);",
              " input clk;", " input rst_n;", " input go;",
              " output send_ready;", " output ack_ready;", " output sample_valid;"]
+    if reset_gate:
+        lines.append(" AND2x2_ASAP7_75t_R g_enable (.A(go), .B(rst_n), .Y(d_enable));")
+    else:
+        lines.append(" OR2x2_ASAP7_75t_R g_enable (.A(go), .B(q_enable), .Y(d_enable));")
+    lines.append(" DFFHQNx1_ASAP7_75t_L r_enable (.CLK(clk), .D(d_enable), .QN(q_enable));")
+    lines.append(" ICGx1_ASAP7_75t_R u_gate (.CLK(clk), .ENA(q_enable), .SE(go), .GCLK(gated));")
     for index, name in enumerate(CONTROLS):
         held = reset_all or index < len(CONTROLS) - 1
         data = f"d_{index}"
@@ -124,10 +151,12 @@ def small_netlist(reset_all):
 def self_test(kit_models, work, simulator):
     os.makedirs(work, exist_ok=True)
     passed = True
-    for name, reset_all, expected in (("all reset", True, True), ("one not reset", False, False)):
+    for name, reset_all, reset_gate, expected in (("all reset", True, True, True),
+                                                  ("one not reset", False, True, False),
+                                                  ("gate enable not reset", True, False, False)):
         path = os.path.join(work, f"{name.replace(' ', '_')}.v")
         with open(path, "w") as source:
-            source.write(small_netlist(reset_all))
+            source.write(small_netlist(reset_all, reset_gate))
         print(f"self-test {name}:")
         result = simulate(path, kit_models, [], os.path.join(work, name.replace(" ", "_")),
                           simulator, 4, 20)

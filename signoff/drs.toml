@@ -11,6 +11,20 @@ def   = "build/backend/final/drs.def"
 gds   = "build/backend/final/drs.gds"
 
 # ------------------------------------------------------------------------------
+# Goals of release 1.2
+# ------------------------------------------------------------------------------
+
+# Power on the sustained workload at TT, with the macro figures of the limits
+[[goal]]
+figure = "power_mw"
+max    = 85.0
+
+# Hold margin that the chip's flat timing needs, in func and shift at FF
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
