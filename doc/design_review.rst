@@ -11,7 +11,9 @@ specification, was reviewed by reviewers who had no part in it and worked
 only from the requirements and the plan. They tried to break it with
 concrete cases worked step by step, by reading and arithmetic, and reported
 only faults they could show. The first review found R1 to R12, and a
-second review of the revised plan found S1 to S5. Every fix is in the specification
+second review of the revised plan found S1 to S5. The plan of release 1.2
+(power recovery, specification section 15) was reviewed in the same way and
+gave R13 to R16. Every fix is in the specification
 and the interface document. Each case is covered by a testbench run
 (``+test=NAME``), a flow run or a sign-off check. The status column gives
 the result and the run record (``runs/``) where it came from.
@@ -204,3 +206,52 @@ the result and the run record (``runs/``) where it came from.
        pending-write queue before the first scrub slot.
      - ``+test=hazards`` (append of a closed connection against a move)
      - passed
+   * - R13
+     - Segment-table gates enabled only by a configuration write. Reset is a
+       synchronous clear and no configuration write happens in reset, so the
+       gates never open and the 256 valid bits keep their value: after a
+       reset in mid-traffic, or from the all-ones start of a netlist run, a
+       connection that was never reopened accepts sends and its ranges give
+       valid samples. The location table has the same fault.
+     - high
+     - Every gate over a register that reset clears has ``reset`` in its
+       enable (segment table and location table groups).
+     - ``+test=reset_stale`` (fails with the reset taken out of the segment
+       gate enable), sign-off ``gatesim`` from all ones, the gating checker's
+       reset-clear check (``make gating-check``), the four-state reset
+       simulation with every gate enable watched
+     - passed, r11
+   * - R14
+     - The clock-tree stage takes every macro clock pin off ``clk`` and hangs
+       it on the nearest ungated leaf. With bank gates it either stops on a
+       pin no longer on ``clk`` or reconnects the macros around their gates,
+       and an ``ICGx1`` driving two 25 fF pins gives about 400 ps of
+       transition.
+     - high
+     - The leaf tap applies to the two connection-state macros only. For a
+       bank, the gate's clock pin is the tap point, fed early enough that
+       the macros behind the gate and one clock buffer per macro arrive at
+       the register mean; gate and buffers are sized by the stage.
+     - own clock report (every macro clock pin against the register mean),
+       sign-off ``clocks`` and ``electrical``, power by group
+     - passed, r11
+   * - R15
+     - A spare-cell kit with tied inputs gives flops with no clock, outside
+       the chains, and gates with no load.
+     - medium
+     - No spare cells. Functional changes stay placement-frozen ECOs with
+       new cells, as ECO 1.
+     - sign-off ``constrained``, the flow's constraint check
+     - passed, r11
+   * - R16
+     - The gating assertion forced the bank enable, which drives both
+       ``ce_in`` and the gate, so the macro clock followed ``ce_in`` and the
+       assertion passed in both forced runs.
+     - medium
+     - The forces act on the enable pin of the gate cell inside the gate
+       wrapper, with ``ce_in`` left as it is. The enable's timing is left to
+       the clock-gating check.
+     - ``make gating-self-test`` (plain run passes, both forced runs fail
+       with the checker's bank 0 message), clock-gating report
+     - passed, r11
+
