@@ -61,7 +61,10 @@ set clock_root     BUFx12f_ASAP7_75t_L
 set clock_buffers  {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew     30        ;# ps, the whole tree with a reserve for routing
 set clock_slew     50        ;# ps at the slow corner
-set cluster_size   20
+# With 20 sinks a cluster, the subtrees below the gates of release 1.2 added a
+# level everywhere and the mean insertion at SS rose from 327 to 359 ps; 30
+# gives 304 ps, with the clock slew at TT still under the sign-off bound.
+set cluster_size   30
 set cluster_span   80        ;# um
 
 set tree_options [list -root_buf $clock_root -buf_list $clock_buffers \

@@ -76,6 +76,13 @@ def check(path, period, spread_share, insertion_limit, macro_share, macros_expec
             if abs(offset) > macro_limit:
                 faults.append(f"{corner}: {pin} is {offset:+.1f} ps from the register mean, "
                               f"limit {macro_limit:.1f}")
+    if registers and macros:
+        means = {corner: sum(middle(row, corner) for row in registers) / len(registers) for corner in CORNERS}
+        print()
+        print(f"{'macro clock pin':52} " + " ".join(f"{corner + ' from mean':>16}" for corner in CORNERS))
+        for row in sorted(macros, key=lambda row: row["pin"]):
+            print(f"{row['pin']:52} " + " ".join(f"{middle(row, corner) - means[corner]:+16.1f}"
+                                              for corner in CORNERS))
     for fault in faults:
         print(f"FAIL {fault}")
     print(f"check_clock: {'FAIL' if faults else 'PASS'}")
