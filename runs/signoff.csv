@@ -14,18 +14,3 @@ drs,setup_slack_ns,0.022213
 drs,synth_cells,41944
 drs,timed_endpoints,54934
 drs,wire_length_um,715610
-drs_eco1,bench_ack_to_sample_cycles,10
-drs_eco1,bench_cycles,10856
-drs_eco1,bench_records_per_cycle,8
-drs_eco1,cell_area_um2,8627.69
-drs_eco1,core_area_um2,41762.7
-drs_eco1,die_area_um2,43653.2
-drs_eco1,excepted_endpoints,0
-drs_eco1,exceptions,2
-drs_eco1,hold_slack_ns,0.008354
-drs_eco1,period_ns,0.889
-drs_eco1,power_mw,126.85
-drs_eco1,setup_slack_ns,0.014419
-drs_eco1,synth_cells,41725
-drs_eco1,timed_endpoints,54934
-drs_eco1,wire_length_um,718813
