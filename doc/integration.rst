@@ -13,12 +13,14 @@ given in *drs Delivery-Rate Sampler: Interface*, and the design in *drs
 Delivery-Rate Sampler: Specification*. These notes give what the chip level
 needs to place, route, time and test the block.
 
-Sections 1 to 8 describe release 1.0. Their figures come from the release
-run r08, a whole sign-off of commit ``f500363`` in a fresh clone, and from
-the final layout that it built (``build/backend/final``). The latency
-figures come from the testbench on the RTL and on the final netlist in the
-same run. Section 9 gives what release 1.1 (ECO 1) changes, which is little
-for the chip: the abstract, the pins and the supply stay.
+Sections 1 to 8 describe release 1.2. Their figures come from run r11, a
+whole sign-off of the main build, and from the final layout that it built
+(``build/backend/final``), unless a section names another run. The release
+run of release 1.2 in a fresh clone is recorded in ``runs/`` with its
+sums. Section 9 gives what release 1.1 (ECO 1) changed and section 10 what
+release 1.2 changes for the chip: the timing models, the clock and the
+power, while the outline, the abstract, the pins and the supply stay those
+of release 1.0.
 
 
 1. Views
@@ -36,7 +38,7 @@ they can be taken without a rebuild. Every whole sign-off run compares each
 committed view with the one just built, Liberty figures within 1% or
 0.5 ps and the other files exactly, and fails if they differ. The GDS, the
 netlist and the SPEF stay build products. Their sizes and SHA-256 sums are
-in the record of run r08.
+in the record of the release run.
 
 =====================  ================================================================
 File                   Content
@@ -75,11 +77,11 @@ and nets, 10% on the macros).
 The models hold the block's clock tree as clock-tree-path arcs. The tree
 counts only where the chip times ``clk`` as a propagated clock. With an
 ideal clock the timer drops it, and every clock-to-output arc reads short
-by about the mean insertion delay of section 4 (330 ps at SS).
+by about the mean insertion delay of section 4 (304 ps at SS).
 
 ``drs.sdc`` is ``constraints/drs_func.sdc`` read on the final layout at SS
 and written back. The register that the budgets refer to is resolved to its
-clock pin (``u_bank_arbiter.gen_bank[1].s3_row[89]$_DFF_P_/CLK``), so the
+clock pin (``u_segment_table.gen_group[6].group_placement[14][11]$_DFFE_PP_/CLK``), so the
 file needs no helper procedure, and every bus is written bit by bit.
 
 The views were read back by ``make handoff-check``, which runs OpenROAD on
@@ -104,12 +106,12 @@ propagated ideal-slew clock at ``clk`` and no load beyond the pin, in ps.
 ==================  ==========  ==========  ==========  ==========
 Output              SS early    SS late     TT late     FF early
 ==================  ==========  ==========  ==========  ==========
-``send_ready``      393.3       423.6       306.1       228.2
-``ack_ready``       393.6       417.8       305.1       229.1
-``sample_valid``    455.1       490.2       347.3       253.5
-``sample_data[0]``  411.1       439.2       313.7       232.2
-``txbus_out[0]``    430.0       458.4       328.6       244.1
-``scan_out[0]``     508.2       533.5       381.8       287.4
+``send_ready``      380.5       405.8       289.3       214.7
+``ack_ready``       381.3       400.9       289.4       216.5
+``sample_valid``    448.6       488.1       342.1       246.0
+``sample_data[0]``  387.0       421.3       299.0       217.5
+``txbus_out[0]``    379.8       403.6       287.9       214.5
+``scan_out[0]``     505.4       539.8       374.0       270.3
 ==================  ==========  ==========  ==========  ==========
 
 
@@ -172,26 +174,28 @@ above the M9 pins is budgeted at the chip level.
 ========
 
 ``clk`` enters on the south edge on M7 at x = 249.552 um, with a pin load of
-4.80 fF at SS. The tree inside the block drives 12,637 registers and the 18
-macro clock pins. The arrival of the rising edge at the registers, measured
+2.49 fF at SS. The tree inside the block drives 12,637 registers, 77 clock
+gates and the 18 macro clock pins; 16 of the macros sit behind the eight
+bank gates. The arrival of the rising edge at the registers, measured
 from ``clk`` on the final layout, is listed below in ps.
 
 =======  ==========  ========  ========  ========  ================  =====================
 Corner   Mean        First     Last      Spread    Macros from mean  Port registers
                                                                      from mean
 =======  ==========  ========  ========  ========  ================  =====================
-SS       326.9       305.8     347.4     41.5      -19.3 to +15.5    -21.0 to +20.5
-FF       192.5       182.6     204.6     22.0      -11.2 to +8.2     -9.9 to +12.1
+SS       299.2       287.1     315.8     28.7      -31.5 to +10.5    -11.1 to +11.5
+FF       170.9       161.7     183.7     22.0      -17.3 to +8.8     -7.6 to +12.8
 =======  ==========  ========  ========  ========  ================  =====================
 
 The figures are read from ``build/backend/final/clock.tsv`` by
-``scripts/check_clock.py``. The sign-off command gives the mean insertion
-delay as 330.1 ps at SS, 243.7 ps at TT and 195.0 ps at FF, and its clock
-skew figure as 40.8 ps. The 1,141 port registers are those on a path from
+``scripts/check_clock.py``, which also lists each macro clock pin against
+the register mean. The sign-off command gives the mean insertion delay as
+303.5 ps at SS, 220.5 ps at TT and 174.1 ps at FF, its clock skew figure as
+30.3 ps and the port skew as 14.5 ps. The 1,139 port registers are those on a path from
 a data input or to an output. They sit close to the mean arrival, so the
 port budgets of section 5 hold at the chip level whenever the chip clocks
 the block's neighbours about one mean insertion delay later than ``clk``
-(327 ps at SS, 193 ps at FF). The chip's tree can take this as the
+(299 ps at SS, 171 ps at FF). The chip's tree can take this as the
 insertion delay of the ``clk`` pin, and the timing models already carry it.
 
 
@@ -236,24 +240,24 @@ two-cycle delay through a reset.
 enable of every clock gate in the block. With ``scan_en`` at 1 the block
 shifts 8 chains from ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz on
 ``clk``. The chains are ordered after the clock tree is built, along a
-depth-first walk of the tree, so that 94% of the flops take their scan
+depth-first walk of the tree, so that 94.7% of the flops take their scan
 input from a flop on the same leaf clock net. The chains of the final
 netlist, with the first flop after ``scan_in[i]`` and the last before
 ``scan_out[i]`` (register names without their cell suffix), are listed
 below.
 
-======  =====  =============  ==============================================  ==============================================
-Chain   Flops  Polarity       First flop                                      Last flop
-======  =====  =============  ==============================================  ==============================================
-0       1,579  inverting      ``u_bank_arbiter.gen_bank[7].s3_row[72]``       ``u_reduction.pair_newest[1][50]``
-1       1,580  true           ``u_reduction.pair_newest[3][50]``              ``u_bank_arbiter.gen_bank[2].s3_row[68]``
-2       1,579  inverting      ``u_bank_arbiter.gen_bank[2].s3_row[35]``       ``u_segment_table.placement[89][7]``
-3       1,580  true           ``u_segment_table.placement[89][11]``           ``u_segment_table.placement[140][2]``
-4       1,580  true           ``u_segment_table.placement[137][2]``           ``u_segment_table.placement[211][11]``
-5       1,579  inverting      ``u_segment_table.placement[211][9]``           ``u_sample_queue.gen_entry[4].data[0]``
-6       1,580  true           ``u_sample_queue.gen_entry[4].data[2]``         ``u_sample_arith.s5_time[19]``
-7       1,580  true           ``u_reduction.out_bytes[23]``                   ``u_range_walker.dropped_count[3]``
-======  =====  =============  ==============================================  ==============================================
+======  =====  =============  =======================================================  =======================================================
+Chain   Flops  Polarity       First flop                                               Last flop
+======  =====  =============  =======================================================  =======================================================
+0       1,579  inverting      ``u_through_bus.stage1[58]``                             ``u_read_lanes.gen_record[1].record[33]``
+1       1,580  true           ``u_read_lanes.gen_record[0].record[33]``                ``u_reduction.out_any``
+2       1,579  inverting      ``u_reduction.out_mismatched[4]``                        ``u_read_lanes.s3_time[6]``
+3       1,580  true           ``u_config_decoder.rows_left[2]``                        ``u_sample_queue.gen_entry[8].data[44]``
+4       1,580  true           ``u_sample_queue.gen_entry[8].data[40]``                 ``u_sample_queue.gen_entry[10].data[40]``
+5       1,579  inverting      ``u_sample_queue.gen_entry[10].data[36]``                ``u_segment_table.gen_group[5].group_placement[14][0]``
+6       1,580  true           ``u_segment_table.gen_group[5].group_placement[15][0]``  ``u_range_walker.u_send_port.head_data[10]``
+7       1,580  true           ``u_range_walker.u_send_port.head_data[47]``             ``u_segment_table.gen_group[8].group_placement[8][5]``
+======  =====  =============  =======================================================  =======================================================
 
 The chip's test controller must allow for the three inverting chains. A
 full load takes 1,580 shift cycles, 15.8 us at 100 MHz.
@@ -299,7 +303,7 @@ for ranges of up to 8 records starting in each bank, and fails when any
 start bank takes more than 12 cycles. The sign-off command runs it on the
 RTL and, from four start states (all ones and three random seeds), on the
 synthesized and on the final netlist without cell delays. The worst latency
-by start bank in run r08 is listed below.
+by start bank in run r11 is listed below.
 
 ==================================  ==========  =================================
 Run                                 Banks       Worst latency, every start bank
@@ -317,7 +321,7 @@ netlist runs holds for the layout.
 7.1 Cells by Unit
 -----------------
 
-The picture below shows every standard cell of the final layout of run r08
+The picture below shows every standard cell of the final layout of run r11
 in the colour of its unit. It is drawn by ``flow/picture_units.py`` from the
 final DEF and netlist (``make unit-picture``). Registers keep their RTL
 names. Every other cell takes the unit held by most of its neighbours one
@@ -340,7 +344,7 @@ x = 14 to 52 um and y = 50 to 100 um, fill cells cover 99.7% of the area
 beside 93 taps and 39 other cells, and 3,280 um of signal wire on M2 to M7
 crosses it (2,271 um of it on bank macro nets and 266 um on the transmit
 bus), against 48,064 um in a box of the same size at x = 100 to 138 um
-(counted by ``flow/layout_box.py`` on the final DEF). The solid red of the
+(counted by ``flow/layout_box.py`` on the final DEF of run r08). The solid red of the
 routed picture in ``runs/`` is the M1 and M2 follow-pin rails of the 185
 cell rows in the box, 0.27 um apart, which merge at 0.2 um per pixel and
 are hidden elsewhere under the routing on M3 to M7. The placed picture
@@ -352,147 +356,127 @@ read registers of banks 0 and 4 about 30 um east, toward the rotator.
 8. Power
 ========
 
-The block draws 126.8 mW at TT (0.70 V, 25 C) on the sustained workload at
-889 ps (run r08). The sign-off command computes it on the final layout with
-the TT parasitics and the switching activity of the testbench's sustained
-workload (10,856 cycles). The activity comes from a simulation without cell
-delays, so glitch power is not included. The testbench drives random data
-on the transmit bus, each bit toggling in half of the cycles, so the bus's
-share scales with the chip's own traffic on it.
+The block draws 80.3 mW at TT (0.70 V, 25 C) on the sustained workload at
+889 ps (run r11), against the specification's target of at most 85 mW,
+which ``signoff/drs.toml`` holds as a goal on ``power_mw``. Release 1.0
+drew 126.8 mW on the same workload (run r08). The sign-off command computes
+the figure on the final layout with the TT parasitics and the switching
+activity of the testbench's sustained workload (10,856 cycles) on the final
+netlist, clock pins and gated clocks included. The activity comes from a
+simulation without cell delays, so glitch power is not included. The
+testbench drives random data on the transmit bus, each bit toggling in half
+of the cycles.
 
 The total is the sum of three parts: the Liberty power of the standard
-cells (30.7 mW), the Liberty power of the macros (57.1 mW) and the
+cells (22.3 mW), the Liberty power of the macros (19.0 mW) and the
 specification's macro figures of 2.0 mW per ``fakeram_256x64`` and 3.5 mW
 per ``fakeram_256x128`` (39.0 mW), which the sign-off command adds on top
 of the macro views. The macro figures are estimates, since the views are
 typical only.
 
-8.1 Power by Group
+8.1 Measures
+------------
+
+Release 1.2 recovers power by clock gating alone (*drs Delivery-Rate
+Sampler: Specification*, section 15). Each saving below is measured, not
+estimated: it is the power of the group of cells that the measure changes,
+its own power and its share of the clock network, in run r08 against run
+r11, as ``make power-groups`` splits both runs. The groups are defined once
+in ``scripts/power_groups.py``.
+
+=================================  ======  ==========  ==========  ==========
+Measure                            Gates   r08 (mW)    r11 (mW)    Saving
+=================================  ======  ==========  ==========  ==========
+Record-bank macro clocks           8       51.06       12.73       38.33
+Segment table in groups of 16      16      6.45        0.13        6.32
+Reduction S5 and S6 registers      3       1.42        0.64        0.78
+Location table in groups of 16     16      0.53        0.06        0.47
+Sum of the measures                43      59.46       13.56       45.90
+Whole block                                126.82      80.30       46.52
+=================================  ======  ==========  ==========  ==========
+
+The bank groups hold the 16 macros with their gates and clock buffers, the
+table groups their flops and gates. The block's other cells drew 0.62 mW
+less in r11 than in r08, most of it in the clock tree, which r11 builds with
+30 sinks a cluster instead of 20.
+
+The measures that were not taken are listed below with their figures.
+
+* Connection-state macros. They are enabled in 83.9% of cycles, so a gate
+  would save 0.97 mW of their 6.05 mW of clock-pin power, and their clock
+  feeds the accumulator loop, whose read, add and write must close in one
+  cycle. Not gated.
+* Transmit-bus repeaters. The 1,309 repair buffers on the wires from the
+  first bus stage across the core draw 3.10 mW, of which 0.58 mW is their
+  own internal power and 2.51 mW the switching of the wires and pins that
+  they drive (1,880 buffers and 5.13 mW in r08). The wire capacitance is set by the 265 um between the stages,
+  so wider repeater spacing or another layer could save at most part of the
+  0.58 mW and the repeaters' input pins, and would spend the stage-to-stage
+  timing. With the target met by 4.7 mW, the layout was left as it is.
+* Remaining ungated flops. 2,380 flops stay on the ungated clock and draw
+  4.88 mW with 1.67 mW of their share of the clock network. The two
+  transmit-bus stages (1,056 flops, 3.50 mW with their share) take a new
+  word in every cycle. The port buffer entries (416 flops) sample the pins
+  in every cycle to keep the input valid bits off their load enables, and
+  the output queue head (160 flops, 0.34 mW) loads in most cycles. The rest
+  are valid and control bits.
+
+The saving on the record banks rests on the macro views, which charge the
+clock pin 1.345 pJ on every edge whether ``ce_in`` is high or not. A macro
+that stops its own clock while ``ce_in`` is low would draw that power only
+in enabled cycles. With such macros, release 1.0 would have drawn about
+87.8 mW, and release 1.2 would draw about 79.3 mW, so the gates would
+then save 8.4 mW (estimates from runs r08 and r11).
+
+8.2 Power by Group
 ------------------
 
-The power of run r08 is split by group below, in mW. ``make power-groups``
-(``scripts/power_groups.py``) forms the groups from the run's power of each
-instance and the final netlist, and fails unless they add up to the run's
-total, internal, switching, leakage and macro figures within 0.005 mW. A
-flop counts as gated when its clock pin traces back through the tree to a
-clock gate rather than to ``clk``.
+The power of both runs is split by group below, in mW. ``make
+power-groups`` forms the groups from the run's power of each instance and
+the final netlist, and fails unless they add up to the run's total,
+internal, switching, leakage and macro figures within 0.005 mW. A flop
+counts as gated when its clock pin traces back through the tree to a clock
+gate rather than to ``clk``.
 
-=====================================  ======  ========  =========  =======  ======  ======
-Group                                  Cells   Internal  Switching  Leakage  Total   Share
-=====================================  ======  ========  =========  =======  ======  ======
-Clock tree buffers                     989     1.84      3.63       0.00     5.48    4.3%
-Macro clock buffers                    18      0.09      0.27       0.00     0.37    0.3%
-Clock gates                            34      0.02      0.01       0.00     0.03    0.0%
-Flops behind a clock gate              6,017   2.02      0.14       0.00     2.16    1.7%
-Flops on the ungated clock             6,620   9.90      0.88       0.00     10.78   8.5%
-Combinational logic                    28,279  0.84      1.82       0.02     2.67    2.1%
-Hold buffers                           2,944   0.18      0.30       0.00     0.48    0.4%
-Other repair buffers                   6,611   1.49      7.22       0.03     8.74    6.9%
-Scan-enable tree                       232     0.00      0.00       0.01     0.01    0.0%
-Standard cells in all                  51,744  16.38     14.27      0.06     30.72   24.2%
-``fakeram_256x64``, Liberty view       16      48.48     0.19       2.06     50.73   40.0%
-``fakeram_256x128``, Liberty view      2       6.06      0.05       0.26     6.38    5.0%
-``fakeram_256x64``, stated figure      16                                    32.00   25.2%
-``fakeram_256x128``, stated figure     2                                     7.00    5.5%
-Total                                  51,762  70.92     14.52      2.38     126.82  100.0%
-=====================================  ======  ========  =========  =======  ======  ======
+=====================================  ================  ================
+Group                                  Release 1.0, r08  Release 1.2, r11
+=====================================  ================  ================
+Clock tree buffers                     5.48 (989)        3.05 (863)
+Macro clock buffers                    0.37 (18)         0.11 (18)
+Clock gates                            0.03 (34)         0.06 (77)
+Flops behind a clock gate              2.16 (6,017)      2.60 (10,257)
+Flops on the ungated clock             10.78 (6,620)     4.88 (2,380)
+Combinational logic                    2.67 (28,279)     2.91 (28,649)
+Hold buffers                           0.48 (2,944)      0.35 (2,476)
+Other repair buffers                   8.74 (6,611)      8.27 (5,654)
+Scan-enable tree                       0.01 (232)        0.03 (1,161)
+Standard cells in all                  30.72             22.27
+``fakeram_256x64``, Liberty view       50.73             12.66
+``fakeram_256x128``, Liberty view      6.38              6.37
+Macros, stated figures                 39.00             39.00
+Total                                  126.82            80.30
+=====================================  ================  ================
 
-The clock network (5.87 mW), the flops (12.95 mW) and the remaining
-standard cells agree with the run's own groups. Most of the repair-buffer
-power is switching power on the long wires that the buffers drive: 1,880
-repair buffers carry the first transmit-bus stage across the core
-(5.13 mW). With its 1,056 flops (2.83 mW), their share of the clock network
-(0.85 mW) and 1,210 hold and repair cells at ``txbus_in`` (0.45 mW), the
-transmit bus takes about 9.3 mW, the largest part of the standard-cell
-power.
-
-8.2 Clock Gating
-----------------
-
-6,017 of the 12,637 flops (47.6%) are behind one of the 34 clock gates, and
-the other 6,620 are clocked on every cycle. The largest groups of ungated
-flops are listed below by RTL register, with the flops' own power and their
-share of the clock network, each clock cell's power shared equally among
-the sinks below it.
-
-============================================  ======  ==========  ==========
-Register                                      Flops   Flops (mW)  Tree (mW)
-============================================  ======  ==========  ==========
-``u_segment_table.placement``                 3,072   4.18        1.77
-``u_through_bus.stage1``                      528     1.64        0.54
-``u_through_bus.stage2``                      528     1.19        0.31
-``u_reduction.pair_newest``                   400     0.56        0.29
-``u_sample_arith.u_conn_state.location``      256     0.35        0.18
-``u_segment_table.valid``                     256     0.35        0.15
-``u_sample_queue.sample_data``                160     0.23        0.11
-All ungated flops                             6,620   10.78       4.26
-============================================  ======  ==========  ==========
-
-The segment table's 256 entries of 12 placement bits and one valid bit
-form the largest group. Its 3,328 flops draw 4.53 mW themselves and
-1.92 mW of the clock network, together 6.45 mW or 5.1% of the block. The
-table is written only by configuration packets (open, move and close), but
-it is clocked on every cycle and holds its value through the enable
-multiplexer. The two transmit-bus stages take a new bus word on every cycle
-and gain nothing from a gate.
+The figures in parentheses are cell counts. The 43 new gates stop most of
+the tree below them, and the tree has 126 fewer buffers at 30 sinks a
+cluster, so the clock network fell from 5.87 mW to 3.22 mW. The
+combinational logic gained 0.24 mW, in the gate enables and the group
+decoders of the two tables among other changes. The scan-enable tree grew
+from 232 to 1,161 cells (0.03 mW), and its cause was not analysed.
 
 8.3 Macros
 ----------
 
-The macros take 96.1 mW, against 39.0 mW from the specification's figures,
-because the sign-off command counts the 57.1 mW of the macro views on top
-of them. Both views charge the clock pin 1.345 pJ on each edge with no
-condition on ``ce_in``, so every macro draws 3.03 mW of clock-pin power at
-1.125 GHz whether it is enabled or not. The clock pins thus draw 54.5 mW,
-95% of the views' power, and leakage 2.3 mW. The workload enables a record
-bank in 21.4% of cycles (7.6% writes, 13.8% reads) and a connection-state
-macro in 83.9%. Charged only in enabled cycles, the clock pins would draw
-about 15.4 mW (estimate). The views' tables on the ``addr_in`` and
-``wd_in`` buses do not enter the run's figures, and at the workload's
-activity they would add about 4.1 mW (estimate).
-
-8.4 Gap to the Plan
--------------------
-
-The plan estimated about 75 mW, with the macros at the specification's
-39.0 mW and about 36 mW for the standard cells. The plan is compared with
-run r08 below, in mW.
-
-==============================  =======  =========  ==========
-Part                            Plan     Run r08    Difference
-==============================  =======  =========  ==========
-Macros, specification figures   39.0     39.0       0.0
-Macros, Liberty views           0.0      57.1       +57.1
-Standard cells                  36.0     30.7       -5.3
-Total                           75.0     126.8      +51.8
-==============================  =======  =========  ==========
-
-The whole gap comes from the macros. The plan took the specification's
-figures as the macros' whole power, while the sign-off command adds the
-power of the views to them, and the views charge their clock energy on
-idle cycles. Counted once, the total is 87.8 mW with the views alone and
-69.7 mW with the specification's figures alone. The chip's budget should
-carry the signed-off 126.8 mW until a characterized macro view settles the
-count.
-
-8.5 Candidates for Power Recovery
----------------------------------
-
-The RTL is frozen for release 1.0, so the candidates below are for a later
-release. Every saving is an estimate from the figures of run r08.
-
-1. Macro clocks. If the macros do not stop their own clock while ``ce_in``
-   is low, a clock gate on each bank's macro pair, enabled by the bank's
-   enable, and one on each connection-state macro cut the clock-pin power
-   from 54.5 mW to about 15.4 mW. The macro clock taps must then be
-   balanced again to the register mean.
-2. Segment table. A clock gate for each entry, enabled by the table's
-   write, stops the 3,328 flops from being clocked on every cycle and saves
-   about 5 mW of the 6.45 mW that the table draws.
-3. Other enable registers. Outside the segment table and the transmit bus,
-   1,515 ungated flops hold their value through an enable and draw 3.3 mW
-   with their share of the clock network. Gating them by that enable saves
-   up to about 3 mW.
+The macros take 58.0 mW, 39.0 mW of it from the specification's figures.
+Of the 19.0 mW of the views, 16.4 mW is clock-pin power (10.3 mW on the
+record banks, enabled in 21.4% of cycles, and 6.1 mW on the connection-state
+pair, clocked on every cycle and enabled in 83.9%) and 2.3 mW leakage. The
+views' tables on the ``addr_in`` and ``wd_in`` buses do not enter the run's
+figures, and at the workload's activity they would add about 4.1 mW
+(estimate). Counted once, without the specification's figures on top of the
+views, the block would draw about 41.3 mW, and with the specification's
+figures alone about 61.3 mW (estimates). The chip's budget should carry
+the signed-off 80.3 mW until a characterized macro view settles the count.
 
 
 9. ECO 1 and Release 1.1
@@ -515,11 +499,12 @@ The outline, the abstract, the pins and the supply are those of release
 ``handoff/pins.csv`` byte for byte, and the ECO's sign-off holds them so.
 No cell of release 1.0 moved, and the clock tree, its cells, places and
 sinks, is unchanged. The new views of release 1.1 are the three timing
-models and the SDC, committed in ``handoff/eco1/``. The GDS, the netlist
-and the SPEF of release 1.1 are built by ``make eco1-handoff`` into
-``build/eco1/handoff/``. Their sizes and SHA-256 sums are those of run r10,
-the release run of commit ``72a9d6c`` from a fresh clone, whose record
-lists them.
+models and the SDC, committed in ``handoff/eco1/`` of commit ``72a9d6c``.
+The GDS, the netlist and the SPEF of release 1.1 are built in that commit
+by ``make eco1-handoff``. Their sizes and SHA-256 sums are those of run
+r10, the release run of commit ``72a9d6c`` from a fresh clone, whose
+record lists them. The ECO's configuration, patches and views left the main
+branch with release 1.2, whose sources hold the rule themselves.
 
 The timing models of both releases were compared arc by arc at a 20 ps
 transition on both pins and the specification's port load of 5 fF
@@ -564,3 +549,80 @@ The worst setup path is the same in both releases (``s7_word[26]`` to
 pin. The latency (10 cycles) and the throughput (8.0 records per cycle) are
 unchanged. Hold at FF stays above the 5 ps that flat timing at the chip
 level needs.
+
+
+10. Release 1.2
+===============
+
+Release 1.2 is a new layout of the block with the function of release 1.1
+in its sources and clock gating for power (*drs Delivery-Rate Sampler:
+Specification*, section 15). Its figures come from run r11 and its release
+run, whose records give the details.
+
+10.1 What stays
+---------------
+
+The outline, the abstract, the pin order and the supply are those of
+release 1.0. The LEF, ``pins.csv`` and ``pins_summary.txt`` built from the
+new layout equal those committed for release 1.0 byte for byte, which
+sign-off's ``[[rebuilt]]`` holds. The function at the ports is that of
+release 1.1, and the latency (10 cycles from every bank) and the throughput
+(8.0 records per cycle) are unchanged.
+
+10.2 What moves for the chip
+----------------------------
+
+The timing models and the SDC are new. The models of release 1.0 and 1.2
+were compared arc by arc at a 20 ps transition on both pins and a 5 fF load
+(``scripts/liberty_diff.py --by-interface``). Every arc moved, because the
+layout and the clock tree are new. The range of each arc kind over the
+ports of one interface is listed below at SS and FF, in ps, release 1.0
+first.
+
+============  ==================  ================  ================  ================  ================
+Ports         Arc                 SS, 1.0           SS, 1.2           FF, 1.0           FF, 1.2
+============  ==================  ================  ================  ================  ================
+``ack_``      setup               -59.6 to 26.6     -74.5 to -0.7     -66.1 to -23.9    -63.2 to -20.2
+``ack_``      hold                153.4 to 183.6    133.4 to 193.8    114.3 to 133.7    101.8 to 127.4
+``send_``     setup               -93.9 to 18.4     -49.8 to 59.0     -81.2 to -23.5    -55.9 to 0.5
+``send_``     hold                142.8 to 203.4    133.3 to 179.4    114.2 to 141.4    101.2 to 121.5
+``txbus_``    setup               -153.9 to -9.1    -88.6 to 54.4     -104.4 to -43.8   -71.8 to -20.3
+``txbus_``    hold                114.0 to 234.6    77.0 to 183.3     102.4 to 150.6    80.6 to 126.2
+``txbus_``    clock to output     434.6 to 503.4    407.1 to 529.9    244.8 to 274.0    223.4 to 275.3
+``sample_``   clock to output     440.5 to 522.5    420.3 to 524.0    246.3 to 281.2    229.0 to 274.6
+``clk``       clock tree, late    356.1             316.2             209.0             194.8
+``clk``       clock tree, early   289.1             254.6             177.7             153.2
+============  ==================  ================  ================  ================  ================
+
+The largest single change is +171.2 ps on the setup arc of
+``txbus_in[303]`` at SS (+102.2 ps at TT, +64.6 ps at FF on other arcs).
+The block's own sign-off holds every port budget of section 5 against the
+mean clock arrival, so the budgets are unchanged, but a chip that timed the
+block with the models of release 1.0 must time it again with these. The
+clock-tree arcs are 35 to 40 ps shorter at SS and 14 to 25 ps at FF, and the
+``clk`` pin load fell from 4.79 to 2.49 fF at SS. The SDC differs in the
+register whose clock pin the budgets refer to, chosen as the one nearest
+the mean arrival.
+
+10.3 Timing and power
+---------------------
+
+The sign-off figures of the releases are listed below.
+
+==============================  ==============  ==============  ==============
+Figure                          Release 1.0     Release 1.1     Release 1.2
+==============================  ==============  ==============  ==============
+Setup slack, SS (func)          +22.2 ps        +14.4 ps        +56.0 ps
+Hold slack, FF (func, shift)    +8.3 ps         +8.4 ps         +14.8 ps
+Port skew from the mean         23.0 ps         22.6 ps         14.5 ps
+Clock insertion, SS             330.1 ps        330.7 ps        303.5 ps
+Static IR drop, VDD             2.27%           2.27%           2.08%
+Power at TT                     126.8 mW        126.8 mW        80.3 mW
+Placed cells                    51,744          51,906          51,535
+==============================  ==============  ==============  ==============
+
+With the zero test synthesised in place, ECO 1's loss of 7.8 ps on the
+worst setup path does not return, and the new layout closes 33.8 ps better
+than release 1.0. The chip's power budget for the block falls by 46.5 mW,
+and section 8 says how much of that rests on the macro views.
+

@@ -779,10 +779,18 @@ and M6.
 12. Clock Tree
 ==============
 
-The clock enters on the south edge. The tree is built for the register and
-macro sinks together, with the 18 macro clock pins hung on the register
-tree after it is built, because a separate macro tree arrives early and
-costs hold buffers at every macro input.
+The clock enters on the south edge. The tree is built for the registers
+and the clock gates, and the macros are hung on it after it is built,
+because a separate macro tree arrives early and costs hold buffers at every
+macro input. Each connection-state macro gets a clock buffer of its own,
+fed from the nearest leaf net that no gate precedes or from one or two
+levels above it. Each record bank's two macros sit behind the bank's clock
+gate, one clock buffer per macro. The gate is placed between the two macro
+clock pins in the bank's channel, and its clock pin is the tap point, fed
+from the nearest ungated leaf or up to three levels above it so that the
+macros behind the gate and its buffers arrive at the register mean. Gate,
+buffers and feed are chosen by the stage for the two 25 fF pins and their
+wire, within the sign-off clock slew limit.
 
 Port registers sit at four edges: the two bus stages about 265 um apart, the
 south port registers and the north queue head. The tree must bring all of
