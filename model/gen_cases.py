@@ -1053,16 +1053,16 @@ def reset_stale():
     resume(by_conn[17], 150, [by_conn[3], by_conn[100], by_conn[250]])
 
     # One connection in every group of 16, each at another offset, with 7 and
-    # 103 sharing the low bits of 183 and 128 those of 136. The tables are
-    # clocked by group, so a write that reaches the wrong group or entry
+    # 103 sharing the low bits of 183, and every entry of group 8. The tables
+    # are clocked by group, so a write that reaches the wrong group or entry
     # shows in the samples of these connections.
-    conns = sorted({16 * group + (5 * group) % 16 for group in range(16)} | {7, 103, 128})
+    conns = sorted({16 * group + (5 * group) % 16 for group in range(16)} | {7, 103} | set(range(128, 144)))
     group_flows = []
     for index, conn in enumerate(conns):
         case.open(conn, 64 + 2 * index, 1)
         group_flows.append(Flow(conn, 64 + 2 * index, 1, case.random.randint(0, 65535)))
     traffic.flows = group_flows + [by_conn[17]]
-    for _ in range(400):
+    for _ in range(600):
         traffic.step(limit=4)
     traffic.settle_all()
     case.drain()
