@@ -8,8 +8,9 @@ Implementation Runs
 Each run that decided something has a short record in this folder. The table
 gives the stage reached and the main figures at that stage, at the SS corner
 with 5% OCV and 30 ps setup uncertainty unless the record says otherwise.
-From r09 on, the figures are those of the ECO's layout (``drs_eco1``), and
-r10 also rebuilt and signed off release 1.0 with the figures of r08.
+In r09 and r10 the figures are those of the ECO's layout (``drs_eco1``),
+and r10 also rebuilt and signed off release 1.0 with the figures of r08.
+From r11 on they are those of release 1.2.
 Slack figures before the clock tree use ideal clocks.
 
 ======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================
@@ -25,4 +26,5 @@ r07     a09da96         sign-off PASS       +22.2     0           +8.3      0   
 r08     f500363         sign-off PASS       +22.2     0           +8.3      0         0      22,658        r08_release.rst
 r09     42bf8b7         ECO 1, sign-off     +14.4     0           +8.4      0         0      22,673        r09_eco1.rst
 r10     72a9d6c         sign-off PASS, 1.1  +14.4     0           +8.4      0         0      22,673        r10_release_1_1.rst
+r11     661c445         sign-off PASS, 1.2  +56.0     0           +14.8     0         0      22,654        r11_power_recovery.rst
 ======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================
