@@ -220,7 +220,7 @@ the result and the run record (``runs/``) where it came from.
        gate enable), sign-off ``gatesim`` from all ones, the gating checker's
        reset-clear check (``make gating-check``), the four-state reset
        simulation with every gate enable watched
-     - passed, r11
+     - passed, r11 and r12
    * - R14
      - The clock-tree stage takes every macro clock pin off ``clk`` and hangs
        it on the nearest ungated leaf. With bank gates it either stops on a
@@ -234,7 +234,7 @@ the result and the run record (``runs/``) where it came from.
        the register mean; gate and buffers are sized by the stage.
      - own clock report (every macro clock pin against the register mean),
        sign-off ``clocks`` and ``electrical``, power by group
-     - passed, r11
+     - passed, r11 and r12
    * - R15
      - A spare-cell kit with tied inputs gives flops with no clock, outside
        the chains, and gates with no load.
@@ -242,7 +242,7 @@ the result and the run record (``runs/``) where it came from.
      - No spare cells. Functional changes stay placement-frozen ECOs with
        new cells, as ECO 1.
      - sign-off ``constrained``, the flow's constraint check
-     - passed, r11
+     - passed, r11 and r12
    * - R16
      - The gating assertion forced the bank enable, which drives both
        ``ce_in`` and the gate, so the macro clock followed ``ce_in`` and the
@@ -253,5 +253,5 @@ the result and the run record (``runs/``) where it came from.
        the clock-gating check.
      - ``make gating-self-test`` (plain run passes, both forced runs fail
        with the checker's bank 0 message), clock-gating report
-     - passed, r11
+     - passed, r11 and r12
 

@@ -15,9 +15,9 @@ needs to place, route, time and test the block.
 
 Sections 1 to 8 describe release 1.2. Their figures come from run r11, a
 whole sign-off of the main build, and from the final layout that it built
-(``build/backend/final``), unless a section names another run. The release
-run of release 1.2 in a fresh clone is recorded in ``runs/`` with its
-sums. Section 9 gives what release 1.1 (ECO 1) changed and section 10 what
+(``build/backend/final``), unless a section names another run. Run r12,
+the release run of commit ``79a3d86`` in a fresh clone, built the same
+layout byte for byte. Section 9 gives what release 1.1 (ECO 1) changed and section 10 what
 release 1.2 changes for the chip: the timing models, the clock and the
 power, while the outline, the abstract, the pins and the supply stay those
 of release 1.0.
@@ -38,7 +38,7 @@ they can be taken without a rebuild. Every whole sign-off run compares each
 committed view with the one just built, Liberty figures within 1% or
 0.5 ps and the other files exactly, and fails if they differ. The GDS, the
 netlist and the SPEF stay build products. Their sizes and SHA-256 sums are
-in the record of the release run.
+in the record of run r12.
 
 =====================  ================================================================
 File                   Content
@@ -556,8 +556,9 @@ level needs.
 
 Release 1.2 is a new layout of the block with the function of release 1.1
 in its sources and clock gating for power (*drs Delivery-Rate Sampler:
-Specification*, section 15). Its figures come from run r11 and its release
-run, whose records give the details.
+Specification*, section 15). It is commit ``79a3d86``, signed off in run
+r12. Its figures come from runs r11 and r12, whose records give the
+details.
 
 10.1 What stays
 ---------------

@@ -27,4 +27,5 @@ r08     f500363         sign-off PASS       +22.2     0           +8.3      0   
 r09     42bf8b7         ECO 1, sign-off     +14.4     0           +8.4      0         0      22,673        r09_eco1.rst
 r10     72a9d6c         sign-off PASS, 1.1  +14.4     0           +8.4      0         0      22,673        r10_release_1_1.rst
 r11     661c445         sign-off PASS, 1.2  +56.0     0           +14.8     0         0      22,654        r11_power_recovery.rst
+r12     79a3d86         sign-off PASS, 1.2  +56.0     0           +14.8     0         0      22,654        r12_release_1_2.rst
 ======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================
