@@ -15,9 +15,13 @@ import sys
 # ------------------------------------------------------------------------------
 
 UTILIZATION = 0.52
-ASPECT = 2.0                      # width over height
 MACRO_AREA = 14045.0              # 16 x 16.72 x 42.0 + 2 x 16.72 x 84.0
 DIE_MARGIN = 2.16                 # core to die, on the row and M4 track grid
+
+# The outline was sized from the cell area of the first synthesis and frozen
+# with the RTL of release 1.0. Later releases keep it, so the abstract and pins
+# stay the same whatever the cell area now is.
+FROZEN_CORE = (288.58, 144.72)
 
 ROW_HEIGHT = 0.270
 SITE_WIDTH = 0.054
@@ -131,10 +135,7 @@ def cell_area(instances, sizes):
 
 def core_size(area):
     core_area = (area + MACRO_AREA) / UTILIZATION
-    height = math.sqrt(core_area / ASPECT)
-    # The core top must stay on both the row grid and the macro grid.
-    height = snap(height, ROW_MACRO_GRID)
-    width = snap(core_area / height, SITE_WIDTH * 4)
+    width, height = FROZEN_CORE
     return core_area, width, height
 
 
@@ -313,8 +314,9 @@ def main():
     }
     write_tcl(args.tcl, plan)
     json.dump(plan, open(args.json, "w"), indent=1)
-    print(f"floorplan: cells {area:.0f} um2 with scan flops, core {width:.2f} x {height:.2f} um, "
-          f"die {die[2]:.2f} x {die[3]:.2f} um, {len(pins)} pins")
+    utilization = (area + MACRO_AREA) / (width * height)
+    print(f"floorplan: cells {area:.0f} um2 with scan flops, core {width:.2f} x {height:.2f} um "
+          f"(frozen, {100 * utilization:.1f}% utilized), die {die[2]:.2f} x {die[3]:.2f} um, {len(pins)} pins")
 
 
 if __name__ == "__main__":
