@@ -29,8 +29,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
+      "period_ns": 0.8,
+      "target_ns": 0.8
     }
   ],
   "reset": {

@@ -9,7 +9,7 @@
 # Clock
 # ------------------------------------------------------------------------------
 
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
 
@@ -71,10 +71,24 @@ set_input_delay  {*}$outside -max 400 [get_ports {txbus_in[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {txbus_out[*]}]
 set_output_delay {*}$outside -max 400 [get_ports {txbus_out[*]}]
 
-# Scan at its functional budget. The enable is not held here: a clock gate
-# whose test enable is held at 1 passes no edge in the timer, so shift paths
-# behind the gates would get no hold repair. The mode files hold it.
-set_input_delay  {*}$outside -min 0   [get_ports {scan_en scan_in[*]}]
-set_input_delay  {*}$outside -max 400 [get_ports {scan_en scan_in[*]}]
+# Scan data at its functional budget
+set_input_delay  {*}$outside -min 0   [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -max 400 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -min 0   [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max 400 [get_ports {scan_out[*]}]
+
+# The scan enable is not held here: a clock gate whose test enable is held at 1
+# passes no edge in the timer, so shift paths behind the gates would get no
+# hold repair. The mode files hold it. It takes the shift mode's 4 ns budget
+# and keeps its minimum delay of 0.
+set_input_delay  {*}$outside -min 0    [get_ports scan_en]
+set_input_delay  {*}$outside -max 4000 [get_ports scan_en]
+
+# Multicycle from scan_en: it is held at 0 by case analysis in the func mode
+# and changes only between shift and capture, under the 10 ns shift clock. Its
+# setup is timed over 12 cycles of clk (9.6 ns, inside one shift period, so
+# 5.6 ns of the shift mode's 6 ns remain inside the block), and the hold
+# multicycle keeps its hold check on the launching edge. The shift mode's
+# sign-off timing checks the same paths at 10 ns.
+set_multicycle_path -setup 12 -from [get_ports scan_en]
+set_multicycle_path -hold  11 -from [get_ports scan_en]

@@ -9,7 +9,7 @@
 # Clock
 # ------------------------------------------------------------------------------
 
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
 

@@ -103,7 +103,7 @@ link_design drs_check
 
 # The models carry the block's own clock tree, which counts only on a
 # propagated clock. With an ideal clock the timer drops it from every arc.
-create_clock -name clk -period 889 [get_ports clk]
+create_clock -name clk -period 800 [get_ports clk]
 set_propagated_clock [get_clocks clk]
 set_input_delay 0 -clock clk [all_inputs -no_clocks]
 set_output_delay 0 -clock clk [all_outputs]

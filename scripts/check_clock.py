@@ -114,7 +114,7 @@ def self_test():
                 for entry in rows:
                     report.write("\t".join(entry) + "\n")
             print(f"self-test {name}:")
-            if check(path, 889.0, 0.05, 350.0, 0.05, 2) != expected:
+            if check(path, 800.0, 0.05, 350.0, 0.05, 2) != expected:
                 print(f"self-test {name}: expected {'pass' if expected else 'fail'}")
                 passed = False
     print(f"check_clock self-test: {'PASS' if passed else 'FAIL'}")
@@ -124,7 +124,7 @@ def self_test():
 def main():
     parser = argparse.ArgumentParser(description="Clock arrival spread from the flow's clock report.")
     parser.add_argument("report", nargs="?")
-    parser.add_argument("--period", type=float, default=889.0, help="ps")
+    parser.add_argument("--period", type=float, default=800.0, help="ps")
     parser.add_argument("--spread", type=float, default=0.05,
                         help="largest spread of register arrivals, share of the period")
     parser.add_argument("--insertion", type=float, default=350.0,

@@ -839,7 +839,7 @@ def write_case(folder, power_rows, netlist_text, total_offset=0.0):
     figures = {"power_mw": mw(sums["total"]) + 2.0 + total_offset, "internal_power_mw": mw(sums["internal"]),
                "switching_power_mw": mw(sums["switching"]), "leakage_power_mw": mw(sums["leakage"]),
                "macro_power_mw": mw(macro) + 2.0, "clock_power_mw": 0.0, "sequential_power_mw": 0.0,
-               "combinational_power_mw": 0.0, "period_ns": 0.889}
+               "combinational_power_mw": 0.0, "period_ns": 0.8}
     with open(os.path.join(folder, "run", "report.json"), "w") as source:
         json.dump({"figures": figures}, source)
     with open(os.path.join(folder, "run", "power", "macro0.lib"), "w") as source:

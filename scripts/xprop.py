@@ -13,7 +13,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gatesim  # noqa: E402
 import netlist as verilog  # noqa: E402
 
-PERIOD_NS = 889 / 1000.0
+PERIOD_NS = 800 / 1000.0
 CONTROLS = ("send_ready", "ack_ready", "sample_valid")
 GATE_CELL = re.compile(r"^ICGx")
 GATE_ENABLE = "ENA"

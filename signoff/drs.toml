@@ -11,13 +11,20 @@ def   = "build/backend/final/drs.def"
 gds   = "build/backend/final/drs.gds"
 
 # ------------------------------------------------------------------------------
-# Goals of release 1.2
+# Goals of release 1.3, the 1.25 GHz grade
 # ------------------------------------------------------------------------------
 
-# Power on the sustained workload at TT, with the macro figures of the limits
+# Clock of the grade, below the limits' longest period
+[[goal]]
+figure = "period_ns"
+max    = 0.800
+
+# Power on the sustained workload at TT, with the macro figures of the limits.
+# The 85 mW of the 889 ps grade less the 39.0 mW of stated macro figures,
+# scaled by 889 / 800, plus those 39.0 mW: 39.0 + 46.0 x 889 / 800 = 90.1.
 [[goal]]
 figure = "power_mw"
-max    = 85.0
+max    = 90.1
 
 # Hold margin that the chip's flat timing needs, in func and shift at FF
 [[goal]]
