@@ -62,7 +62,6 @@ module drs_sample_arith
   logic [7:0]        s5_conn;
   logic [19:0]       s5_time;
   logic              s5_segment_valid;
-  logic              s5_read;
   logic              s5_write;
   logic              s5_sample;
   logic [INFO_W-1:0] s5_info;
@@ -92,7 +91,6 @@ module drs_sample_arith
     s5_conn          <= s4_conn;
     s5_time          <= s4_time;
     s5_segment_valid <= s4_segment_valid;
-    s5_read          <= s4_read;
     s5_write         <= s4_write;
     s5_sample        <= s4_sample;
     s5_info          <= s4_info;
@@ -105,9 +103,13 @@ module drs_sample_arith
     s6_info          <= s5_info;
   end
 
-  // The slot in S6 is the one ahead of the slot that enters S6, so the
-  // bypass select is settled one stage early.
+  // Both bypass selects are settled one stage early. The slot that enters S5
+  // reads on the edge that writes the word of the slot two ahead, and the slot
+  // that enters S6 follows the slot whose word is written on the next edge.
+  logic s5_bypass;
+
   always_ff @(posedge clk) begin
+    s5_bypass <= s6_valid && s6_write && (s6_conn == s4_conn);
     s6_bypass <= s6_valid && s6_write && (s6_conn == s5_conn);
   end
 
@@ -119,13 +121,14 @@ module drs_sample_arith
   logic         state_write;
   logic [127:0] state_next;
 
-  // The read is set up from S5 so that the word arrives during S7.
+  // The read is set up from S4 so that the word arrives during S5 and is
+  // registered for S6.
   drs_conn_state u_conn_state (
     .clk          (clk),
     .reset        (reset),
     .scan_en      (scan_en),
-    .read_enable  (s5_valid && s5_read),
-    .read_conn    (s5_conn),
+    .read_enable  (s4_valid && s4_read),
+    .read_conn    (s4_conn),
     .read_word    (read_word),
     .write_enable (state_write),
     .write_conn   (s6_conn),
@@ -133,17 +136,28 @@ module drs_sample_arith
   );
 
   // ==========================================================================
-  // S7: bypass, accumulate, round and loss decisions
+  // S6: read register with the second bypass level
   // ==========================================================================
 
   logic [7:0]   s7_conn;
   logic [127:0] s7_word;
+  logic [127:0] s6_read_word;
 
-  // The word written at the last edge is not yet in the copy that this read
-  // used, so the slot ahead hands it over whole.
+  // The read missed the word of the slot two ahead, which was written on the
+  // edge of the read and now stands in the S7 register.
+  always_ff @(posedge clk) begin
+    s6_read_word <= s5_bypass ? s7_word : read_word;
+  end
+
+  // ==========================================================================
+  // S7: bypass, accumulate, round and loss decisions
+  // ==========================================================================
+
+  // The word of the slot ahead is written on the next edge, so that slot
+  // hands it over whole. It takes priority over the read register.
   logic [127:0] state;
 
-  assign state = s6_bypass ? s7_word : read_word;
+  assign state = s6_bypass ? s7_word : s6_read_word;
 
   // --------------------------------------------------------------------------
   // State fields
