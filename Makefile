@@ -151,7 +151,7 @@ include tools/bench.mk
 # Checks of the placed design
 # ------------------------------------------------------------------------------
 
-.PHONY: flow-checks floorplan-check equivalence placed-report placed-picture
+.PHONY: flow-checks floorplan-check equivalence placed-report placed-picture endpoint-count
 
 flow-checks: $(FLOW)/$(PLACED).odb
 	@$(call run_stage,flow/checks.tcl,$(FLOW)/checks.log,CHECK_STAGE=$(PLACED)) \
@@ -170,6 +170,14 @@ equivalence: $(FLOW)/$(PLACED).odb
 placed-report: $(FLOW)/$(PLACED).odb
 	@$(call run_stage,flow/report_placed.tcl,$(FLOW)/reports.log,REPORT_STAGE=$(PLACED) REPORT_DIR=$(FLOW)/reports)
 	@cat $(FLOW)/reports/timing.txt $(FLOW)/reports/cells.txt
+
+# Failing setup endpoints of the placed design, counted by pipeline stage and
+# by where their worst path starts
+endpoint-count: $(FLOW)/$(PLACED).odb
+	@mkdir -p $(FLOW)/reports
+	@$(call run_stage,flow/report_endpoints.tcl,$(FLOW)/reports/endpoints.log,REPORT_STAGE=$(PLACED) REPORT_TSV=$(FLOW)/reports/endpoints.tsv)
+	@grep -E '^(wns|tns|failing)' $(FLOW)/reports/endpoints.log
+	@python3 scripts/endpoint_stages.py $(FLOW)/reports/endpoints.tsv | tee $(FLOW)/reports/endpoint_stages.txt
 
 # $(1) DEF, $(2) picture, $(3) um per pixel
 picture = $(call run_viewer,flow/picture.tcl,$(2:.png=.log),PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_RESOLUTION=$(3))
