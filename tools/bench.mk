@@ -1,6 +1,6 @@
 # ==============================================================================
 # bench.mk
-# Self-tests of the testbench's bounds and gating checker
+# Testbench self-tests, directed case runs and RTL copy checks
 # ==============================================================================
 
 # The latency run fails when a start bank's worst latency exceeds the bound
@@ -142,4 +142,93 @@ gating-check:
 	done < $(BENCH_GATING_OUT)/runs/plusargs.txt; \
 	if [ $$count -eq 0 ]; then echo "gating-check: no bench run found"; status=1; fi; \
 	echo "gating-check: $$count runs, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+# ==============================================================================
+# Directed cases of the extra bench and RTL copies that must fail them
+# ==============================================================================
+
+# case-check runs every run of the extra bench in signoff/drs.toml in the
+# simulator on the RTL, and each must end in BENCH PASS. copy-check reads
+# tests/rtl_copies.txt, one row a copy (name, case, sed expression, file):
+# it copies rtl/ into build/rtl-copies/NAME, applies the expression to the
+# file and runs the case on the copy. A row passes when the expression changed
+# the file, the case passes on the RTL, and the bench started on the copy and
+# failed there (BENCH FAIL or a nonzero exit).
+
+BENCH_CASES_DIR  ?= $(BENCH_ROOT)/build/case-check
+BENCH_CASES_OUT   = $(abspath $(BENCH_CASES_DIR))
+BENCH_COPIES_DIR ?= $(BENCH_ROOT)/build/rtl-copies
+BENCH_COPIES_OUT  = $(abspath $(BENCH_COPIES_DIR))
+BENCH_COPY_TABLE ?= $(BENCH_ROOT)/tests/rtl_copies.txt
+BENCH_CASE_SIM    = $(SIM_TOOL) sim --top drs_tb --timescale $(BENCH_TIMESCALE)
+
+BENCH_EXTRA_RUNS = cd $(BENCH_ROOT) && python3 -c 'import tomllib; \
+  config = tomllib.load(open("signoff/drs.toml", "rb")); \
+  print("\n".join(run for bench in config.get("extra_bench", []) for run in bench["plusargs"]))'
+
+# One run from the repository root. $(1) log, $(2) file list, $(3) plusargs.
+# Sets rc, verdict (pass, fail or none when the bench never started), took
+# (milliseconds) and result (cycles and samples, or the first failure).
+define bench_case_run
+rc=0; begin=$$(date +%s%N); \
+( cd $(BENCH_ROOT) && $(BENCH_CASE_SIM) -f $(2) $(3) +period_ns=$(BENCH_PERIOD_NS) ) < /dev/null > $(1) 2>&1 || rc=$$?; \
+took=$$(( ($$(date +%s%N) - begin) / 1000000 )); \
+if ! grep -q '^drs_tb: test' $(1); then verdict=none; \
+elif [ $$rc -eq 0 ] && [ "$$(tail -n 1 $(1))" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $(1); then verdict=pass; \
+else verdict=fail; fi; \
+result=$$(sed -n -E 's/^summary: case [^,]*, ([0-9]+) edges,.* ([0-9]+) samples,.*/\1 cycles, \2 samples/p' $(1)); \
+if [ $$verdict = fail ]; then \
+  result="$$(grep -c '^BENCH FAIL edge' $(1)) failures, first: $$(grep -m 1 -E '^BENCH FAIL|FATAL|[Ee]rror' $(1) | cut -c1-100)"; fi
+endef
+
+.PHONY: case-check
+case-check:
+	@mkdir -p $(BENCH_CASES_OUT)
+	@rm -f $(BENCH_CASES_OUT)/summary.txt $(BENCH_CASES_OUT)/*.log
+	@{ printf '%s\n' $(BENCH_FILES); echo "-v $(BENCH_CELLS)"; } > $(BENCH_CASES_OUT)/files.f
+	@$(BENCH_EXTRA_RUNS) > $(BENCH_CASES_OUT)/runs.txt
+	@status=0; count=0; \
+	while read -r plusargs; do \
+	  count=$$((count + 1)); name=$$(echo "$$plusargs" | sed -E 's/^\+test=([^ ]+).*/\1/'); \
+	  $(call bench_case_run,$(BENCH_CASES_OUT)/$$name.log,$(BENCH_CASES_OUT)/files.f,$$plusargs); \
+	  if [ $$verdict = pass ]; then line="passes ($$result, $$took ms)"; \
+	  else line="FAILS (exit $$rc, $${result:-the bench did not start})"; status=1; fi; \
+	  echo "case-check: $$name: $$line" | tee -a $(BENCH_CASES_OUT)/summary.txt; \
+	done < $(BENCH_CASES_OUT)/runs.txt; \
+	if [ $$count -eq 0 ]; then echo "case-check: no run in the extra bench"; status=1; fi; \
+	echo "case-check: $$count runs, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+.PHONY: copy-check
+copy-check:
+	@mkdir -p $(BENCH_COPIES_OUT)
+	@rm -f $(BENCH_COPIES_OUT)/summary.txt $(BENCH_COPIES_OUT)/*.log $(BENCH_COPIES_OUT)/*.f
+	@{ printf '%s\n' $(BENCH_FILES); echo "-v $(BENCH_CELLS)"; } > $(BENCH_COPIES_OUT)/files.f
+	@status=0; count=0; \
+	while read -r name test rest; do \
+	  case "$$name" in ''|'#'*) continue ;; esac; \
+	  count=$$((count + 1)); \
+	  file=$$(printf '%s\n' "$$rest" | awk '{ print $$NF }'); \
+	  expression=$$(printf '%s\n' "$$rest" | sed -E 's/[[:space:]]+[^[:space:]]+[[:space:]]*$$//'); \
+	  copy=$(BENCH_COPIES_OUT)/$$name; target=$$copy/$${file#rtl/}; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -R $(BENCH_ROOT)/rtl/. $$copy/; \
+	  if [ -z "$$test" ] || [ -z "$$expression" ] || [ "$${file#rtl/}" = "$$file" ] || [ ! -f $$target ]; then \
+	    echo "copy-check: $$name: FAILS, the row needs a name, a case, an expression and a file under rtl/" \
+	      | tee -a $(BENCH_COPIES_OUT)/summary.txt; status=1; continue; fi; \
+	  if ! sed -i -e "$$expression" $$target || cmp -s $(BENCH_ROOT)/$$file $$target; then \
+	    echo "copy-check: $$name: FAILS, the expression does not change $$file" \
+	      | tee -a $(BENCH_COPIES_OUT)/summary.txt; status=1; continue; fi; \
+	  sed "s#^rtl/#$$copy/#" $(BENCH_COPIES_OUT)/files.f > $(BENCH_COPIES_OUT)/$$name.f; \
+	  $(call bench_case_run,$(BENCH_COPIES_OUT)/$$name.rtl.log,$(BENCH_COPIES_OUT)/files.f,+test=$$test); \
+	  plain=$$verdict; \
+	  $(call bench_case_run,$(BENCH_COPIES_OUT)/$$name.copy.log,$(BENCH_COPIES_OUT)/$$name.f,+test=$$test); \
+	  if [ $$plain != pass ]; then line="FAILS, $$test does not pass on the RTL"; status=1; \
+	  elif [ $$verdict = fail ]; then line="passes, $$test fails on the copy (exit $$rc, $$result)"; \
+	  elif [ $$verdict = none ]; then line="FAILS, the bench did not start on the copy (exit $$rc)"; status=1; \
+	  else line="FAILS, $$test passes on the copy"; status=1; fi; \
+	  echo "copy-check: $$name ($$file): $$line" | tee -a $(BENCH_COPIES_OUT)/summary.txt; \
+	done < $(BENCH_COPY_TABLE); \
+	if [ $$count -eq 0 ]; then echo "copy-check: no row in $(BENCH_COPY_TABLE)"; status=1; fi; \
+	echo "copy-check: $$count copies, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
