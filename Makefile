@@ -324,7 +324,7 @@ model-test:
 bench-check:
 	signoff run signoff/drs.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-test: model-test bench-check bench-bounds-self-test gating-check gating-self-test own-checks-self-test ci-flow
+test: model-test bench-check bench-bounds-self-test gating-check gating-self-test case-check copy-check own-checks-self-test ci-flow
 
 # ==============================================================================
 # Sign-off

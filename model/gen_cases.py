@@ -7,6 +7,7 @@ import argparse
 import os
 import random
 import sys
+from dataclasses import replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -1184,6 +1185,425 @@ def random_case():
     return case
 
 
+# ------------------------------------------------------------------------------
+# Bypass of the connection-state word
+# ------------------------------------------------------------------------------
+
+# A slot reads its connection's state word before the two slots ahead of it
+# have written theirs, so a reader 1 or 2 slots behind a writer of the same
+# connection takes the word from a bypass, and one 3 or more slots behind
+# takes it from the store. Each sequence below puts a writer W and a reader R
+# of one connection exactly 1, 2 or 3 slots apart, for these reasons:
+#
+# * A drain and SETTLE idle cycles come first, so no range is walking, no
+#   barrier is held, every credit is free and the pending-write queue is empty.
+# * W, the fillers and R are presented with no idle cycle, one at a time on
+#   either port. Each is accepted at the edge after the one before it and
+#   enters S0 a cycle later, so they take consecutive slots in file order.
+# * Every range has at most 4 records, one walk cycle at any LANES, so its
+#   state access is in its own slot.
+# * A record sent inside the sequence reaches the pending-write queue 8 cycles
+#   after its issue, behind R, so no write slot is forced between W and R.
+# * The fillers are loss reports of 0, send events and ranges of a neighbour
+#   whose connection number differs from the subject's in one bit.
+#
+# An open holds every later item until its scrub ends. Its fillers and R wait
+# in the port buffers (two items a port at most, so they use both ports) and
+# enter back to back when the barrier ends, and the distance counts from
+# there. A segment of one row keeps the barrier short.
+#
+# Each sequence is replayed with R given the subject's state word from before
+# W, and for an open or close writer also the segment entry from before W.
+# Every replay must change a sample, of R or of the probe that follows it. A
+# close has no reader of its word before the next open rewrites it whole, so
+# a close as reader is not replayed, and its sequences show only that the
+# close takes effect.
+
+# idle cycles after a drain
+SETTLE = APPEND_DISTANCE + 12    # every record sent before is visible
+QUIET  = 24                      # every record sent before is in its bank
+SPACED = 4                       # the next item is beyond the bypass
+
+READERS = ("range", "send", "loss", "close")
+
+
+class Packets:
+    """Packets of one connection in flight, oldest first."""
+
+    def __init__(self, case, conn, base, size_code):
+        self.case = case
+        self.conn = conn
+        self.base = base
+        self.size_code = size_code
+        self.next_pn = 0
+        self.waiting = []
+
+    def is_open(self):
+        return self.case.model.segments[self.conn] is not None
+
+    def open(self, base=None, idle=0):
+        self.base = self.base if base is None else base
+        self.case.open(self.conn, self.base, self.size_code, idle)
+        self.waiting = []
+
+    def close(self, idle=0):
+        self.case.close(self.conn, idle)
+
+    def send(self, restart=0, idle=0):
+        pn = self.next_pn
+        self.next_pn = (pn + 1) & 0xFFFF
+        self.case.packet(self.conn, pn, distinct_size(pn), restart=restart, idle=idle)
+        if self.is_open():
+            self.waiting.append(pn)
+        return pn
+
+    def stock(self, count):
+        while len(self.waiting) < count:
+            self.send()
+
+    def take(self, limit):
+        first, count = self.waiting[0], 1
+        while (count < min(limit, len(self.waiting))
+               and self.waiting[count] == (first + count) & 0xFFFF):
+            count += 1
+        del self.waiting[:count]
+        return first, count
+
+    def range(self, limit=2, idle=0):
+        first, count = self.take(limit)
+        return self.case.range(self.conn, first, count, idle=idle, exact=True)
+
+    def acknowledge(self, pn):
+        self.waiting.remove(pn)
+        return self.case.range(self.conn, pn, 1)
+
+    def mismatch(self, idle=0):
+        """Range on the slot of the oldest packet, under another tag."""
+        pn = (self.waiting[0] + (8 << self.size_code)) & 0xFFFF
+        return self.case.range(self.conn, pn, 1, idle=idle, exact=True)
+
+    def loss(self, lost, idle=0):
+        return self.case.loss(self.conn, lost, idle=idle)
+
+
+def replay_lines(model, lines, hook=None):
+    """Samples of stimulus lines; hook(model, index, before) runs around each."""
+    samples = []
+    for index, word in enumerate(lines):
+        command, payload = word >> 132, word & (1 << 112) - 1
+        if hook:
+            hook(model, index, True)
+        if command == SEND:
+            model.send_event(payload)
+        elif command == ACK:
+            sample = model.ack_item(payload)
+            if sample is not None:
+                samples.append(sample)
+        if hook:
+            hook(model, index, False)
+    return samples
+
+
+def stale_state(conn, line, before):
+    """Hook that hands the item on a line the state word of ``before``."""
+    def hook(model, index, ahead):
+        if index == line and ahead:
+            model.states[conn] = replace(before.states[conn])
+    return hook
+
+
+def stale_segment(conn, line, before):
+    """Hook that hands the item on a line the segment entry of ``before``."""
+    kept = []
+
+    def hook(model, index, ahead):
+        if index != line:
+            return
+        if ahead:
+            kept.append(model.segments[conn])
+            model.segments[conn] = before.segments[conn]
+        else:
+            model.segments[conn] = kept.pop()
+    return hook
+
+
+class StaleReplay:
+    """Stimulus lines from here on, replayed with one item made stale."""
+
+    def __init__(self, case):
+        self.case = case
+        self.start = len(case.stim)
+        self.samples = len(case.exp)
+        self.before = case.model.snapshot()
+
+    def line(self):
+        """Index of the next stimulus line, relative to the start."""
+        return len(self.case.stim) - self.start
+
+    def differs(self, *hooks):
+        lines = self.case.stim[self.start:]
+        expected = replay_lines(self.before.snapshot(), lines)
+        produced = [word & (1 << 160) - 1 for word in self.case.exp[self.samples:]]
+        assert expected == produced, self.case.name
+        for hook in hooks:
+            stale = replay_lines(self.before.snapshot(), lines, hook)
+            assert stale != expected, (self.case.name, len(self.case.stim))
+
+
+class BypassRun:
+    """Writer and reader sequences of one writer type on one connection."""
+
+    def __init__(self, case, subject, neighbour):
+        self.case = case
+        self.subject = subject
+        self.neighbour = neighbour
+        self.writer = None
+        self.sent = None
+        self.count = 0
+
+    # items on the subject
+    def item(self, kind, role):
+        subject = self.subject
+        if kind == "range":
+            if role == "writer" or self.writer in ("range", "loss", "close"):
+                return subject.range(2)
+            if self.writer == "send":
+                # A range that retires nothing writes the word back unchanged,
+                # and a retiring one would overwrite both restart times.
+                return subject.mismatch()
+
+            # every slot of the new segment holds the scrub record
+            return subject.case.range(subject.conn, subject.next_pn, 2, exact=True)
+        if kind == "send":
+            self.sent = subject.send(restart=int(role == "writer"))
+            return self.sent
+        if kind == "loss":
+            return subject.loss(3 if role == "writer" else 2)
+        if kind == "close":
+            return subject.close()
+        return subject.open(base=self.count % 2)
+
+    def filler(self, kind):
+        if kind == "loss":
+            self.neighbour.loss(0)
+        elif kind == "send":
+            self.neighbour.send()
+        else:
+            self.neighbour.range(2)
+
+    def fillers(self, reader, distance):
+        if distance == 1:
+            return ()
+        if self.writer == "open":
+            # Every item behind the open waits in a port buffer of two entries.
+            if reader == "send":
+                return ("loss", "range")[:distance - 1]
+            return ("send", "send")[:distance - 1]
+        if distance == 2:
+            return (("loss",), ("send",), ("range",))[self.count % 3]
+        return (("send", "loss"), ("range", "send"), ("loss", "range"))[self.count % 3]
+
+    # set-up before a sequence
+    def history(self):
+        """Rounds, deliveries and a loss, so an old word differs from a new one."""
+        subject = self.subject
+        subject.open()
+        subject.stock(4)
+        self.case.drain(SETTLE)
+
+        # Spaced beyond the bypass, so that only the open's sequence uses it.
+        subject.range(2)
+        subject.loss(2, idle=SPACED)
+        subject.range(2, idle=SPACED)
+        subject.close(idle=SPACED)
+
+    def prepare(self):
+        subject, neighbour = self.subject, self.neighbour
+        if self.writer == "open":
+            self.history()
+        else:
+            subject.open()
+            subject.stock(6)
+        neighbour.stock(8)
+        self.case.drain(SETTLE)
+
+    def probe(self, reader):
+        """Shows the state word that the sequence left."""
+        subject, case = self.subject, self.case
+        case.drain(QUIET)
+        if subject.is_open():
+            last = subject.send()
+            if reader == "send":
+                subject.acknowledge(self.sent)
+                case.drain(QUIET)
+            subject.acknowledge(last)
+        else:
+            case.range(subject.conn, subject.next_pn, 1)
+            subject.send()
+            self.neighbour.range(2)
+
+    def sequence(self, reader, distance):
+        self.prepare()
+        replay = StaleReplay(self.case)
+        self.item(self.writer, "writer")
+        for kind in self.fillers(reader, distance):
+            self.filler(kind)
+        line = replay.line()
+        self.item(reader, "reader")
+        self.probe(reader)
+        conn = self.subject.conn
+        hooks = []
+        if reader != "close":
+            if self.writer != "close":
+                hooks.append(stale_state(conn, line, replay.before))
+            if self.writer in ("open", "close"):
+                hooks.append(stale_segment(conn, line, replay.before))
+        replay.differs(*hooks)
+        self.count += 1
+
+    def run(self, writer):
+        self.writer = writer
+        for reader in READERS:
+            for distance in (1, 2, 3):
+                self.sequence(reader, distance)
+
+
+def bypass(name, writer, conn, neighbour):
+    case = Case(name)
+    size_code = 0 if writer == "open" else 3
+    subject = Packets(case, conn, 0, size_code)
+    other = Packets(case, neighbour, 16, 3)
+    other.open()
+    BypassRun(case, subject, other).run(writer)
+    case.drain()
+    return case
+
+
+def bypass_range():
+    return bypass("bypass_range", "range", 0x21, 0x20)
+
+
+def bypass_send():
+    return bypass("bypass_send", "send", 0x42, 0x46)
+
+
+def bypass_loss():
+    return bypass("bypass_loss", "loss", 0x84, 0x94)
+
+
+def bypass_open():
+    return bypass("bypass_open", "open", 0x18, 0x58)
+
+
+def bypass_close():
+    return bypass("bypass_close", "close", 0xC3, 0x43)
+
+
+# ------------------------------------------------------------------------------
+# Segment entry of a port-buffer head against an open or a close
+# ------------------------------------------------------------------------------
+
+def segment_edge():
+    """Items of one connection held in a port buffer behind its open or close.
+
+    Each port-buffer head has its segment entry looked up before it enters the
+    slot stream, so an entry taken while an open or close of its connection is
+    still ahead must not be used. The connection's own items come behind 0, 1
+    or 2 items of the neighbour on their port. The first item after a close is
+    presented after 0, 1 or 2 idle cycles, and the first item after an open
+    after 0 to 7, which moves its arrival from early in the barrier of a
+    one-row segment to past its end. A head is then looked up at every cycle
+    around the segment write.
+    """
+    case = Case("segment_edge")
+    subject = Packets(case, 0x93, 0, 0)
+    neighbour = Packets(case, 0x92, 16, 3)
+    neighbour.open()
+
+    def others(port, count):
+        if port == SEND:
+            return [lambda idle: neighbour.send(idle=idle)] * count
+        return [lambda idle: neighbour.loss(0, idle=idle)] * count
+
+    def present(replay, steps, idle):
+        """Runs the steps, the first after the idle cycles; returns their lines."""
+        lines = []
+        for index, step in enumerate(steps):
+            lines.append(replay.line())
+            step(idle if index == 0 else 0)
+        return lines
+
+    def stale(replay, lines):
+        return [stale_segment(subject.conn, line, replay.before) for line in lines]
+
+    # open, then a send and a range of the connection during the barrier
+    for idle in range(8):
+        for count in (0, 1, 2):
+            for send_first in (True, False):
+                neighbour.stock(8)
+                case.drain(SETTLE)
+                replay = StaleReplay(case)
+                subject.open(base=count % 2)
+                pn = subject.next_pn
+                send_item = lambda idle: subject.send(idle=idle)
+                range_item = lambda idle: case.range(subject.conn, (pn + 1) & 0xFFFF, 2,
+                                                     idle=idle, exact=True)
+                mine = [send_item, range_item] if send_first else [range_item, send_item]
+                lines = present(replay, others(SEND if send_first else ACK, count) + mine, idle)
+
+                # the send is in its slot and was not dropped
+                subject.acknowledge(pn)
+                neighbour.range(2)
+                replay.differs(*stale(replay, lines[-2:]))
+                subject.close()
+
+    # close, then two ranges and a send of the connection
+    orders = (("range", "range", "send"), ("send", "range", "range"), ("range", "send", "range"))
+    for idle in (0, 1, 2):
+        for count in (0, 1, 2):
+            for order in orders:
+                if not subject.is_open():
+                    subject.open()
+                subject.stock(2)
+                neighbour.stock(8)
+                case.drain(SETTLE)
+                records = list(subject.waiting)
+                mine = []
+                for kind in order:
+                    if kind == "send":
+                        mine.append(lambda idle: subject.send(idle=idle))
+                    else:
+                        first = records.pop(0)
+                        mine.append(lambda idle, first=first:
+                                    case.range(subject.conn, first, 1, idle=idle, exact=True))
+                replay = StaleReplay(case)
+                subject.close()
+                port = SEND if order[0] == "send" else ACK
+                lines = present(replay, others(port, count) + mine, idle)
+                neighbour.range(2)
+                replay.differs(*stale(replay, lines[-3:]))
+
+    # close right behind a range of the neighbour that walks several cycles
+    for length in (9, 17, 25):
+        subject.open()
+        subject.stock(2)
+        neighbour.stock(length + 2)
+        case.drain(SETTLE)
+        first, second = subject.waiting[:2]
+        replay = StaleReplay(case)
+        neighbour.range(length)
+        assert field(case.stim[-1], 46, 11) + 1 == length
+        subject.close()
+        mine = [lambda idle: case.range(subject.conn, first, 1, exact=True),
+                lambda idle: subject.send(),
+                lambda idle: case.range(subject.conn, second, 1, exact=True)]
+        lines = present(replay, mine, 0)
+        neighbour.range(2)
+        replay.differs(*stale(replay, lines))
+    case.drain()
+    return case
+
+
 CASES = {
     "workload": None,
     "latency": latency,
@@ -1195,6 +1615,12 @@ CASES = {
     "zero_interval": zero_interval,
     "reset_stale": reset_stale,
     "random": random_case,
+    "bypass_range": bypass_range,
+    "bypass_send": bypass_send,
+    "bypass_loss": bypass_loss,
+    "bypass_open": bypass_open,
+    "bypass_close": bypass_close,
+    "segment_edge": segment_edge,
 }
 
 

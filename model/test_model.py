@@ -10,6 +10,7 @@ import subprocess
 import sys
 import tempfile
 import unittest
+from dataclasses import replace
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
@@ -526,6 +527,58 @@ class KeptSegments(Model):
         self.segments, self.rows, self.states = kept
 
 
+class StaleBypass(Model):
+    """Model that misses the state word written a given number of slots back.
+
+    A slot is one item and its idle cycles, which holds while nothing holds the
+    stream. A drain, an open or a move ends the count.
+    """
+
+    def __init__(self, distance):
+        self.distance = distance
+        self.position = 0
+        self.written = {}
+        super().__init__()
+
+    def reset(self):
+        self.written = {}
+        super().reset()
+
+    def item(self, command, payload, idle):
+        conn = payload & 0xFF if command == 1 else payload >> 2 & 0xFF
+        self.position += 1 + idle
+        last = self.written.get(conn)
+        if last and self.position - last[0] == self.distance:
+            self.states[conn] = replace(last[1])
+        before = self.states[conn] and replace(self.states[conn])
+        if command == 1:
+            self.send_event(payload)
+            sample = None
+        else:
+            sample = self.ack_item(payload)
+        self.written[conn] = (self.position, before)
+        if command == 2 and payload & 3 == 2 and payload >> 30 & 15 < 2:
+            self.written = {}
+        return sample
+
+
+def replay_slots(model, stim):
+    """Samples of a StaleBypass model, reset boundaries left out."""
+    samples = []
+    for word in stim:
+        command, argument = word >> 132, word >> 112 & 0xFFFFF
+        payload = word & (1 << 112) - 1
+        if command in (1, 2):
+            sample = model.item(command, payload, argument & 0x7FFFF)
+            if sample is not None:
+                samples.append(sample)
+        elif command == 3:
+            model.reset()
+        elif command == 4:
+            model.written = {}
+    return samples
+
+
 class CoverageTest(unittest.TestCase):
     def test_distinct_size(self):
         sizes = {gen_cases.distinct_size(number) for number in range(16384)}
@@ -570,6 +623,17 @@ class CoverageTest(unittest.TestCase):
         self.assertEqual(len(faulty), len(expected))
         changed = {word & 0xFF for word, other in zip(expected, faulty) if word != other}
         self.assertLessEqual({3, 17, 100, 250}, changed)
+
+    def test_stale_bypass_changes_bypass_samples(self):
+        for name in ("bypass_range", "bypass_send", "bypass_loss"):
+            stim = gen_cases.CASES[name]().stim
+            expected = replay(Model(), stim)
+            for distance in (1, 2, 3):
+                faulty = replay_slots(StaleBypass(distance), stim)
+                self.assertNotEqual(faulty, expected, (name, distance))
+
+            # no reader stands 4 slots behind a writer of its connection
+            self.assertEqual(replay_slots(StaleBypass(4), stim), expected, name)
 
 
 if __name__ == "__main__":

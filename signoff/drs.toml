@@ -32,6 +32,25 @@ figure = "hold_slack_ns"
 min    = 0.005
 
 # ------------------------------------------------------------------------------
+# Directed cases of the state bypass and the segment edge
+# ------------------------------------------------------------------------------
+
+# design.json holds the bench's maximum of 12 runs, so these run as a second
+# bench of the same testbench for coverage and mutants.
+[[extra_bench]]
+top       = "drs_tb"
+files     = ["tb/macros/fakeram_256x64.sv", "tb/macros/fakeram_256x128.sv", "tb/drs_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = [
+  "+test=bypass_range",
+  "+test=bypass_send",
+  "+test=bypass_loss",
+  "+test=bypass_open",
+  "+test=bypass_close",
+  "+test=segment_edge",
+]
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 
