@@ -15,15 +15,15 @@ congestion-control engine, which does the divide. A 528-bit transmit bus
 from the packet scheduler to the crypto engine crosses the block through
 exactly two register stages.
 
-The block is one flat level in ASAP7 with one clock ``clk`` of 889 ps
-(1.125 GHz), 18 SRAM macros and about 50,000 standard cells. The bit-level
+The block is one flat level in ASAP7 with one clock ``clk`` of 800 ps
+(1.25 GHz) from release 1.3, 18 SRAM macros and about 50,000 standard cells. The bit-level
 behaviour at the ports is given in the interface document (*drs
 Delivery-Rate Sampler: Interface*). The main figures are listed below.
 
 ======================================  ==========================================
 Figure                                  Value
 ======================================  ==========================================
-Clock                                   ``clk``, 889 ps (1.125 GHz), one domain
+Clock                                   ``clk``, 800 ps (1.25 GHz), one domain
 Connections                             256
 Record slots                            2,048 (8 banks of 256 rows)
 Reduction lanes ``LANES``               8 planned, 4 to 8 legal
@@ -36,7 +36,7 @@ Minimum reset length                    4 cycles
 SRAM macros                             16 x ``fakeram_256x64``, 2 x ``fakeram_256x128``
 Standard cells                          about 50,000 (estimate)
 Core                                    288.58 x 144.72 um, fixed at RTL freeze
-Power                                   about 75 mW (estimate)
+Power                                   at most 90.1 mW at TT (section 9.1)
 ======================================  ==========================================
 
 
@@ -363,11 +363,12 @@ stage is registered on the following edge. The stages are listed below.
      - reduction 8 to 4
      - middle band, center
    * - S6
-     - reduction 4 to 1, carry across walk cycles, connection-state address
+     - reduction 4 to 1, carry across walk cycles; connection-state word
+       into the read register, with the word of the slot two ahead
      - middle band to controller
    * - S7
-     - connection-state read, bypass, accumulate, round and loss
-       decisions, state write
+     - bypass of the slot ahead, accumulate, round and loss decisions,
+       state write
      - connection-state channel
    * - S8
      - deltas and interval, record encode into the pending-write queue
@@ -406,13 +407,32 @@ when there is no read), and the written connection's entry is set to that
 copy. A read of a connection at the edge on which that connection is written
 returns the old word.
 
-S7 reads the state word once per slot and writes it once, which the store
-allows every cycle. The whole 128-bit word of the slot ahead is bypassed to
-the next slot of the same connection, whatever the type of either slot. One
-bypass level is enough, because a write lands on the edge of the next read
-and the location table sends every later read to the new copy. Back-to-back
-ranges on one connection, and a send event right behind a range, therefore
-stall nothing and see the updated word.
+Each slot reads the state word once and writes it once, which the store
+allows every cycle. From release 1.3 the read is set up from the S5 slot
+register, the macros are read on the edge that moves the slot into S5, and
+the word is registered into the S6 read register. S7 starts from that
+register, so the macro's clock-to-data is no longer on the S7 path. The
+write is made from S7 as before.
+
+A read therefore misses the writes of the two slots ahead of it, and the
+whole 128-bit word is bypassed in two levels, whatever the type of either
+slot.
+
+=========  ===================================  =============================
+Distance   Where the word comes from            Mux
+=========  ===================================  =============================
+1 slot     S7 register of the slot ahead        in S7, first priority
+2 slots    S7 register of the slot two ahead,   into the S6 read register
+           written on the edge of the read
+3 or more  the copy that the location table     none
+           names, written before the read
+=========  ===================================  =============================
+
+Both selects are registered one stage early, from a compare of the
+connection numbers of the two slots and the write flag of the slot ahead.
+The read and the write on one edge belong to slots two apart, so the location
+table's rule stands unchanged. Back-to-back ranges on one connection, and a
+send event right behind a range, stall nothing and see the updated word.
 
 Every state update is decided in S7 and written with the word, including
 the round-start and loss-round decisions and their marks. The accumulator
@@ -597,20 +617,42 @@ The transmit bus needs no reset length, because it is not reset.
 9. Clocking and Modes
 =====================
 
-There is one clock, ``clk``, at 1.125 GHz (889 ps), entering on the south
+There is one clock, ``clk``, at 1.25 GHz (800 ps), entering on the south
 edge. Setup uncertainty is 30 ps and hold uncertainty 10 ps. Timing closes
 at SS (0.63 V, 100 C) with 5% OCV on cells and nets, and hold also closes at
 FF. Budgets are measured from the mean clock arrival at the registers.
 Minimum input and output delays are 0 ps. The external driver is
 ``BUFx2_ASAP7_75t_R`` and the external load is 5 fF on every port.
 
-The block has two modes. In ``func`` the clock runs at 889 ps. In ``shift``
+The block has two modes. In ``func`` the clock runs at 800 ps. In ``shift``
 the same port ``clk`` runs at 100 MHz, and every port has a 4.0 ns budget.
 Hold closes at FF in both. ``scan_en`` is held at 0 in ``func`` and at 1 in
 ``shift`` only in the sign-off mode files. The flow's own constraints leave
-``scan_en`` free at its port budget, because a clock gate whose test enable
-is held at 1 passes no edge in the flow's timer, and shift paths through
-gated registers would then get no hold repair.
+``scan_en`` free, because a clock gate whose test enable is held at 1 passes
+no edge in the flow's timer, and shift paths through gated registers would
+then get no hold repair. Its setup is timed there as in ``shift``: a 4.0 ns
+input delay and a multicycle of 12 cycles of ``clk`` (9.6 ns, inside one
+shift period), with the hold check left on the launching edge and the
+minimum delay at 0. Timed at the 400 ps functional budget instead, it
+reached 12,637 scan-enable pins and 77 gate test enables that sign-off never
+times in ``func``, and the flow's repair spent its effort there.
+
+9.1 Speed grades
+----------------
+
+Release 1.3 is the 1.25 GHz grade. Release 1.2 stays the 1.125 GHz grade and
+is rebuilt from its own sources. Both have the same function, outline,
+pins, abstract and supply. The port budgets are the neighbours' own logic
+and wire and stay the same in picoseconds, so less of the cycle is left
+inside the block at 800 ps.
+
+The power target of 85 mW at 889 ps carries over without relaxing it. The
+sign-off power adds the stated macro figures (39.0 mW) whatever the clock,
+so only the other 46.0 mW scales with the clock:
+
+   P <= 39.0 + 46.0 x 889 / 800 = 90.1 mW
+
+on the same sustained workload at TT.
 
 
 10. Memories
@@ -950,55 +992,63 @@ control bits of the pipeline, and the output queue head.
 16. Timing Budgets
 ==================
 
-The 889 ps period, less 30 ps of setup uncertainty and the 5% OCV derate,
-leaves about 845 ps for a path between registers (estimate, because the OCV
+The 800 ps period, less 30 ps of setup uncertainty and the 5% OCV derate,
+leaves about 760 ps for a path between registers (estimate, because the OCV
 share depends on the clock branches of the built tree). Port paths carry
 the full derate, about 44 ps, on their one clocked end.
 
-The binding paths are planned as follows, with RVT and LVT cell delays read
-from the SS Liberty. The macro's clock-to-data of 218 ps comes from a
-typical-only view and is derated by 10%, so every figure that rests on it is
-an estimate, and all of them are estimates until placement.
+The binding paths are listed below with their placed slack at 800 ps (SS,
+scan flops, clock gates, OCV and uncertainty, ideal clock, run r13 on the
+release 1.3 RTL). Paths through a macro rest on its typical-only view,
+derated by 10%, and are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 58 22 20
+   :widths: 62 18 20
 
    * - Path
-     - Estimate at SS
-     - Margin
-   * - P and S1: 256-entry segment lookup of the buffer heads, then slot
-       arithmetic from the registered entry
-     - 700 ps
-     - 145 ps
+     - Placed slack
+     - Worst endpoint
+   * - P: 256-entry segment lookup of the buffer heads
+     - +33.9 ps
+     - ``send_head_entry``
+   * - S1: slot arithmetic from the registered entry
+     - +107.5 ps
+     - ``s1_next_row``
+   * - S2: bank commands to the farthest bank
+     - +98.4 ps
+     - bank 0 ``addr_in``
    * - S3: macro clock to data (218 ps + 10%) and syndrome
-     - 600 ps
-     - 245 ps
+     - +56.5 ps
+     - ``s3_syndrome``
    * - S4: correction, up to 90 um of wire, 8-to-1 rotation, mask
-     - 650 ps
-     - 195 ps
-   * - S7: state read, location select, bypass, 26-bit add, mark select,
-       macro write setup
-     - 730 ps with LVT
-     - 115 ps
+     - +84.1 ps
+     - ``s4_retired``
+   * - S5 and S6: reduction
+     - +97.1 ps
+     - ``pair_bytes``
+   * - S6: connection-state macro to the read register
+     - +381.7 ps
+     - ``s6_read_word``
+   * - S7: bypass, 26-bit add, mark select, macro write setup
+     - +100.3 ps
+     - ``wd_in``
    * - Accumulator loop: register, bypass, 26-bit add, register
-     - 450 ps
-     - 395 ps
-   * - Bus stage 1 to stage 2, about 265 um on M6 with repeaters
-     - 300 ps
-     - 545 ps
+     - +114.2 ps
+     - ``s7_word``
 
-The port budgets leave the following time inside the block, after 30 ps of
-uncertainty and 44 ps of OCV.
+The port budgets stay the same in picoseconds at 800 ps and leave the
+following time inside the block, after 30 ps of uncertainty and about 40 ps
+of OCV.
 
 ============================================  =========  =================
 Port path                                     Outside    Inside (estimate)
 ============================================  =========  =================
-``ack_data`` to port register                 445 ps     370 ps
-``send_data`` and ``rst_n`` to port register  400 ps     415 ps
-``txbus_in`` to bus stage 1                   400 ps     415 ps
-Bus stage 2 to ``txbus_out``                  400 ps     415 ps
-Queue head to ``sample_data``                 355 ps     460 ps
+``ack_data`` to port register                 445 ps     285 ps
+``send_data`` and ``rst_n`` to port register  400 ps     330 ps
+``txbus_in`` to bus stage 1                   400 ps     330 ps
+Bus stage 2 to ``txbus_out``                  400 ps     330 ps
+Queue head to ``sample_data``                 355 ps     375 ps
 ============================================  =========  =================
 
 ``send_ready`` and ``ack_ready`` take the budget of their own interface and
@@ -1006,8 +1056,10 @@ Queue head to ``sample_data``                 355 ps     460 ps
 the same neighbour.
 
 Long paths found at placement are fixed in the RTL by moving logic between
-stages within the two-cycle latency reserve. S7 is the exception: its read,
-add and write must close in one cycle for the one-level bypass to hold.
+stages within the two-cycle latency reserve. The accumulator loop is the
+exception: its bypass, add and write must close in one cycle for the bypass
+to hold. Release 1.3 closes at 800 ps without a reserve cycle, so the
+latency stays 10 cycles from every bank.
 
 
 17. Sign-off Names and Figures
