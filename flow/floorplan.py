@@ -21,7 +21,7 @@ DIE_MARGIN = 2.16                 # core to die, on the row and M4 track grid
 # The outline was sized from the cell area of the first synthesis and frozen
 # with the RTL of release 1.0. Later releases keep it, so the abstract and pins
 # stay the same whatever the cell area now is.
-FROZEN_CORE = (288.58, 144.72)
+FROZEN_CORE = (288.576, 144.72)
 
 ROW_HEIGHT = 0.270
 SITE_WIDTH = 0.054
