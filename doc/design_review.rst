@@ -13,7 +13,8 @@ concrete cases worked step by step, by reading and arithmetic, and reported
 only faults they could show. The first review found R1 to R12, and a
 second review of the revised plan found S1 to S5. The plan of release 1.2
 (power recovery, specification section 15) was reviewed in the same way and
-gave R13 to R16. Every fix is in the specification
+gave R13 to R16, and the plan of release 1.3 (the 1.25 GHz grade,
+specification section 9.1) gave R17 to R21. Every fix is in the specification
 and the interface document. Each case is covered by a testbench run
 (``+test=NAME``), a flow run or a sign-off check. The status column gives
 the result and the run record (``runs/``) where it came from.
@@ -254,4 +255,68 @@ the result and the run record (``runs/``) where it came from.
      - ``make gating-self-test`` (plain run passes, both forced runs fail
        with the checker's bank 0 message), clock-gating report
      - passed, r11 and r12
-
+   * - R17
+     - The segment lookup of the port-buffer heads was to be split with a
+       registered group pre-select. The entry is then one edge staler than
+       the table: a send that waited out an open is granted one edge after
+       the valid bit is written and is dropped, and with CLOSE X, RANGE X,
+       RANGE X back to back the second range walks a closed segment.
+     - high
+     - The lookup is not split. It failed by 121.8 ps in the placed count
+       only because the setup repair stopped on the scan-enable paths
+       (R19), and once those were timed for shift it closed within its
+       cycle at +33.9 ps placed.
+     - ``+test=segment_edge`` (open with a send and a range held behind its
+       barrier, close with two ranges and a send back to back, the head
+       waiting 0, 1 and 2 cycles), the P group of the placed count, r13
+     - passed, r13 and r14
+   * - R18
+     - S2 (+64 ps placed in 1.0), S3 (+64 ps) and S5/S6 (+79 ps) fall short
+       at 800 ps as well as S4 and S8, and the plan gave both reserve
+       cycles to S8 and S4, so S2 would take latency to 13.
+     - medium
+     - Placed timing by stage first. With the scan enable timed for shift
+       and the state read moved to S6, every stage closed at placement (S2
+       +98.4, S3 +56.5, S4 +84.1, S5/S6 +97.1 ps), so no reserve cycle was
+       spent and S8 needed no cycle.
+     - placed count and slack by stage, r13; latency run from all eight
+       banks (10 cycles on the RTL and both netlists); workload 8.0
+       records a cycle
+     - passed, r13 and r14
+   * - R19
+     - The flow timed ``scan_en`` at the 400 ps functional budget into
+       12,637 scan-enable pins and 77 gate test enables, which sign-off
+       never times in ``func``. At 800 ps it gave 473 of the 570 failing
+       placed endpoints and stopped setup repair short of the real paths.
+     - medium
+     - The flow's constraints time ``scan_en`` with the shift budget over a
+       12-cycle multicycle (9.6 ns) with a written reason, keep its hold
+       check on the launching edge and its minimum delay at 0.
+     - no ``scan_en`` endpoint in the placed count (570 to 0 failing
+       endpoints); scan-enable tree 1,161 cells as built, kept whole;
+       hold in ``shift`` at FF +12.9 ps; shift simulation through every
+       chain, r13 and r14
+     - passed, r13 and r14
+   * - R20
+     - Scaling the whole 85 mW target by 889/800 (94.5 mW) would also
+       scale the 39.0 mW of stated macro figures that sign-off adds
+       whatever the clock, a relaxed target.
+     - medium
+     - Only the part that scales is scaled: ``power_mw`` at most
+       39.0 + 46.0 x 889 / 800 = 90.1 mW, a goal in ``signoff/drs.toml``.
+     - sign-off ``power`` against the goal (85.7 mW), power by group with
+       the stated macro figures apart
+     - passed, r13 and r14
+   * - R21
+     - Splitting S8 or adding an S4 register moves the enables of gated
+       groups, so the gating checker fails on every sample, new gates get
+       no check, and a case that fails on a copy without the added stage
+       cannot exist.
+     - low
+     - No stage was added and no gate enable moved, so the checker keeps
+       every check unchanged and no gate of a new kind exists. The state
+       read register and its bypass are checked by copies of the RTL
+       without either bypass level.
+     - ``make gating-check`` (12 of 12 runs) and ``gating-self-test``;
+       ``make copy-check`` (6 copies, each failing its case)
+     - passed, r13
