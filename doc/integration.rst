@@ -7,7 +7,8 @@ drs Delivery-Rate Sampler: Integration
 =======================================
 
 The delivery-rate sampler ``drs`` is delivered as a hard block of one flat
-ASAP7 level, 292.896 x 149.04 um, with one clock ``clk`` of 889 ps, 18 SRAM
+ASAP7 level, 292.896 x 149.04 um, with one clock ``clk`` of 800 ps
+(release 1.3, the 1.25 GHz grade) or 889 ps (release 1.2), 18 SRAM
 macros inside and its supply pins on M9. The ports and their behaviour are
 given in *drs Delivery-Rate Sampler: Interface*, and the design in *drs
 Delivery-Rate Sampler: Specification*. These notes give what the chip level
@@ -20,7 +21,8 @@ the release run of commit ``79a3d86`` in a fresh clone, built the same
 layout byte for byte. Section 9 gives what release 1.1 (ECO 1) changed and section 10 what
 release 1.2 changes for the chip: the timing models, the clock and the
 power, while the outline, the abstract, the pins and the supply stay those
-of release 1.0.
+of release 1.0. Section 11 gives what the 1.25 GHz grade of release 1.3
+changes against release 1.2.
 
 
 1. Views
@@ -627,3 +629,86 @@ worst setup path does not return, and the new layout closes 33.8 ps better
 than release 1.0. The chip's power budget for the block falls by 46.5 mW,
 and section 8 says how much of that rests on the macro views.
 
+
+11. Release 1.3
+===============
+
+Release 1.3 is the 1.25 GHz grade of the block: ``clk`` at 800 ps in
+``func``, with the function of release 1.2 and every other target of
+release 1.2 (SS at 0.63 V and 100 C with 5% OCV, hold at FF, 30 ps and
+10 ps of uncertainty, scan shift at 100 MHz). Release 1.2 stays the
+1.125 GHz grade. The figures below come from run r13 (main build) and run
+r14, the release run in a fresh clone, which built the same layout byte for
+byte.
+
+11.1 What stays
+---------------
+
+The outline, the abstract, the pin order and the supply are those of
+release 1.0: the LEF, ``pins.csv`` and ``pins_summary.txt`` built from the
+new layout equal those of release 1.0 byte for byte, held by sign-off's
+``[[rebuilt]]``. The function at the ports is that of release 1.2. The
+latency stays 10 cycles from every bank and the throughput 8.0 records per
+cycle, now of 800 ps. The port budgets of section 5 stay the same in
+picoseconds, because they are the neighbours' logic and wire.
+
+11.2 What moves for the chip
+----------------------------
+
+The timing models and the SDC are new. The models of release 1.2 and 1.3
+were compared arc by arc at a 20 ps transition and a 5 fF load
+(``scripts/liberty_diff.py --by-interface``). The range of each arc kind over
+the ports of one interface is listed below in ps, release 1.2 first.
+
+============  ==================  ================  ================  ================  ================
+Ports         Arc                 SS, 1.2           SS, 1.3           FF, 1.2           FF, 1.3
+============  ==================  ================  ================  ================  ================
+``ack_``      setup               -74.5 to -0.7     -85.1 to -22.2    -63.2 to -20.2    -66.2 to -32.6
+``ack_``      hold                133.4 to 193.8    153.6 to 215.1    101.8 to 127.4    111.3 to 137.1
+``ack_``      clock to output     434.0 to 453.4    403.8 to 422.9    239.9 to 248.8    225.3 to 233.7
+``send_``     setup               -49.8 to 59.0     -52.6 to 14.4     -55.9 to 0.5      -54.4 to -18.3
+``send_``     hold                133.3 to 179.4    145.9 to 195.4    101.2 to 121.5    106.8 to 127.6
+``txbus_``    setup               -88.6 to 54.4     -135.1 to 8.6     -71.8 to -20.3    -90.7 to -41.4
+``txbus_``    hold                77.0 to 183.3     125.7 to 222.6    80.6 to 126.2     98.3 to 144.0
+``txbus_``    clock to output     407.1 to 529.9    395.7 to 490.3    223.4 to 275.3    221.5 to 268.6
+``sample_``   clock to output     420.3 to 524.0    396.7 to 493.9    229.0 to 274.6    222.0 to 272.4
+``sample_``   setup               130.3             45.8              60.9              15.6
+``clk``       clock tree, late    316.2             332.9             194.8             204.9
+``clk``       clock tree, early   254.6             282.2             153.2             172.3
+``clk``       minimum period      889.0             783.7             613.5             531.9
+============  ==================  ================  ================  ================  ================
+
+Every arc moved, because the layout and the clock tree are new. The largest
+single change is -154.4 ps on the setup arc of ``txbus_in[303]`` at SS, with
++141.2 ps on its hold arc. The input paths were repaired to the shorter
+cycle, so their setup arcs fell and their hold arcs rose, and the
+clock-to-output arcs fell by 10 to 40 ps. The clock tree is 17 to 28 ps
+longer at SS, and the ``clk`` pin load rose from 2.49 to 2.88 fF at SS. The
+block's own sign-off holds every port budget of section 5 at 800 ps against
+the mean clock arrival, but a chip must time the block with the models of
+the grade that it uses.
+
+11.3 Timing and power
+---------------------
+
+The sign-off figures of the two grades are listed below.
+
+==============================  ==================  ==================
+Figure                          Release 1.2 (r12)   Release 1.3 (r14)
+==============================  ==================  ==================
+Clock period, ``func``          889 ps              800 ps
+Setup slack, SS (func)          +56.0 ps            +12.3 ps
+Hold slack, FF (func, shift)    +14.8 ps            +12.9 ps
+Port skew from the mean, SS     14.5 ps             16.4 ps
+Register mean arrival, SS       299.2 ps            317.7 ps
+Static IR drop, VDD             2.08%               2.27%
+Power at TT                     80.3 mW             85.7 mW
+Placed cells                    51,535              53,093
+==============================  ==================  ==================
+
+The power goal of the grade is 39.0 + 46.0 x 889 / 800 = 90.1 mW, the
+85 mW of release 1.2 with only the part above the stated macro figures
+scaled to the faster clock (*drs Delivery-Rate Sampler: Specification*,
+section 9.1). The chip's power budget for the block therefore rises by
+5.4 mW. The macro share (59.9 mW) rests on the typical-only views as in
+section 8, and is an estimate.
