@@ -10,7 +10,10 @@ gives the stage reached and the main figures at that stage, at the SS corner
 with 5% OCV and 30 ps setup uncertainty unless the record says otherwise.
 In r09 and r10 the figures are those of the ECO's layout (``drs_eco1``),
 and r10 also rebuilt and signed off release 1.0 with the figures of r08.
-From r11 on they are those of release 1.2.
+From r11 on they are those of release 1.2, and from r13 on those of
+release 1.3 at 800 ps. The first rows of r13 are placed timing of the
+release 1.2 RTL at 800 ps and of the measures, and r13a is the first
+layout, whose routed repair had the flow's old margin.
 Slack figures before the clock tree use ideal clocks.
 
 ======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================
@@ -28,4 +31,9 @@ r09     42bf8b7         ECO 1, sign-off     +14.4     0           +8.4      0   
 r10     72a9d6c         sign-off PASS, 1.1  +14.4     0           +8.4      0         0      22,673        r10_release_1_1.rst
 r11     661c445         sign-off PASS, 1.2  +56.0     0           +14.8     0         0      22,654        r11_power_recovery.rst
 r12     79a3d86         sign-off PASS, 1.2  +56.0     0           +14.8     0         0      22,654        r12_release_1_2.rst
+r13     718d9b9         placed, 1.2 RTL     -121.8    -18,721.6   n/a       n/a       n/a    n/a           r13_speed_grade.rst (count at 800 ps)
+r13     f2acbf7         placed              +33.9     0           n/a       n/a       n/a    n/a           r13_speed_grade.rst (measures)
+r13a    bb81081         routed, sign-off    -0.0003   -0.0003     +13.3     0         0      23,086        r13_speed_grade.rst
+r13b    fb5315e         sign-off PASS, 1.3  +12.3     0           +12.9     0         0      22,968        r13_speed_grade.rst
+r14     fb5315e         sign-off PASS, 1.3  +12.3     0           +12.9     0         0      22,968        r14_release_1_3.rst
 ======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================
