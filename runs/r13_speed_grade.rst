@@ -227,6 +227,21 @@ registers spread over 34.8 ps, and sign-off's port skew is 16.4 ps at SS
 spread over 52.8 ps, which the own check would fail. The routed repair of
 the tree brings them in.
 
+The latency run gives 10 cycles from every start bank, with no reserve
+cycle taken by any stage. The worst latency by start bank is listed below,
+on the RTL (sign-off ``bench``) and on both netlists (sign-off ``gatesim``,
+three random starts and the all-ones start each).
+
+==============================  ==  ==  ==  ==  ==  ==  ==  ==
+Run                             0   1   2   3   4   5   6   7
+==============================  ==  ==  ==  ==  ==  ==  ==  ==
+RTL                             10  10  10  10  10  10  10  10
+Synthesized netlist, 4 starts   10  10  10  10  10  10  10  10
+Final netlist, 4 starts         10  10  10  10  10  10  10  10
+==============================  ==  ==  ==  ==  ==  ==  ==  ==
+
+The workload at that latency gives 8.0 records a cycle.
+
 6. Cells and Power
 ==================
 
