@@ -35,8 +35,8 @@ output delays outside the block, and every port has 4.0 ns in ``shift``.
      - in
      - 1
      - south
-     - 889 ps
-     - clock, rising edge
+     - 800 ps
+     - clock, rising edge (889 ps in release 1.2)
    * - ``rst_n``
      - in
      - 1

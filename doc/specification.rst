@@ -485,9 +485,10 @@ the block retires ``LANES`` records per cycle, 9.0 G records/s at
 the 0.1 covers the start and end of the window.
 
 Each append takes one slot of the stream. At 200G, 64-byte frames arrive at
-297.6 M/s, which is 26.5% of the 1.125 G slots per second. Ranges then keep
-73.5% of the slots, or about 5.9 records per cycle at ``LANES`` = 8, against
-at most 0.26 records per cycle that the same traffic acknowledges.
+297.6 M/s, which is 23.8% of the 1.25 G slots per second at 800 ps (26.5%
+at 889 ps). Ranges then keep 76.2% of the slots, or about 6.1 records per
+cycle at ``LANES`` = 8, against at most 0.24 records per cycle (0.26 at
+889 ps) that the same traffic acknowledges.
 
 6.2 Output queue and credits
 ----------------------------
