@@ -268,7 +268,9 @@ the result and the run record (``runs/``) where it came from.
        cycle at +33.9 ps placed.
      - ``+test=segment_edge`` (open with a send and a range held behind its
        barrier, close with two ranges and a send back to back, the head
-       waiting 0, 1 and 2 cycles), the P group of the placed count, r13
+       waiting 0, 1 and 2 cycles), failing on copies of the RTL without
+       the close's clear of either head entry (``make copy-check``), the P
+       group of the placed count, r13
      - passed, r13 and r14
    * - R18
      - S2 (+64 ps placed in 1.0), S3 (+64 ps) and S5/S6 (+79 ps) fall short
@@ -318,5 +320,5 @@ the result and the run record (``runs/``) where it came from.
        read register and its bypass are checked by copies of the RTL
        without either bypass level.
      - ``make gating-check`` (12 of 12 runs) and ``gating-self-test``;
-       ``make copy-check`` (6 copies, each failing its case)
+       ``make copy-check`` (8 copies, each failing its case)
      - passed, r13
