@@ -101,9 +101,8 @@ min    = 7.9
 figure = "bench_max_ack_to_sample_cycles"
 max    = 12
 
-# Outline fixed at RTL freeze: core 288.58 x 144.72 um at 52% starting
-# utilization, die 292.90 x 149.04 um.
+# Area recovery: a 2:1 outline at least 15% below the 43,653 um2 die of the
+# 52% starting outline, which releases up to 1.3 kept.
 [[goal]]
 figure = "die_area_um2"
-min    = 43652
-max    = 43654
+max    = 37100
