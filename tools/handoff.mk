@@ -136,10 +136,14 @@ handoff: $(HANDOFF_VIEWS)
 # ------------------------------------------------------------------------------
 
 # OpenROAD reads the abstract with the technology LEF and the three models at
-# their own corners.
+# their own corners, and holds its size and supply pins to the floorplan plan.
+# HANDOFF_CHECK_LEF=FILE checks another abstract against the same plan.
+HANDOFF_CHECK_LEF ?=
+
 .PHONY: handoff-check
-handoff-check: $(HANDOFF_VIEWS)
-	@HANDOFF="$(HANDOFF)" TECH_LEF="$(TECH_LEF)" $(HANDOFF_PINNED) $(VIEWER_TOOL) -no_init -no_splash -exit \
+handoff-check: $(HANDOFF_VIEWS) $(PLAN)
+	@HANDOFF="$(HANDOFF)" TECH_LEF="$(TECH_LEF)" PLAN="$(PLAN)" $(if $(HANDOFF_CHECK_LEF),CHECK_LEF="$(abspath $(HANDOFF_CHECK_LEF))") \
+	  $(HANDOFF_PINNED) $(VIEWER_TOOL) -no_init -no_splash -exit \
 	  flow/handoff_check.tcl > $(HANDOFF)/check.log 2>&1 || { grep -E '^(FAIL|Error)' $(HANDOFF)/check.log; exit 1; }
 	@grep -E '^(PASS|FAIL|handoff check)' $(HANDOFF)/check.log
 
