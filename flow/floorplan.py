@@ -18,10 +18,11 @@ UTILIZATION = 0.52
 MACRO_AREA = 14045.0              # 16 x 16.72 x 42.0 + 2 x 16.72 x 84.0
 DIE_MARGIN = 2.16                 # core to die, on the row and M4 track grid
 
-# The outline was sized from the cell area of the first synthesis and frozen
-# with the RTL of release 1.0. Later releases keep it, so the abstract and pins
-# stay the same whatever the cell area now is.
-FROZEN_CORE = (288.576, 144.72)
+# The area-recovery outline, derived from the column budget and the track
+# supply rather than from the cell area. The width is a whole number of sites
+# and the height a multiple of 2.16 um, so both bank rows sit flush with the
+# core edges on the row and M4 grids. Releases 1.0 to 1.3 used 288.576 x 144.72.
+FROZEN_CORE = (268.272, 131.76)
 
 ROW_HEIGHT = 0.270
 SITE_WIDTH = 0.054
@@ -38,6 +39,8 @@ CONN_BELOW_NORTH = 16.0
 CONN_EAST_OF_FIELD = 16.0
 SOUTH_PIN_GAP = 6.0               # south pins start this far east of the bank row
 NORTH_PIN_EDGE = 4.0              # pins keep clear of the die corners
+EAST_STRIP_GAP = 0.5              # least room between the pair and the east strip
+STRAPS_PER_NET = 16               # full-height M9 supply pins of VDD and of VSS
 
 # Layers and tracks (offset, pitch) across the edge that a pin sits on.
 TRACKS = {
@@ -187,6 +190,11 @@ def place_macros(instances, sizes, core):
     macros[copies[1]] = {"role": "conn 1", "x": copy1_x, "y": pair_y0, "orient": "R0", "w": conn_w, "h": conn_h}
     conn_channel = [round(pair_x0 + conn_w, 4), pair_y0, copy1_x, round(pair_y0 + conn_h, 4)]
 
+    # The column budget leaves little room east of the pair, so a wider field or
+    # pair must fail here rather than overlap the east strip.
+    if x1 - EAST_STRIP - (copy1_x + conn_w) < EAST_STRIP_GAP:
+        sys.exit(f"floorplan: the pair ends at {copy1_x + conn_w:.3f} um, in the east strip from {x1 - EAST_STRIP:.3f} um")
+
     # The transmit bus stages stand in strips along the west and east edges.
     strips = {
         "west": [x0, y0, round(field_x0 - STRIP_HALO, 4), y1],
@@ -199,6 +207,7 @@ def place_macros(instances, sizes, core):
         "bank_field_south": [x0, y0, field_x1, middle[1]],
         "middle_band": [x0, middle[1], field_x1, middle[3]],
         "controller": [field_x1, y0, x1, y1],
+        "output_column": [field_x1, y0, pair_x0, y1],
     }
     return macros, channels, conn_channel, strips, regions, field_x1, pair_x0
 
@@ -238,7 +247,7 @@ def spread(names, side, start, end, die):
     return pins
 
 
-def place_pins(ports, core, die, field_x1, south_row_x1, pair_x0):
+def place_pins(ports, core, die, field_x1, south_row_x1):
     expected = set(SOUTH_ORDER + NORTH_ORDER + ["txbus_in", "txbus_out"])
     if set(ports) != expected:
         sys.exit(f"floorplan: ports differ from the plan: {sorted(set(ports) ^ expected)}")
@@ -246,8 +255,10 @@ def place_pins(ports, core, die, field_x1, south_row_x1, pair_x0):
     pins = {}
     south = [bit for name in SOUTH_ORDER for bit in port_bits(ports, name)]
     pins.update(spread(south, "south", south_row_x1 + SOUTH_PIN_GAP, core[2] - NORTH_PIN_EDGE, die))
+    # The sample pins start over the column between the field and the pair,
+    # where the output queue stands.
     north = [bit for name in NORTH_ORDER for bit in port_bits(ports, name)]
-    pins.update(spread(north, "north", pair_x0, core[2] - NORTH_PIN_EDGE, die))
+    pins.update(spread(north, "north", field_x1, core[2] - NORTH_PIN_EDGE, die))
     pins.update(spread(port_bits(ports, "txbus_in"), "west", core[1], core[3], die))
     pins.update(spread(port_bits(ports, "txbus_out"), "east", core[1], core[3], die))
     return pins
@@ -261,6 +272,7 @@ def write_tcl(path, plan):
     lines = ["# Floorplan plan, written by flow/floorplan.py from the synthesized netlist", ""]
     lines.append(f"set plan_die  {{{' '.join(map(str, plan['die']))}}}")
     lines.append(f"set plan_core {{{' '.join(map(str, plan['core']))}}}")
+    lines.append(f"set plan_straps_per_net {plan['straps_per_net']}")
     lines.append("")
     lines.append("set plan_macro [dict create]")
     for name, macro in sorted(plan["macros"].items(), key=lambda item: item[1]["role"]):
@@ -297,7 +309,7 @@ def main():
     die = [0.0, 0.0, round(core[2] + DIE_MARGIN, 4), round(core[3] + DIE_MARGIN, 4)]
     macros, channels, conn_channel, strips, regions, field_x1, pair_x0 = place_macros(instances, sizes, core)
     south_row_x1 = max(m["x"] + m["w"] for m in macros.values() if m["role"].startswith("bank") and m["y"] < core[1] + 1)
-    pins = place_pins(ports, core, die, field_x1, south_row_x1, pair_x0)
+    pins = place_pins(ports, core, die, field_x1, south_row_x1)
 
     plan = {
         "cell_area_um2": round(area, 1),
@@ -305,6 +317,7 @@ def main():
         "utilization": UTILIZATION,
         "die": die,
         "core": core,
+        "straps_per_net": STRAPS_PER_NET,
         "macros": macros,
         "bank_channels": channels,
         "conn_channel": conn_channel,

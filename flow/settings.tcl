@@ -37,7 +37,7 @@ set drop_width        0.544       ;# M7 under the M9 straps
 set drop_m67_cut      {0.34 0.08} ;# the deck wants 45 nm between V6 cuts, the LEF 34
 set mesh_width        1.6
 set mesh_spacing      2.0         ;# VDD to VSS, twice the wide-metal spacing of M8 and M9
-set mesh_pitch        18.56       ;# M9 and M7 pairs, one in each 11 um edge strip, 16 a net
+set mesh_pitch        16.96       ;# M9 and M7 pairs, one in each 11 um edge strip, 16 a net
 set mesh_offset       4.86
 set m8_pitch          12.0
 set m8_offset         3.0

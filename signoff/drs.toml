@@ -11,8 +11,14 @@ def   = "build/backend/final/drs.def"
 gds   = "build/backend/final/drs.gds"
 
 # ------------------------------------------------------------------------------
-# Goals of release 1.3, the 1.25 GHz grade
+# Goals of release 1.4, the area-recovery outline at the 1.25 GHz grade
 # ------------------------------------------------------------------------------
+
+# Frozen outline, die 272.592 x 136.08 um, under the limits' 37,100 um2
+[[goal]]
+figure = "die_area_um2"
+min    = 37094
+max    = 37095
 
 # Clock of the grade, below the limits' longest period
 [[goal]]
