@@ -171,12 +171,14 @@ placed-report: $(FLOW)/$(PLACED).odb
 	@$(call run_stage,flow/report_placed.tcl,$(FLOW)/reports.log,REPORT_STAGE=$(PLACED) REPORT_DIR=$(FLOW)/reports)
 	@cat $(FLOW)/reports/timing.txt $(FLOW)/reports/cells.txt
 
-# Failing setup endpoints of the placed design, counted by pipeline stage and
-# by where their worst path starts
+# Setup endpoints of the placed design under a slack bound (ps, 0 for the
+# failing ones), counted by pipeline stage and by where their worst path starts
+ENDPOINT_SLACK ?= 0
+
 endpoint-count: $(FLOW)/$(PLACED).odb
 	@mkdir -p $(FLOW)/reports
-	@$(call run_stage,flow/report_endpoints.tcl,$(FLOW)/reports/endpoints.log,REPORT_STAGE=$(PLACED) REPORT_TSV=$(FLOW)/reports/endpoints.tsv)
-	@grep -E '^(wns|tns|failing)' $(FLOW)/reports/endpoints.log
+	@$(call run_stage,flow/report_endpoints.tcl,$(FLOW)/reports/endpoints.log,REPORT_STAGE=$(PLACED) REPORT_TSV=$(FLOW)/reports/endpoints.tsv REPORT_SLACK_MAX=$(ENDPOINT_SLACK))
+	@grep -E '^(worst|tns|endpoints)' $(FLOW)/reports/endpoints.log
 	@python3 scripts/endpoint_stages.py $(FLOW)/reports/endpoints.tsv | tee $(FLOW)/reports/endpoint_stages.txt
 
 # $(1) DEF, $(2) picture, $(3) um per pixel
@@ -324,7 +326,8 @@ model-test:
 bench-check:
 	signoff run signoff/drs.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
-test: model-test bench-check bench-bounds-self-test gating-check gating-self-test case-check copy-check own-checks-self-test ci-flow
+test: model-test bench-check bench-bounds-self-test gating-check gating-self-test case-check copy-check own-checks-self-test \
+  pin-check-self-test ci-flow
 
 # ==============================================================================
 # Sign-off
@@ -366,6 +369,20 @@ power-groups:
 	python3 scripts/power_groups.py --run build/signoff/drs --netlist $(FINAL_V) --limits signoff/drs.limits.toml \
 	  --out $(POWER_DIR)/power_groups.tsv | tee $(POWER_DIR)/power_groups.txt
 
+# ------------------------------------------------------------------------------
+# Pin order of the abstract
+# ------------------------------------------------------------------------------
+
+# The pin sides and their order stay those of release 1.0, while the size
+# follows the frozen outline of the plan.
+.PHONY: pin-check pin-check-self-test
+pin-check: $(HANDOFF_VIEWS) $(PLAN)
+	python3 scripts/check_pin_order.py --pins $(HANDOFF)/pins.csv --reference tests/pin_order_release_1_0.csv \
+	  --lef $(HANDOFF)/drs.lef --plan $(FLOW)/floorplan/plan.json | tee $(HANDOFF)/pin_check.txt
+
+pin-check-self-test:
+	python3 scripts/check_pin_order.py --self-test
+
 # Reports of the final layout for the documents
 .PHONY: layout-reports
 layout-reports: hold-report unit-picture picture
@@ -379,6 +396,6 @@ layout-reports: hold-report unit-picture picture
 signoff: $(FINAL_GDS) $(HANDOFF_VIEWS)
 	status=0; \
 	$(PINNED) signoff run signoff/drs.toml $(SIGNOFF_ARGS) --out build/signoff/drs || status=1; \
-	$(MAKE) --no-print-directory own-checks floorplan-check || status=1; \
+	$(MAKE) --no-print-directory own-checks floorplan-check handoff-check pin-check || status=1; \
 	$(MAKE) --no-print-directory layout-reports power-groups gating-report || status=1; \
 	exit $$status

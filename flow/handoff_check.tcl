@@ -4,6 +4,7 @@
 # ==============================================================================
 
 set handoff_dir $::env(HANDOFF)
+set abstract [expr {[info exists ::env(CHECK_LEF)] ? $::env(CHECK_LEF) : "$handoff_dir/drs.lef"}]
 set check_dir $handoff_dir/check
 file mkdir $check_dir
 set failures 0
@@ -19,16 +20,23 @@ proc verdict {ok text} {
 # Abstract
 # ------------------------------------------------------------------------------
 
+# The outline and the supply pins are those of the floorplan plan.
+source $::env(PLAN)
+lassign $plan_die die_x0 die_y0 die_x1 die_y1
+set plan_width  [expr {$die_x1 - $die_x0}]
+set plan_height [expr {$die_y1 - $die_y0}]
+
 read_lef $::env(TECH_LEF)
-read_lef $handoff_dir/drs.lef
+read_lef $abstract
+puts "abstract $abstract"
 
 set master [[ord::get_db] findMaster drs]
 verdict [expr {$master ne "NULL" && [$master isBlock]}] "drs.lef holds a BLOCK macro drs"
 
 set width  [expr {[$master getWidth] / 1000.0}]
 set height [expr {[$master getHeight] / 1000.0}]
-verdict [expr {abs($width - 292.896) < 0.001 && abs($height - 149.04) < 0.001}] \
-    "size $width x $height um"
+verdict [expr {abs($width - $plan_width) < 0.001 && abs($height - $plan_height) < 0.001}] \
+    "size $width x $height um, planned $plan_width x $plan_height"
 
 set signal_pins 0
 foreach term [$master getMTerms] {
@@ -45,7 +53,8 @@ foreach term [$master getMTerms] {
             }
         }
     }
-    verdict [expr {$straps == 16}] "[$term getName] ($type) has $straps full-height M9 straps"
+    verdict [expr {$straps == $plan_straps_per_net}] \
+        "[$term getName] ($type) has $straps full-height M9 straps, planned $plan_straps_per_net"
 }
 verdict [expr {$signal_pins == 1449}] "$signal_pins signal pins"
 

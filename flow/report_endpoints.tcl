@@ -1,6 +1,6 @@
 # ==============================================================================
 # report_endpoints.tcl
-# Failing setup endpoints of a placed stage
+# Setup endpoints of a placed stage under a slack bound
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl
@@ -8,8 +8,10 @@ source [file dirname [info script]]/common.tcl
 read_stage $::env(REPORT_STAGE)
 estimate_parasitics -placement
 
-# One line for each failing endpoint: its worst path's start, end and slack.
-set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0]
+# One line for each endpoint under the slack bound (ps, 0 for the failing
+# ones): its worst path's start, end and slack.
+set slack_bound [expr {[info exists ::env(REPORT_SLACK_MAX)] ? $::env(REPORT_SLACK_MAX) : 0}]
+set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_bound]
 
 set table [open $::env(REPORT_TSV) w]
 puts $table "slack_ps\tstartpoint\tendpoint"
@@ -22,4 +24,4 @@ close $table
 
 report_worst_slack -max -digits 1
 report_tns -digits 1
-puts "failing endpoints: [llength $paths]"
+puts "endpoints under $slack_bound ps: [llength $paths]"

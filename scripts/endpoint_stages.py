@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ==============================================================================
 # endpoint_stages.py
-# Failing endpoints counted by pipeline stage
+# Setup endpoints counted by pipeline stage
 # ==============================================================================
 
 import argparse
@@ -94,12 +94,12 @@ def read_rows(path):
 
 
 def summarize(rows):
-    by_stage = defaultdict(lambda: {"count": 0, "worst": 0.0, "tns": 0.0, "starts": defaultdict(int)})
+    by_stage = defaultdict(lambda: {"count": 0, "worst": float("inf"), "tns": 0.0, "starts": defaultdict(int)})
     for slack, start, end in rows:
         entry = by_stage[stage_of(end)]
         entry["count"] += 1
         entry["worst"] = min(entry["worst"], slack)
-        entry["tns"] += slack
+        entry["tns"] += min(slack, 0.0)
         entry["starts"][stage_of(start)] += 1
     return by_stage
 
