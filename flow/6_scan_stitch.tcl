@@ -104,18 +104,26 @@ close $report
 # Scan enable tree
 # ------------------------------------------------------------------------------
 
-# Loads are halved across the longer side of their box until each group fits
-# the fanout of its level. $members holds {terminal x y}.
+# Loads are cut across the longer side of their box into as few groups as
+# the fanout of the level allows, each holding about the same number.
+# $members holds {terminal x y}.
 proc split_groups {members limit} {
-    if {[llength $members] <= $limit} {
+    set count [expr {int(ceil([llength $members] / double($limit)))}]
+    return [split_into $members $count]
+}
+
+proc split_into {members count} {
+    if {$count <= 1} {
         return [list $members]
     }
     set xs [lmap member $members {lindex $member 1}]
     set ys [lmap member $members {lindex $member 2}]
     set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     set sorted [lsort -integer -index [expr {$wide ? 1 : 2}] $members]
-    set half [expr {[llength $sorted] / 2}]
-    concat [split_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] [split_groups [lrange $sorted $half end] $limit]
+    set west [expr {$count / 2}]
+    set cut [expr {int(round([llength $sorted] * $west / double($count)))}]
+    concat [split_into [lrange $sorted 0 [expr {$cut - 1}]] $west] \
+        [split_into [lrange $sorted $cut end] [expr {$count - $west}]]
 }
 
 # One buffer at the centre of each group drives it; the buffers' inputs are the
@@ -165,7 +173,7 @@ while {[llength $loads] > 1 || $level == 0} {
         set settings [lrange $settings 2 end]
     }
     set loads [buffer_level $block $loads $limit [$db findMaster $master] [incr level]]
-    puts "scan enable level $level: [llength $loads] buffers of $master, up to $limit loads each"
+    puts "scan enable level $level: [llength $loads] buffers of $master, $limit loads at most"
 }
 # The root stands by the pin.
 set root [[lindex $loads 0] getInst]
@@ -184,6 +192,11 @@ set_dont_touch [get_cells scan_enable_buffer_*]
 estimate_parasitics -placement
 repair_design
 unset_dont_touch [get_cells scan_enable_buffer_*]
+
+# Setup repair rebuilt the low levels of the tree from inverter pairs on
+# slack that it did not need, so its nets are held while its buffers may
+# still be sized.
+set_dont_touch [get_nets {scan_en scan_enable_*}]
 
 # Setup repair under ideal clocks; the tree and hold come in later stages.
 estimate_parasitics -placement

@@ -66,11 +66,12 @@ set hold_delay_cells  {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASA
 set scan_chains       8
 set scan_bin_height   5.4
 
-# Scan enable tree, leaves first: most loads and the buffer of each level. The
-# last level repeats up to a single root.
+# Scan enable tree, leaves first: loads at most and the buffer of each level.
+# The last level repeats up to a single root. The signal is static in both
+# modes, so the loads follow from the slew limit alone: 40 scan pins of 1.0 fF
+# and their wire keep a leaf under 160 ps at SS, half the library's 320 ps.
 set scan_enable_tree {
-    20  BUFx4f_ASAP7_75t_L
-    12  BUFx8_ASAP7_75t_L
-    16  BUFx12f_ASAP7_75t_L
-    16  BUFx16f_ASAP7_75t_L
+    40  BUFx4f_ASAP7_75t_L
+    16  BUFx8_ASAP7_75t_L
+    24  BUFx16f_ASAP7_75t_L
 }
