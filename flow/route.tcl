@@ -72,11 +72,13 @@ detailed_placement
 # ------------------------------------------------------------------------------
 
 # Routes globally and keeps the router's report, which also goes to the log.
-# The congestion report lists the gcell edges over their adjusted capacity.
+# The congestion report lists the gcell edges over their adjusted capacity,
+# and the guides give the demand on each layer by region.
 proc global_route_report {congestion_file} {
     file delete $congestion_file
     sta::redirect_string_begin
-    set failed [catch {global_route -congestion_report_file $congestion_file -verbose} message]
+    set failed [catch {global_route -congestion_report_file $congestion_file \
+        -guide_file [file dirname $congestion_file]/route.guide -verbose} message]
     set report [sta::redirect_string_end]
     puts $report
     if {$failed} {
