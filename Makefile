@@ -383,9 +383,26 @@ pin-check: $(HANDOFF_VIEWS) $(PLAN)
 pin-check-self-test:
 	python3 scripts/check_pin_order.py --self-test
 
+# ------------------------------------------------------------------------------
+# Cell area and routing demand
+# ------------------------------------------------------------------------------
+
+REPORT_DIR := $(CURDIR)/build/reports
+
+.PHONY: cell-classes route-congestion
+cell-classes: $(FINAL_DEF)
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/cell_classes.py --def $(FINAL_DEF) --netlist $(FINAL_V) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --tsv $(REPORT_DIR)/cell_classes.tsv | tee $(REPORT_DIR)/cell_classes.txt
+
+route-congestion: $(ROUTE_DB)
+	@mkdir -p $(REPORT_DIR)
+	python3 scripts/route_congestion.py --guide $(BACKEND)/route/route.guide --plan $(FLOW)/floorplan/plan.json \
+	  --tsv $(REPORT_DIR)/route_congestion.tsv | tee $(REPORT_DIR)/route_congestion.txt
+
 # Reports of the final layout for the documents
 .PHONY: layout-reports
-layout-reports: hold-report unit-picture picture
+layout-reports: hold-report unit-picture picture cell-classes route-congestion
 
 # Rebuilds every stage to the GDS and the hand-off views, runs the sign-off
 # command, which compares the committed views with the new ones, then the
