@@ -11,7 +11,8 @@ with 5% OCV and 30 ps setup uncertainty unless the record says otherwise.
 In r09 and r10 the figures are those of the ECO's layout (``drs_eco1``),
 and r10 also rebuilt and signed off release 1.0 with the figures of r08.
 From r11 on they are those of release 1.2, and from r13 on those of
-release 1.3 at 800 ps. The first rows of r13 are placed timing of the
+release 1.3 at 800 ps, and from r15 on those of release 1.4 in the smaller
+outline, whose area column is sign-off's cell area with the macros. The first rows of r13 are placed timing of the
 release 1.2 RTL at 800 ps and of the measures, and r13a is the first
 layout, whose routed repair had the flow's old margin.
 Slack figures before the clock tree use ideal clocks.
@@ -36,4 +37,6 @@ r13     f2acbf7         placed              +33.9     0           n/a       n/a 
 r13a    bb81081         routed, sign-off    -0.0003   -0.0003     +13.3     0         0      23,086        r13_speed_grade.rst
 r13b    fb5315e         sign-off PASS, 1.3  +12.3     0           +12.9     0         0      22,968        r13_speed_grade.rst
 r14     fb5315e         sign-off PASS, 1.3  +12.3     0           +12.9     0         0      22,968        r14_release_1_3.rst
+r15     17fca8c         sign-off PASS       +17.6     0           +10.6     0         0      22,685        r15_area_recovery.rst (first trial)
+r16     c77122a         sign-off PASS, 1.4  +16.6     0           +7.8      0         0      22,649        r15_area_recovery.rst (release layout)
 ======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================
