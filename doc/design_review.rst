@@ -13,8 +13,9 @@ concrete cases worked step by step, by reading and arithmetic, and reported
 only faults they could show. The first review found R1 to R12, and a
 second review of the revised plan found S1 to S5. The plan of release 1.2
 (power recovery, specification section 15) was reviewed in the same way and
-gave R13 to R16, and the plan of release 1.3 (the 1.25 GHz grade,
-specification section 9.1) gave R17 to R21. Every fix is in the specification
+gave R13 to R16, the plan of release 1.3 (the 1.25 GHz grade,
+specification section 9.1) gave R17 to R21, and the plan of release 1.4
+(area recovery, specification section 11) gave R22 to R25. Every fix is in the specification
 and the interface document. Each case is covered by a testbench run
 (``+test=NAME``), a flow run or a sign-off check. The status column gives
 the result and the run record (``runs/``) where it came from.
@@ -322,3 +323,54 @@ the result and the run record (``runs/``) where it came from.
      - ``make gating-check`` (12 of 12 runs) and ``gating-self-test``;
        ``make copy-check`` (8 copies, each failing its case)
      - passed, r13
+   * - R22
+     - The column budget fills the core width, so the controller region
+       loses the 20.9 um east of the pair (11,128 to 7,205 um2 free). With
+       the segment table moved into it as planned, it reaches 72% to 77%
+       against the floorplan check's 65%, and the output queue has no room
+       north or east of the pair.
+     - high
+     - The segment table stands in the east half of the middle band and
+       the output queue in the output column and above the pair, under
+       the ``sample_`` pins, which now start over that column. Each
+       region's share was planned before the trial from the cell area by
+       unit of release 1.3: middle band about 60%, controller about 41%.
+     - floorplan check's region lines of the placed trial and of the
+       release layout, every region at most 65%; cells by unit and region
+     - passed, r15 to r17
+   * - R23
+     - A grid at the old strap pitch (18.56 um) gives 14 or 15 straps a
+       net on a 268 um core and leaves the east bus strip without a strap
+       pair, while the hand-off check still asks for the old size. The
+       same power on 15% less area raises the drop from 2.27% to about
+       2.7%.
+     - medium
+     - The M9 and M7 pitch is 16.96 um, a multiple of both layers' pitch,
+       so each net keeps 16 straps and each strip a pair. The hand-off
+       check takes the outline and the strap count from the floorplan
+       plan. Static IR ran on the trial outline before it was frozen.
+     - sign-off ``ir`` on the trial and the release layouts, at most 3%
+       per rail; ``make handoff-check`` passing on the new views and
+       failing on the release 1.3 abstract (size)
+     - passed, r15 to r17
+   * - R24
+     - The stated die, 272.4 x 136.2 um, is 37,100.9 um2, over the cap,
+       and its core height is on neither the 0.27 um row grid nor the
+       0.048 um M4 grid, so the north bank row cannot sit flush.
+     - medium
+     - Core 268.272 x 131.76 um (4,968 sites, 61 x 2.16 um), die
+       272.592 x 136.08 um, 37,094 um2, ratio 2.003, held as a constant
+       by the floorplan script. The column budget leaves 0.55 um.
+     - sign-off ``die_area_um2`` against the goal (37,094 to 37,095);
+       the floorplan check's macro-edge and flush lines
+     - passed, r15 to r17
+   * - R25
+     - The plan gave 141 pins per bank macro. The macro has 139 signal
+       pins at 0.288 um, and its supply pins are M4 straps across it, so a
+       10 um channel carries 278 signal nets vertically to its mouth.
+     - low
+     - The figure is corrected, and the channel width is kept from its
+       vertical tracks: 641 on M3, M5 and M7 for 278 nets.
+     - global-route demand by layer in the bank channels (below 30% on
+       every layer) and over the macro rows, ``make route-congestion``
+     - passed, r16

@@ -7,9 +7,10 @@ drs Delivery-Rate Sampler: Integration
 =======================================
 
 The delivery-rate sampler ``drs`` is delivered as a hard block of one flat
-ASAP7 level, 292.896 x 149.04 um, with one clock ``clk`` of 800 ps
-(release 1.3, the 1.25 GHz grade) or 889 ps (release 1.2), 18 SRAM
-macros inside and its supply pins on M9. The ports and their behaviour are
+ASAP7 level, 272.592 x 136.08 um from release 1.4 (292.896 x 149.04 um in
+releases 1.0 to 1.3), with one clock ``clk`` of 800 ps (releases 1.3 and
+1.4, the 1.25 GHz grade) or 889 ps (release 1.2), 18 SRAM macros inside and
+its supply pins on M9. The ports and their behaviour are
 given in *drs Delivery-Rate Sampler: Interface*, and the design in *drs
 Delivery-Rate Sampler: Specification*. These notes give what the chip level
 needs to place, route, time and test the block.
@@ -22,7 +23,9 @@ layout byte for byte. Section 9 gives what release 1.1 (ECO 1) changed and secti
 release 1.2 changes for the chip: the timing models, the clock and the
 power, while the outline, the abstract, the pins and the supply stay those
 of release 1.0. Section 11 gives what the 1.25 GHz grade of release 1.3
-changes against release 1.2.
+changes against release 1.2, and section 12 what the smaller outline of
+release 1.4 changes against release 1.3: the abstract, the pin positions,
+the supply pins and the timing models.
 
 
 1. Views
@@ -712,3 +715,147 @@ scaled to the faster clock (*drs Delivery-Rate Sampler: Specification*,
 section 9.1). The chip's power budget for the block therefore rises by
 5.4 mW. The macro share (59.9 mW) rests on the typical-only views as in
 section 8, and is an estimate.
+
+
+12. Release 1.4
+===============
+
+Release 1.4 recovers area: a new outline 15% smaller, at the 1.25 GHz grade
+and with the function and RTL of release 1.3. The figures below come from
+run r16, a whole sign-off of the main build, and from run r17, the release
+run in a fresh clone.
+
+12.1 Abstract
+-------------
+
+The old and the new abstract are listed below. The pin sides and the order
+of the pins along each side are those of release 1.0 (``make pin-check``
+compares ``pins.csv`` with release 1.0's), so each neighbour's interface
+keeps its order and only its positions move.
+
+=================================  ======================  ======================
+Item                               Release 1.3             Release 1.4
+=================================  ======================  ======================
+Size                               292.896 x 149.04 um     272.592 x 136.08 um
+Area                               43,653 um2              37,094 um2
+South, ``scan_*`` (17)             200.604 to 206.604 um   200.556 to 205.164 um
+South, ``ack_*`` (114)             206.992 to 249.180 um   205.456 to 237.708 um
+South, ``clk``                     249.552 um              238.032 um
+South, ``rst_n``                   249.948 um              238.284 um
+South, ``send_*`` (98)             250.320 to 286.572 um   238.544 to 266.268 um
+South pitch                        0.373 to 0.375 um       0.285 to 0.288 um
+North, ``sample_*`` (162)          210.684 to 286.480 um,  194.652 to 266.192 um,
+                                   0.471 um                0.444 um
+West, ``txbus_in`` (528)           2.316 to 146.768 um,    2.268 to 133.776 um,
+                                   0.274 um                0.250 um
+East, ``txbus_out`` (528)          2.316 to 146.768 um,    2.268 to 133.776 um,
+                                   0.274 um                0.250 um
+M9 straps, each net                16, 1.6 um wide         16, 1.6 um wide
+M9 strap pitch                     18.56 um                16.96 um
+``VSS`` strap centers x            7.02 to 285.42 um       7.02 to 261.42 um
+``VDD`` strap centers x            10.62 to 289.02 um      10.62 to 265.02 um
+M8 pins on the west and east edge  12 a net, 12 um pitch   11 a net, 12 um pitch
+=================================  ======================  ======================
+
+Positions are pin centers along their edge, from the die origin. The pins
+keep their layers (M5 and M7 on the south and north edges, M4 and M6 on the
+west and east edges), and the pins of one layer stay at least 0.5 um apart.
+The M8 edge pins sit at ``VDD`` y = 8.76 + 12k um and ``VSS`` y = 5.16 + 12k
+um as before, now with k up to 10.
+
+12.2 What moves for the chip
+----------------------------
+
+The chip's floorplan must make the following changes.
+
+* The block's footprint shrinks by 20.3 um east-west and by 12.96 um
+  north-south. With the origin kept at the south-west corner, the east and
+  north edges move in.
+* The packet scheduler's ``txbus_in`` pins and the crypto engine's
+  ``txbus_out`` pins move to a pitch of 0.250 um over 131.5 um. Bit ``k``
+  of both still stands at the same height, bit 0 at the south end, so the
+  bus still passes straight across.
+* The ACK parser's and the transmit scheduler's pins on the south edge move
+  west by 1.5 to 20.3 um, the farther east the more, at a pitch of about
+  0.286 um. The clock pin moves from x = 249.552 to 238.032 um.
+* The congestion-control engine's ``sample_*`` pins start 16.0 um farther
+  west, over the output queue, and end 20.3 um farther west.
+* The chip grid joins 16 M9 straps a net at the new pitch of 16.96 um. The
+  first pair stands where it stood, so a chip strap pattern aligned to the
+  old pitch meets only the westernmost straps.
+
+The timing models and the SDC are new. The models of releases 1.3 and 1.4
+were compared arc by arc at a 20 ps transition and a 5 fF load
+(``scripts/liberty_diff.py --by-interface``). The range of each arc kind
+over the ports of one interface is listed below in ps, release 1.3 first.
+
+============  ==================  ================  ================  ================  ================
+Ports         Arc                 SS, 1.3           SS, 1.4           FF, 1.3           FF, 1.4
+============  ==================  ================  ================  ================  ================
+``ack_``      setup               -85.1 to -22.2    -99.0 to -32.0    -66.2 to -32.6    -76.8 to -37.4
+``ack_``      hold                153.6 to 215.1    181.4 to 226.3    111.3 to 137.1    122.1 to 141.4
+``ack_``      clock to output     403.8 to 422.9    416.8 to 437.2    225.3 to 233.7    233.1 to 241.9
+``send_``     setup               -52.6 to 14.4     -127.6 to -2.0    -54.4 to -18.3    -87.9 to -26.6
+``send_``     hold                145.9 to 195.4    186.6 to 246.6    106.8 to 127.6    123.2 to 152.3
+``send_``     clock to output     404.4 to 424.7    409.2 to 431.8    225.1 to 233.9    227.4 to 237.2
+``rst_n``     setup               -13.6             -79.8             -32.4             -66.0
+``rst_n``     hold                140.6             222.2             101.0             138.8
+``txbus_``    setup               -135.1 to 8.6     -156.3 to -3.5    -90.7 to -41.4    -97.0 to -40.0
+``txbus_``    hold                125.7 to 222.6    142.6 to 248.4    98.3 to 144.0     97.5 to 145.2
+``txbus_``    clock to output     395.7 to 490.3    405.7 to 505.9    221.5 to 268.6    225.9 to 276.9
+``sample_``   clock to output     396.7 to 493.9    402.6 to 452.6    222.0 to 272.4    224.3 to 250.3
+``sample_``   setup               45.8              25.0              15.6              3.8
+``scan_``     clock to output     409.2 to 491.6    412.0 to 537.9    222.2 to 261.2    225.1 to 295.0
+``clk``       clock tree, late    332.9             340.8             204.9             202.4
+``clk``       clock tree, early   282.2             277.2             172.3             164.1
+``clk``       minimum period      783.7             782.8             531.9             552.3
+============  ==================  ================  ================  ================  ================
+
+Every arc moved, because the layout and the clock tree are new. The input
+paths have shorter wires to their port registers, so most setup arcs fell
+and the hold arcs rose, by up to 82 ps on ``rst_n`` at SS. The largest
+single change is -101.6 ps on the setup arc of ``txbus_in[124]`` at SS. The
+``clk`` pin load rose from 2.88 to 5.82 fF at SS and ``scan_en`` from 1.31
+to 2.43 fF, because the first buffer behind each pin is larger. The block's
+own sign-off holds every port budget of section 5 at 800 ps against the
+mean clock arrival, but a chip must time the block with the models of
+release 1.4.
+
+12.3 Floorplan
+--------------
+
+The banks keep their x positions. The north row stands at y = 91.92 um
+(104.88 um before) and the south row at y = 2.16 um. The connection-state
+pair stands at (210.438, 32.400) ``FN`` and (241.164, 32.400) ``N``, 17.5 um
+below the north core edge, and the east strip follows the pair by 0.55 um.
+The output queue lies in the 16 um column between the bank field and the
+pair and above the pair, under the ``sample_`` pins. The latency is 10
+cycles from every bank on the RTL and on the final netlist, from each of
+its four start states.
+
+12.4 Timing, power and area
+---------------------------
+
+The sign-off figures of the two outlines are listed below.
+
+==============================  ==================  ==================
+Figure                          Release 1.3 (r14)   Release 1.4 (r16)
+==============================  ==================  ==================
+Die area                        43,653 um2          37,094 um2
+Clock period, ``func``          800 ps              800 ps
+Setup slack, SS (func)          +12.3 ps            +16.6 ps
+Hold slack, FF (func, shift)    +12.9 ps            +7.8 ps
+Port skew from the mean, SS     16.4 ps             14.8 ps
+Register mean arrival, SS       317.7 ps            338.6 ps
+Static IR drop, VDD             2.27%               2.72%
+Static IR drop, VSS             not recorded        2.16%
+Power at TT                     85.7 mW             86.0 mW
+Standard cells, without taps    53,093              50,393
+Standard-cell area, with taps   8,923 um2           8,787 um2
+==============================  ==================  ==================
+
+The drop rose with the same power on less area, and stays within the
+block's 3% share. The power is within the grade's goal of 90.1 mW. The macro
+share (60.0 mW) rests on the typical-only views as in section 8, and is an
+estimate.
+

@@ -35,7 +35,7 @@ Visibility bound                        48 cycles
 Minimum reset length                    4 cycles
 SRAM macros                             16 x ``fakeram_256x64``, 2 x ``fakeram_256x128``
 Standard cells                          about 50,000 (estimate)
-Core                                    288.58 x 144.72 um, fixed at RTL freeze
+Core                                    268.272 x 131.76 um from release 1.4 (section 11.1)
 Power                                   at most 90.1 mW at TT (section 9.1)
 ======================================  ==========================================
 
@@ -466,7 +466,7 @@ shows the sample after edge ``a+10``. A range of ``n`` records ends its walk
 
 At ``LANES`` = 8 a range of up to 8 records takes 10 cycles from any bank.
 The specification's limit is 12, and the two cycles in reserve are held for
-wire to the farthest bank (section 11.3). At ``LANES`` below 8 an 8-record
+wire to the farthest bank (section 11.6). At ``LANES`` below 8 an 8-record
 range takes two walk cycles, which spends one reserve cycle. The
 congestion-control loop is timed on the limit, and the testbench measures
 the worst case over every bank.
@@ -643,7 +643,9 @@ times in ``func``, and the flow's repair spent its effort there.
 
 Release 1.3 is the 1.25 GHz grade. Release 1.2 stays the 1.125 GHz grade and
 is rebuilt from its own sources. Both have the same function, outline,
-pins, abstract and supply. The port budgets are the neighbours' own logic
+pins, abstract and supply. Release 1.4 keeps the 1.25 GHz grade and the
+function of release 1.3 in the smaller outline of section 11.1, with the
+pin sides and pin order of release 1.0. The port budgets are the neighbours' own logic
 and wire and stay the same in picoseconds, so less of the cycle is left
 inside the block at 800 ps.
 
@@ -694,39 +696,136 @@ The macro area is 16 x 702.2 + 2 x 1,404.5 = 14,045 um2.
 11.1 Outline
 ------------
 
-The outline is 2:1 with the long side east-west, at a starting utilization
-of 52% counted over the whole core, macros included. The core area is
+The outline is 2:1 with the long side east-west. Releases 1.0 to 1.3 used
+the outline fixed at RTL freeze, sized at 52% starting utilization over the
+whole core from the first synthesis: (7,670 + 14,045) / 0.52 = 41,759 um2
+of core. Release 1.4 recovers area with a smaller outline whose size is set
+by the column budget (section 11.2) and by the horizontal tracks over the
+macro rows and in the middle band (section 11.3), not by the cell area.
+Both outlines are listed below.
 
-    core area = (standard-cell area + 14,045 um2) / 0.52
+=========================  ======================  ======================
+Outline                    Releases 1.0 to 1.3     Release 1.4
+=========================  ======================  ======================
+Core                       288.576 x 144.72 um     268.272 x 131.76 um
+Core area                  41,763 um2              35,348 um2
+Die                        292.896 x 149.04 um     272.592 x 136.08 um
+Die area                   43,653 um2              37,094 um2
+Aspect ratio of the die    1.965                   2.003
+Core filled, cells and     53.9%                   63.8%
+macros after placement
+Core to die margin         2.16 um on each side    2.16 um on each side
+=========================  ======================  ======================
 
-The cell area is an estimate until the first synthesis: 13,000 scan flops
-at 0.3645 um2 give about 4,740 um2, and the other 37,000 cells, at about
-0.085 um2 each, about 3,200 um2, which is about 7,900 um2 in all. The core is
-then about 42,200 um2, or about 290 x 145 um (estimate). The area is
-recomputed from the first synthesis and fixed at RTL freeze. Standard cells
-then fill about 28% of the area left beside the macros (estimate). The
-flow's floorplan check measures utilization over the whole core and in each
-region below, and no region may exceed 65% after global placement.
-
-The RTL is frozen at ``LANES`` = 8. Synthesis of the frozen RTL gives
-7,670 um2 of standard cells with every flop counted at its scan twin's
-area, so the core is (7,670 + 14,045) / 0.52 = 41,759 um2. Rounded to whole
-rows and sites it is fixed as listed below.
-
-=========================  ====================
-Outline                    Value
-=========================  ====================
-Core                       288.58 x 144.72 um
-Core area                  41,763 um2
-Die                        292.90 x 149.04 um
-Die area                   43,653 um2
-Core to die margin         2.16 um on each side
-=========================  ====================
+The limit on the die is 37,100 um2, 15% below the earlier die. The core
+width is a whole number of 0.054 um sites (4,968), and the core height a
+multiple of 2.16 um (61 times), which lies on both the 0.27 um row grid and
+the 0.048 um M4 grid, so the north bank row sits flush with the core edge.
+Cells fill about 40% of the core outside the macros, so cell density over
+the whole core does not limit the shrink. The width, the controller region
+and the routing do.
 
 After the freeze an RTL change needs a reason from a report, a review
-finding or a failing test.
+finding or a failing test. Release 1.4 has the RTL of release 1.3.
 
-11.2 Bank field
+11.2 Column budget
+------------------
+
+The columns from west to east are listed below with the need that sets
+each width. They fill the core width to within 0.55 um, so no width is
+carried over from the earlier outline without its own reason.
+
+==========================  ==========  ===============================================
+Column                      Width (um)  Need
+==========================  ==========  ===============================================
+West strip                  12.0        bus stage 1, 528 flops of about 190 um2 (13% of
+                                        the strip) beside the 528 ``txbus_in`` pins, and
+                                        one M9 and M7 strap pair; 1.08 um of it is the
+                                        macro halo
+Bank columns 0 to 3         180.24      four banks of two 16.72 um macros facing a 10 um
+                                        channel, 2.16 um apart
+Output column               16.0        the output queue under the ``sample_`` pins, and
+                                        the bank commands and read data at the field's
+                                        east edge
+Connection-state pair       47.44       two 16.72 um macros facing a 14 um channel that
+                                        holds the accumulator loop
+Left over                   0.55        room between the pair and the east strip
+East strip                  12.0        bus stage 2 beside the 528 ``txbus_out`` pins and
+                                        one strap pair
+==========================  ==========  ===============================================
+
+A bank channel carries the 139 signal pins of each facing macro, 0.288 um
+apart along 42 um on M4, vertically to the channel's mouth, so 278 nets run
+in it, and the bank's read registers stand at the mouth. The 10 um channel
+has 277 tracks on M3, 208 on M5 and 156 on M7, 641 vertical tracks for 278
+nets before the supply straps, so its width is kept. The strips could be
+narrowed, since a bus stage fills only 13% of one, but the outline gains
+nothing from it while the controller region stays below 60%
+(section 11.4). The floorplan script fails if the pair would reach into the
+east strip.
+
+11.3 Track supply and demand
+----------------------------
+
+Two macro rows of 42 um leave a middle band of 47.76 um (61 um in the
+earlier outline). The macro obstruction covers M1 to M4, so over a macro row
+only M5 to M7 route, and M6 is the one horizontal layer there. The 528-bit
+bus crosses the field on M6 in two halves of 264 bits, one over each row.
+The middle band carries the 1,024 read bits of the sixteen macros to the
+rotator and the reduction on M4 and M6, and the bank commands back west.
+The horizontal tracks are listed below against the demand that was planned
+before the trial, with the share that the global route of run r16 gave
+(wire demand of the router's guides over the track length, supply straps
+not taken off, run r16 against the release 1.3 layout).
+
+====================  =====  ===========  =========================  ==============  ==============
+Place                 Layer  Tracks       Planned demand             Release 1.3     Release 1.4
+====================  =====  ===========  =========================  ==============  ==============
+Over a bank row       M6     656          264 bus bits, 40%          43.5% / 49.6%   51.5% / 56.2%
+Middle band           M2     1,061        cell pins and short nets   17.6%           29.4%
+Middle band           M4     995          1,024 read bits on M4 and  34.5%           55.1%
+Middle band           M6     746          M6, 59% if each crossed    28.1%           45.2%
+                                          the whole band
+Bank channels         M4     208 a bank   the macro pin escapes      20.8%           22.9%
+====================  =====  ===========  =========================  ==============  ==============
+
+The two shares of a bank row are the north and the south row. The vertical
+layers stay below 40% in every region. The global route of the release
+layout has no overflow with the stock reserves of section 4 of the routing
+script, and every bank channel stays below 30% on every layer.
+
+11.4 Regions
+------------
+
+The floorplan check measures the cell area in each region against the area
+that the macros leave free, after detailed placement, and no region may
+exceed 65%. Before the trial each unit was given a region, and its share
+was estimated from the cell area by unit of the release 1.3 layout, as
+listed below. The segment table stands in the east half of the middle band,
+next to the walker and the configuration decoder, and not in the
+controller, which lost the 20.9 um east of the pair. The output queue
+stands in the output column and above the pair, under the ``sample_`` pins.
+
+====================  ==========  ==========================================  =========  ==========
+Region                Free um2    Units planned in it                         Planned    Placed
+====================  ==========  ==========================================  =========  ==========
+Middle band           9,183       segment table (2,309 um2), bank arbiter     about 60%  55.6%
+                                  and append path, ECC and rotator,
+                                  reduction
+Controller            7,205       output queue, sample arithmetic, port       about 41%  41.8%
+                                  buffers, walker, bus stage 2
+Output column         2,109       output queue (part of the controller)       about 45%  51.6%
+Bank field, each row  2,458       bus stage 1 and repeaters in the channels   about 8%   5.9%, 6.1%
+====================  ==========  ==========================================  =========  ==========
+
+The placed shares are those of the floorplan check on the release layout
+(run r16). The first trial (run r15) gave 56.4%, 42.0%, 52.1%, 6.0% and
+6.2%. No unit is fenced: the placer put all of the segment table in the
+middle band between x = 99 and 174 um, and the output queue in the output
+column and above the pair.
+
+
+11.5 Bank field
 ---------------
 
 The record banks form a field in the west part of the core. Four banks form
@@ -734,9 +833,9 @@ a north row flush with the north edge, and four form a south row flush with
 the south edge. A bank's two macros face each other across a 10 um pin
 channel, the low half mirrored (MY) and the high half R0, so every macro pin
 opens onto a channel and each channel opens onto the middle band. A bank is
-therefore 43.4 um wide, and a row of four with small gaps is about 178 um.
-The two rows of 42 um and a middle band of 61 um fill the 145 um height.
-Macros are R0 or MY only. Strips about 12 um wide are left along the west
+therefore 43.44 um wide, and a row of four with 2.16 um gaps is 180.24 um.
+The two rows of 42 um and a middle band of 47.76 um fill the 131.76 um
+height. Macros are R0 or MY only. Strips 12 um wide are left along the west
 and east edges of the core. The order of the banks within the field changes
 neither function nor latency. The floorplan script fixes it and the
 floorplan note records it.
@@ -749,16 +848,19 @@ middle band's center, so no lane travels more than about 90 um to the
 rotator (estimate). The read registers are not fenced. The placer puts
 those of banks 1 and 5 at their channel mouths, draws those of banks 0 and
 4 about 30 um east toward the rotator, and those of banks 2, 3, 6 and 7 25
-to 64 um west of their channels (final layout of run r08). The middle band
-west of about x = 53 um therefore holds almost no logic.
+to 64 um west of their channels (final layout of release 1.0, run r08). In
+the release 1.4 layout (run r16) the ECC and rotator cells lie between
+x = 23 and 84 um and the segment table between x = 99 and 174 um (10th to
+90th percentile of their cells).
 
-11.3 Controller
+11.6 Controller
 ---------------
 
-The controller occupies the east part of the core, about 88 um wide. The
-connection-state pair stands in it, 84 um tall and about 16 um below the
-north edge, its two macros facing a 14 um channel that holds the accumulator
-loop. The output queue and the sample pins lie north and east of the pair.
+The controller occupies the east part of the core, 76 um wide (96 um
+before release 1.4). The connection-state pair stands in it, 84 um tall and
+17.5 um below the north edge, its two macros facing a 14 um channel that
+holds the accumulator loop. The output queue lies in the output column
+between the field and the pair and above the pair, under the sample pins.
 The port registers, arbiter, walker, configuration decoder and append path
 lie in the south-east corner, next to the ACK and send pins. The segment
 table stands at the east end of the middle band, next to the walker.
@@ -769,7 +871,7 @@ accumulator. The farthest bank is about 300 um of wire from the walker
 (estimate), which S2 covers in one cycle. If placement shows otherwise, one
 reserve cycle adds a bank-command register at the field.
 
-11.4 Pin edges
+11.7 Pin edges
 --------------
 
 The pins are placed by edge as listed below. Pitches assume the pins spread
@@ -786,32 +888,35 @@ evenly along the stated span.
    * - South
      - ``clk``, ``rst_n``, ``send_*``, ``ack_*``, ``scan_*``
      - 231
-     - east of the south bank row, about 100 um, 0.43 um on M5 and M7
+     - east of the south bank row, 200.6 to 266.3 um, 0.286 um on M5 and M7
    * - North
      - ``sample_*``
      - 162
-     - over the output queue, about 88 um, 0.54 um on M5 and M7
+     - over the output column and the pair, 194.7 to 266.2 um, 0.444 um on
+       M5 and M7
    * - West
      - ``txbus_in``
      - 528
-     - 145 um, 0.27 um on M4 and M6
+     - 2.3 to 133.8 um, 0.25 um on M4 and M6
    * - East
      - ``txbus_out``
      - 528
-     - 145 um, 0.27 um on M4 and M6
+     - 2.3 to 133.8 um, 0.25 um on M4 and M6
 
-The west and east pitch is about five M4 tracks (48 nm) per pin, so the bus
+The pin sides and the order of the pins along each side are those of
+release 1.0, and only the positions changed with the outline. The west and
+east pitch is about five M4 tracks (48 nm) per pin, so the bus
 pins fit with room to spare.
 
-11.5 Transmit bus route
+11.8 Transmit bus route
 -----------------------
 
 The first bus stage stands in the west strip next to the ``txbus_in`` pins
 and the second in the east strip next to the ``txbus_out`` pins. Both are
 port registers, which keeps the 400 ps port budgets easy. A stage of 528
-scan flops is about 190 um2 in a strip of about 1,740 um2.
+scan flops is about 190 um2 in a strip of 1,439 um2.
 
-The wires between the stages, about 265 um, cross the core on M6 in two
+The wires between the stages, about 255 um, cross the core on M6 in two
 halves of 264 bits, one over each row of macros, since the macros block only
 M1 to M4. At the 64 nm M6 pitch a half takes about 17 um of the 42 um height
 of its row. The wires continue through the controller with repeaters there.
@@ -855,29 +960,44 @@ Layer  Straps                                              Share of the layer
 M1/M2  cell rails on every row                             rails only
 M5     0.12 um, 5.4 um pitch per net; 2.16 um over macros  10%
 M6     0.288 um, 8.64 um pitch per net, whole core width   8.5%
-M7     0.544 um VDD/VSS pairs, 18.56 um pitch              6.7%
+M7     0.544 um VDD/VSS pairs, 16.96 um pitch              6.4%
 M8     1.6 um pairs, 12 um pitch                           power only
-M9     1.6 um pairs, 18.56 um pitch, one pair per strip    power only (block pins)
+M9     1.6 um pairs, 16.96 um pitch, one pair per strip    power only (block pins)
 =====  ==================================================  ========================
+
+The M9 and M7 pairs are the block's supply pins and their drops, 16 of
+each net. The first VDD strap is centered 4.86 um from the west core edge,
+in the west strip. For the last pair to stand in the east strip (258.4 to
+270.4 um) the pitch ``p`` must satisfy 251.4 <= 15 p <= 258.2 um, so
+16.76 <= p <= 17.21 um, and it must be a multiple of both the M7 (0.064 um)
+and the M9 (0.08 um) track pitch, that is of 0.32 um. The only such pitch
+is 16.96 um (53 x 0.32 um). The earlier outline used 18.56 um, which on the
+narrower core would give 15 straps a net and leave the east strip without a
+pair. The hand-off check takes the outline and the count of 16 straps a net
+from the floorplan plan.
 
 The static drop limit is 3% per rail, 21 mV at the typical 0.7 V. This is
 the block's own share, and the drop in the chip grid above its M9 pins is
 budgeted at the chip level. For the analysis the macros draw 2.0 mW per
 ``fakeram_256x64`` and 3.5 mW per ``fakeram_256x128``, 39 mW together. The
 plan estimated about 75 mW in all. The sustained workload on the final
-netlist gives 126.8 mW in run r08, because the macros' own Liberty power
-comes on top of the stated figures (estimate, since the macro views are
-typical only). The integration notes split it by group.
+netlist gives 126.8 mW in release 1.0 (run r08) and 86.0 mW in release 1.4
+(run r16), because the macros' own Liberty power comes on top of the stated
+figures (estimate, since the macro views are typical only). The
+integration notes split it by group.
 
 The drop is set by the lowest layers. A strap of width ``w`` that collects
 ``i`` per um over a span ``L`` between feeds drops ``i L^2 R / 8``. Under a
 macro (10.4 uA/um2) the M5 straps give 0.8 mV, the M6 straps over an 18.56
 um span 5.1 mV, the M7 pairs 2.6 mV, and the vias and upper layers about 3.5
 mV, about 12 mV in all. In the west strip beside the macro rows, where the
-cell density is twice the average, the sum is 13 to 14 mV. The sign-off IR
-check, on the activity of the sustained workload, measures 15.9 mV (2.27%)
-on VDD and 15.4 mV (2.20%) on VSS in run r08, both at the mouth of the pin
-channel of banks 0 and 4.
+cell density is twice the average, the sum is 13 to 14 mV. Release 1.3
+measured 15.9 mV (2.27%) on VDD. The same power on 15% less area was
+estimated at about 2.7% before the trial. The sign-off IR check, on the
+activity of the sustained workload, measures 19.4 mV (2.78%) on the first
+trial layout (run r15), and 19.1 mV (2.72%) on VDD and 15.1 mV (2.16%) on
+VSS on the release layout (run r16), the VDD peak at the macro clock
+buffer beside bank 4.
 
 
 14. Cell Libraries and Vt
@@ -900,6 +1020,31 @@ the chains. At about 13,000 flops a chain is about 1,625 flops long, and a
 load at 100 MHz takes about 16 us (estimate). In the RTL ``scan_out`` is
 tied low. Scan insertion after synthesis connects ``scan_in`` and drives
 ``scan_out`` from the chains.
+
+``scan_en`` reaches 12,842 pins (12,765 scan flops and 77 gate test
+enables) through a tree of its own, built after the first placement. The
+signal is static in both modes: it is held at 0 through ``func`` and at 1
+through each shift, and in ``shift`` its 4.0 ns budget leaves about 6 ns for
+a tree whose insertion is below 0.7 ns. Only the library's slew limit of
+320 ps binds. A scan pin is 1.0 fF, so a leaf of 40 pins with about 10 fF
+of wire is about 50 fF, which a ``BUFx4f`` drives at about 110 ps at SS, a
+third of the limit. The tree is listed below. The loads of each level are
+cut along the longer side of their box into as few groups as the fanout
+allows, each of about the same size. Until release 1.3 the loads were
+halved until a group fitted, which left 12.5 pins a leaf and built 1,161
+buffers on four levels.
+
+=====  ===========  ==============  ========  ================================
+Level  Buffer       Loads at most   Buffers   Loads
+=====  ===========  ==============  ========  ================================
+1      ``BUFx4f``   40              322       about 40 scan pins and wire
+2      ``BUFx8``    16              21        15 or 16 leaf buffers
+3      ``BUFx16f``  24              1         the 21 level-2 buffers, at the pin
+=====  ===========  ==============  ========  ================================
+
+The tree's nets are held through the later repairs and its buffers may only
+be resized, because setup repair rebuilt the leaves from inverter pairs on
+paths that had about 5 ns of slack.
 
 Clock gates (``ICGx*_ASAP7_75t_*``) are instantiated behind the wrapper
 ``drs_clock_gate``. ``scan_en`` is the test enable of every gate, so every
