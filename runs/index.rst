@@ -39,4 +39,5 @@ r13b    fb5315e         sign-off PASS, 1.3  +12.3     0           +12.9     0   
 r14     fb5315e         sign-off PASS, 1.3  +12.3     0           +12.9     0         0      22,968        r14_release_1_3.rst
 r15     17fca8c         sign-off PASS       +17.6     0           +10.6     0         0      22,685        r15_area_recovery.rst (first trial)
 r16     c77122a         sign-off PASS, 1.4  +16.6     0           +7.8      0         0      22,649        r15_area_recovery.rst (release layout)
+r17     ee60210         sign-off PASS, 1.4  +16.6     0           +7.8      0         0      22,649        r17_release_1_4.rst
 ======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================
