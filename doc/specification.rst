@@ -1185,6 +1185,10 @@ derated by 10%, and are estimates.
      - +114.2 ps
      - ``s7_word``
 
+In the release 1.4 layout (run r16) the placed slack is at least +46.4 ps
+at every stage, the worst at S8 sample assembly, and the P lookup reads
++55.4 ps.
+
 The port budgets stay the same in picoseconds at 800 ps and leave the
 following time inside the block, after 30 ps of uncertainty and about 40 ps
 of OCV.
