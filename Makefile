@@ -128,19 +128,21 @@ $(eval $(call layout_stage,2_taps,$(FLOW)/1_floorplan.odb))
 $(eval $(call layout_stage,3_grid,$(FLOW)/2_taps.odb))
 $(eval $(call layout_stage,4_scan_swap,$(FLOW)/3_grid.odb))
 $(eval $(call layout_stage,5_global_place,$(FLOW)/4_scan_swap.odb))
-$(eval $(call layout_stage,6_scan_stitch,$(FLOW)/5_global_place.odb))
-$(eval $(call layout_stage,7_detail_place,$(FLOW)/6_scan_stitch.odb))
+$(eval $(call layout_stage,6_spare_cells,$(FLOW)/5_global_place.odb))
+$(eval $(call layout_stage,7_scan_stitch,$(FLOW)/6_spare_cells.odb))
+$(eval $(call layout_stage,8_detail_place,$(FLOW)/7_scan_stitch.odb))
 
-.PHONY: floorplan taps grid scan_swap global_place scan_stitch detail_place
+.PHONY: floorplan taps grid scan_swap global_place spare_cells scan_stitch detail_place
 floorplan:    $(FLOW)/1_floorplan.odb
 taps:         $(FLOW)/2_taps.odb
 grid:         $(FLOW)/3_grid.odb
 scan_swap:    $(FLOW)/4_scan_swap.odb
 global_place: $(FLOW)/5_global_place.odb
-scan_stitch:  $(FLOW)/6_scan_stitch.odb
-detail_place: $(FLOW)/7_detail_place.odb
+spare_cells:  $(FLOW)/6_spare_cells.odb
+scan_stitch:  $(FLOW)/7_scan_stitch.odb
+detail_place: $(FLOW)/8_detail_place.odb
 
-PLACED := 7_detail_place
+PLACED := 8_detail_place
 
 # Clock tree, routing, final views and the project's own checks
 include tools/backend.mk
@@ -400,9 +402,41 @@ route-congestion: $(ROUTE_DB)
 	python3 scripts/route_congestion.py --guide $(BACKEND)/route/route.guide --plan $(FLOW)/floorplan/plan.json \
 	  --tsv $(REPORT_DIR)/route_congestion.tsv | tee $(REPORT_DIR)/route_congestion.txt
 
+# ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Setup slack at every register's output and input, from the slow-corner
+# parasitics of the last whole sign-off run, for the reach table of the kit.
+REGISTER_SLACK := $(REPORT_DIR)/register_slack.tsv
+METAL_COST     := $(REPORT_DIR)/metal_change_cost.txt
+SPARE_INPUTS    = --def $(FINAL_DEF) --netlist $(FINAL_V) --spares $(FLOW)/spare_cells.tsv \
+  --plan $(FLOW)/floorplan/plan.json --lef $(CELL_LEFS)
+
+.PHONY: register-slack spare-report
+register-slack:
+	@mkdir -p $(REPORT_DIR)
+	SLACK_RUN=build/signoff/drs SLACK_SDC=constraints/drs_func.sdc SLACK_TSV=$(REGISTER_SLACK) \
+	  $(call run_backend,flow/report_register_slack.tcl,$(REPORT_DIR)/register_slack.log)
+
+# The self-test cuts one spare input from its tie and removes one cluster in
+# copies of the final layout, and fails unless the report fails on both.
+spare-report: $(FINAL_DEF) register-slack
+	python3 scripts/metal_change_cost.py --seq $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	  --simple $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+	  --invbuf $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz | tee $(METAL_COST)
+	TMPDIR=$(REPORT_DIR) python3 scripts/spare_report.py --self-test $(SPARE_INPUTS) > $(REPORT_DIR)/spare_self_test.txt \
+	  || { cat $(REPORT_DIR)/spare_self_test.txt; exit 1; }
+	tail -1 $(REPORT_DIR)/spare_self_test.txt
+	python3 scripts/spare_report.py $(SPARE_INPUTS) --slack $(REGISTER_SLACK) \
+	  --tap-cost $$(awk '/^tap_cost_ps/ {print $$2}' $(METAL_COST)) \
+	  --join-cost $$(awk '/^join_cost_ps/ {print $$2}' $(METAL_COST)) \
+	  --tsv $(REPORT_DIR)/spare_clusters.tsv --reach-tsv $(REPORT_DIR)/spare_reach.tsv \
+	  | tee $(REPORT_DIR)/spare_report.txt
+
 # Reports of the final layout for the documents
 .PHONY: layout-reports
-layout-reports: hold-report unit-picture picture cell-classes route-congestion
+layout-reports: hold-report unit-picture picture cell-classes route-congestion spare-report
 
 # Rebuilds every stage to the GDS and the hand-off views, runs the sign-off
 # command, which compares the committed views with the new ones, then the

@@ -54,8 +54,39 @@ set place_seed         1
 set place_setup_margin 0           ;# ps
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# One cluster: role, cell and count, in the threshold that repair uses most.
+# XOR2x2 and XNOR2x2 are narrower than their x1 cells in this library.
+set spare_kit {
+    inverter  INVx2_ASAP7_75t_R    2
+    buffer    BUFx4_ASAP7_75t_R    2
+    nand2     NAND2x1_ASAP7_75t_R  2
+    nor2      NOR2x1_ASAP7_75t_R   2
+    aoi22     AOI22x1_ASAP7_75t_R  1
+    oai22     OAI22x1_ASAP7_75t_R  1
+    xor2      XOR2x2_ASAP7_75t_R   1
+    xnor2     XNOR2x2_ASAP7_75t_R  1
+    ao22      AO22x1_ASAP7_75t_R   1
+    flop      SDFHx1_ASAP7_75t_R   1
+}
+set spare_tie            TIELOx1_ASAP7_75t_R
+set spare_pitch          17.0     ;# um, lattice over the field between the strips
+set spare_strip_clusters 6
+set spare_reach          18.0     ;# um, 20 on the routed layout less a reserve
+
+# ------------------------------------------------------------------------------
 # Clock tree and hold
 # ------------------------------------------------------------------------------
+
+# Register and macro clock pins are kept within these bands of the register
+# mean at SS, so that the spread stays under 35 ps and every macro within
+# 30 ps after routing.
+set clock_register_band 14       ;# ps either side
+set clock_macro_band    12       ;# ps either side
+set clock_feed_reach    30       ;# um from a moved clock input to its new net
+set clock_even_rounds   8
 
 set hold_delay_cells  {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 

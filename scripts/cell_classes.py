@@ -19,6 +19,7 @@ CLASSES = [
     ("fill",              None,                                  r"^(FILLER|DECAP)"),
     ("macros",            None,                                  r"^fakeram"),
     ("taps",              None,                                  r"^TAPCELL"),
+    ("spare cells",       r"^spare_",                            None),
     ("scan flops",        None,                                  r"^SDF"),
     ("clock gates",       None,                                  r"^ICG"),
     ("clock tree",        r"^(clkbuf|macro_clock_buffer|clkload)", None),
@@ -28,7 +29,7 @@ CLASSES = [
     ("logic",             None,                                  None),
 ]
 REPORTED = ["logic", "scan flops", "repair buffers", "hold buffers", "clock tree", "scan-enable tree",
-            "clock gates", "taps"]
+            "clock gates", "spare cells", "taps"]
 
 BUS_SOURCE = re.compile(r"^u_through_bus\.stage1\[(\d+)\]")
 BUS_TARGET = re.compile(r"^u_through_bus\.stage2\[(\d+)\]")

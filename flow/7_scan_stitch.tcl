@@ -1,11 +1,11 @@
 # ==============================================================================
-# 6_scan_stitch.tcl
+# 7_scan_stitch.tcl
 # Scan chains by location, scan enable tree, repair
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl
 
-read_stage 5_global_place
+read_stage 6_spare_cells
 
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $signal_layers
@@ -208,4 +208,4 @@ report_tns -digits 1
 
 connect_supplies
 
-write_stage 6_scan_stitch
+write_stage 7_scan_stitch

@@ -1,11 +1,11 @@
 # ==============================================================================
-# 7_detail_place.tcl
+# 8_detail_place.tcl
 # Legal placement, placed timing and netlist
 # ==============================================================================
 
 source [file dirname [info script]]/common.tcl
 
-read_stage 6_scan_stitch
+read_stage 7_scan_stitch
 
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $signal_layers
@@ -27,5 +27,5 @@ report_tns -digits 1
 
 connect_supplies
 
-write_stage 7_detail_place
-write_verilog -remove_cells $tap_master $build/7_detail_place.v
+write_stage 8_detail_place
+write_verilog -remove_cells $tap_master $build/8_detail_place.v
