@@ -282,6 +282,17 @@ foreach tap $bank_taps {
 detailed_placement
 
 # ------------------------------------------------------------------------------
+# Register spread
+# ------------------------------------------------------------------------------
+
+# Groups of registers and the macro taps are moved onto the feed that brings
+# them nearest the register mean, so that the spread of register arrivals
+# stays under its bound once the routed repairs have changed the tree.
+source $flow_dir/clock_even.tcl
+even_clock_arrivals $clock_register_band $clock_macro_band $clock_feed_reach $clock_even_rounds {} \
+    {apply {{moves} {estimate_parasitics -placement}}}
+
+# ------------------------------------------------------------------------------
 # Scan order
 # ------------------------------------------------------------------------------
 

@@ -137,9 +137,49 @@ detailed_route -output_drc $stage_dir/drc_route.rpt -bottom_routing_layer M2 \
 set rc_rules     $platform/rcx_patterns.rules
 set clock_skew   30       ;# ps, the bound that the tree was built to
 set setup_margin 15       ;# ps, sign-off's extraction read 8 ps less on the port paths
-set hold_margin  10       ;# ps
+set hold_margin  13       ;# ps, sign-off read 2.4 ps less than this repair in release 1.4
 unset_dont_use [get_lib_cells $hold_delay_cells]
 tool_step routed_repair
+
+# ------------------------------------------------------------------------------
+# Clock arrivals on extracted wires
+# ------------------------------------------------------------------------------
+
+# The routed repairs move macro taps and register groups by 20 ps and more,
+# so the feeds are chosen again here on extracted wires. Only the nets whose
+# pins changed are routed again, and a last hold repair follows.
+proc route_moves {moves} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach move $moves {
+        lassign $move input old new
+        dict set nets $old 1
+        dict set nets $new 1
+    }
+    foreach name [dict keys $nets] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $::stage_dir/drc_clock_feeds.rpt -bottom_routing_layer M2 \
+        -top_routing_layer M7 -verbose 0
+    extract_routed
+}
+
+# Extracted values reach the timer through a parasitics file.
+proc extract_routed {} {
+    extract_parasitics -ext_model_file $::rc_rules
+    write_spef $::stage_dir/clock_feeds.spef
+    read_spef $::stage_dir/clock_feeds.spef
+}
+
+source $flow_dir/clock_even.tcl
+extract_routed
+even_clock_arrivals $clock_register_band $clock_macro_band $clock_feed_reach $clock_even_rounds \
+    {global_route -start_incremental} route_moves
+tool_step routed_hold_repair
 
 extract_parasitics -ext_model_file $rc_rules
 write_spef $stage_dir/drs.spef
