@@ -37,7 +37,7 @@ BACKEND_ENV = \
 run_backend = $(PNR_ENV) $(BACKEND_ENV) $(PINNED) $(PNR_TOOL) -no_init -no_splash -exit $(1) > $(2) 2>&1
 
 $(BACKEND_KEYS)/cts: $(PLACED_DB) FORCE
-	$(call content_key,$@,$(PLACED_DB) $(SDC) flow/cts.tcl flow/scan_order.tcl $(BACKEND_COMMON) \
+	$(call content_key,$@,$(PLACED_DB) $(SDC) flow/cts.tcl flow/scan_order.tcl flow/clock_even.tcl $(BACKEND_COMMON) \
 	  $(PNR_HOOKS)/cts_options.tcl,$(call run_backend,flow/cts.tcl,cts.log))
 
 $(CTS_DB): $(BACKEND_KEYS)/cts
@@ -45,8 +45,8 @@ $(CTS_DB): $(BACKEND_KEYS)/cts
 	$(call run_backend,flow/cts.tcl,$(@D)/cts.log)
 
 $(BACKEND_KEYS)/route: $(CTS_DB) FORCE
-	$(call content_key,$@,$(CTS_DB) $(SDC) flow/route.tcl $(BACKEND_COMMON) \
-	  $(PNR_HOOKS)/routed_repair.tcl $(PNR_HOOKS)/global_overflow.tcl,$(call run_backend,flow/route.tcl,route.log))
+	$(call content_key,$@,$(CTS_DB) $(SDC) flow/route.tcl flow/clock_even.tcl $(BACKEND_COMMON) \
+	  $(PNR_HOOKS)/routed_repair.tcl $(PNR_HOOKS)/routed_hold_repair.tcl $(PNR_HOOKS)/global_overflow.tcl,$(call run_backend,flow/route.tcl,route.log))
 
 $(ROUTE_DB): $(BACKEND_KEYS)/route
 	mkdir -p $(@D)
