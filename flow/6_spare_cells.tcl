@@ -65,6 +65,19 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The bank pin channels hold no registers and little logic, and a cluster
+# there would need a cut in the channel's keep-out, so their keep-outs are
+# obstacles too. Their logic is reached from the channel mouths.
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach row $rows {
+        lassign $row y0 y1
+        if {$y0 < [$box yMax] && $y1 > [$box yMin]} {
+            dict lappend obstacles $y0 [list [$box xMin] [$box xMax]]
+        }
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Cluster contents
 # ------------------------------------------------------------------------------
@@ -252,8 +265,11 @@ set left [uncovered $registers $clusters $reach $half_x $row_height]
 while {[llength $left]} {
     lassign [lindex [lsort -integer -index 0 $left] 0] x y
     set spot [nearest_spot $x $y]
-    if {$spot eq {}} {
-        error "no legal spot for a spare cluster near ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+    if {$spot eq {} || [lindex $spot 2] > $reach} {
+        puts "spare reach: no legal spot within $spare_reach um of the register at\
+            ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+        set left [lrange [lsort -integer -index 0 $left] 1 end]
+        continue
     }
     lassign $spot spot_x spot_y
     lappend clusters [list reach $spot_x $spot_y]
@@ -264,43 +280,6 @@ while {[llength $left]} {
     set left [uncovered $left [lrange $clusters end end] $reach $half_x $row_height]
 }
 puts "spare reach: $added clusters added for registers beyond $spare_reach um"
-
-# ------------------------------------------------------------------------------
-# Channel keep-outs
-# ------------------------------------------------------------------------------
-
-# The placer counts a fixed cell under a placement blockage as off its rows,
-# so each partial keep-out of a bank pin channel is cut around the clusters
-# that stand in it and keeps its density above and below them.
-set cut_count 0
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-    set cuts {}
-    foreach cluster $clusters {
-        lassign $cluster kind cluster_x cluster_y
-        set cluster_y1 [expr {$cluster_y + 2 * $row_height}]
-        if {$cluster_x < $x1 && $cluster_x + $cluster_length > $x0 && $cluster_y < $y1 && $cluster_y1 > $y0} {
-            lappend cuts [list $cluster_y $cluster_y1]
-        }
-    }
-    if {![llength $cuts]} {
-        continue
-    }
-    set density [$blockage getMaxDensity]
-    odb::dbBlockage_destroy $blockage
-    set start $y0
-    foreach cut [concat [lsort -integer -index 0 $cuts] [list [list $y1 $y1]]] {
-        lassign $cut cut_y0 cut_y1
-        if {$cut_y0 > $start} {
-            set piece [odb::dbBlockage_create $block $x0 $start $x1 $cut_y0]
-            $piece setMaxDensity $density
-        }
-        set start [expr {max($start, $cut_y1)}]
-    }
-    incr cut_count [llength $cuts]
-}
-puts "spare kit: channel keep-outs cut around $cut_count clusters"
 
 # ------------------------------------------------------------------------------
 # Cells
