@@ -137,7 +137,7 @@ detailed_route -output_drc $stage_dir/drc_route.rpt -bottom_routing_layer M2 \
 set rc_rules     $platform/rcx_patterns.rules
 set clock_skew   30       ;# ps, the bound that the tree was built to
 set setup_margin 15       ;# ps, sign-off's extraction read 8 ps less on the port paths
-set hold_margin  13       ;# ps, sign-off read 2.4 ps less than this repair in release 1.4
+set hold_margin  14       ;# ps, sign-off read 2.4 to 3.1 ps less than this repair
 unset_dont_use [get_lib_cells $hold_delay_cells]
 tool_step routed_repair
 
@@ -168,11 +168,13 @@ proc route_moves {moves} {
     extract_routed
 }
 
-# Extracted values reach the timer through a parasitics file.
+# Extracted values reach the timer through a parasitics file, and the port
+# budgets, which count from the mean clock arrival, are read again.
 proc extract_routed {} {
     extract_parasitics -ext_model_file $::rc_rules
     write_spef $::stage_dir/clock_feeds.spef
     read_spef $::stage_dir/clock_feeds.spef
+    read_sdc $::env(SDC)
 }
 
 source $flow_dir/clock_even.tcl
@@ -180,6 +182,88 @@ extract_routed
 even_clock_arrivals $clock_register_band $clock_macro_band $clock_feed_reach $clock_even_rounds \
     {global_route -start_incremental} route_moves
 tool_step routed_hold_repair
+
+# ------------------------------------------------------------------------------
+# Hold buffers that the clock no longer needs
+# ------------------------------------------------------------------------------
+
+# Hold buffers are placed before the tree is final. Where the clock feeds
+# later moved a capture register earlier, a chain can hold 60 ps more than
+# hold needs at FF while its setup at SS is short, as on the bus inputs.
+# After the last repair, one buffer a chain is taken out in a round, the
+# slowest whose own delay at FF the path can lose and still keep the hold
+# margin with a reserve for the rerouted wire.
+proc hold_chain_end {cell} {
+    while {1} {
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+        if {[llength $loads] != 1} {
+            return $cell
+        }
+        set next [get_cells -of_objects $loads]
+        if {![string match hold* [get_full_name $next]]} {
+            return $cell
+        }
+        set cell $next
+    }
+}
+
+proc early_arrival {pin} {
+    expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}
+}
+
+set hold_reserve 3           ;# ps kept above the margin
+for {set round 1} {$round <= 3} {incr round} {
+    set chains {}
+    foreach cell [get_cells hold*] {
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set output [get_pins -of_objects $cell -filter "direction == output"]
+        set setup [get_property $output slack_max]
+        set hold [get_property $output slack_min]
+        if {![string is double -strict $setup] || ![string is double -strict $hold] || $setup >= $setup_margin} {
+            continue
+        }
+        set delay [expr {[early_arrival $output] - [early_arrival $input]}]
+        if {$hold - $delay < $hold_margin + $hold_reserve} {
+            continue
+        }
+        set end [get_full_name [hold_chain_end $cell]]
+        if {![dict exists $chains $end] || $delay > [lindex [dict get $chains $end] 1]} {
+            dict set chains $end [list [get_full_name $cell] $delay $setup $hold]
+        }
+    }
+    if {![dict size $chains]} {
+        break
+    }
+    set removed [lmap entry [dict values $chains] {lindex $entry 0}]
+    dict for {end entry} $chains {
+        lassign $entry name delay setup hold
+        puts [format "hold recovery: %s before %s, %.1f ps at FF, setup %.1f ps, hold %.1f ps" \
+            $name $end $delay $setup $hold]
+    }
+    set nets {}
+    foreach name $removed {
+        foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input || direction == output"] {
+            dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+        }
+    }
+    global_route -start_incremental
+    remove_buffers {*}$removed
+    set block [ord::get_db_block]
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/drc_hold_recovery.rpt -bottom_routing_layer M2 \
+        -top_routing_layer M7 -verbose 0
+    extract_routed
+    puts "hold recovery round $round: [llength $removed] hold buffers taken out"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
 
 extract_parasitics -ext_model_file $rc_rules
 write_spef $stage_dir/drs.spef
