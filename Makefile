@@ -385,6 +385,17 @@ pin-check: $(HANDOFF_VIEWS) $(PLAN)
 pin-check-self-test:
 	python3 scripts/check_pin_order.py --self-test
 
+# The abstract stays that of release 1.4 (commit ee60210) byte for byte: size,
+# pins and supply straps. Every differing line is listed and fails the target.
+BASE_RELEASE ?= ee60210
+
+.PHONY: lef-compare
+lef-compare: $(HANDOFF_VIEWS)
+	git show $(BASE_RELEASE):handoff/drs.lef > $(HANDOFF)/drs_base.lef
+	diff $(HANDOFF)/drs_base.lef $(HANDOFF)/drs.lef > $(HANDOFF)/lef_compare.txt \
+	  && echo "lef-compare: the abstract equals that of $(BASE_RELEASE)" \
+	  || { head -40 $(HANDOFF)/lef_compare.txt; echo "lef-compare: FAIL, the abstract differs from $(BASE_RELEASE)"; exit 1; }
+
 # ------------------------------------------------------------------------------
 # Cell area and routing demand
 # ------------------------------------------------------------------------------
@@ -447,6 +458,6 @@ layout-reports: hold-report unit-picture picture cell-classes route-congestion s
 signoff: $(FINAL_GDS) $(HANDOFF_VIEWS)
 	status=0; \
 	$(PINNED) signoff run signoff/drs.toml $(SIGNOFF_ARGS) --out build/signoff/drs || status=1; \
-	$(MAKE) --no-print-directory own-checks floorplan-check handoff-check pin-check || status=1; \
+	$(MAKE) --no-print-directory own-checks floorplan-check handoff-check pin-check lef-compare || status=1; \
 	$(MAKE) --no-print-directory layout-reports power-groups gating-report || status=1; \
 	exit $$status

@@ -42,6 +42,7 @@ STAGES = [
     ("configuration decoder",    r"u_config_decoder\."),
     ("reset tree",               r"u_reset_tree\."),
     ("bus stages",               r"u_through_bus\."),
+    ("spare flops",              r"^spare_\d+_flop"),
 ]
 
 # Macro pins split by what they take: the bank read address and enables are the

@@ -23,6 +23,7 @@ PLATFORM = os.environ.get("PLATFORM") or os.path.join(os.environ.get("FLOW_HOME"
 CELL_LEFS = [os.path.join(PLATFORM, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
 
 REACH = 20.0
+CAPACITY_REACH = 40.0
 SCAN_CHAINS = 8
 CLOCK_PORT = "clk"
 SCAN_ENABLE_PORT = "scan_en"
@@ -451,6 +452,8 @@ def run_checks(inputs, out, result):
     result.registers = check_reach(result.clusters, layout, masters, regions, inputs.reach,
                                    result.failures["reach"], show)
     result.done.add("reach")
+    if result.registers:
+        show_capacity(result.clusters, result.registers, show)
     check_flops(record, design, connectivity, result.failures, show)
     result.done |= {"clock", "scan"}
     if inputs.slack:
@@ -641,6 +644,29 @@ def check_reach(clusters, layout, masters, regions, reach, failures, show):
              f"in the {register.region}, cluster {register.cluster.number}")
     show()
     return registers
+
+
+# A change is counted in the kit's own gates: every spare cell but the flop and
+# the tie, in the clusters that stand within CAPACITY_REACH of a register.
+def show_capacity(clusters, registers, show):
+    placed = [cluster for cluster in clusters.values() if cluster.x is not None]
+    gates = {cluster.number: sum(1 for spare in cluster.cells if not re.match(r"^(SDFH|TIE)", spare.master))
+             for cluster in placed}
+    show(f"capacity within {CAPACITY_REACH:g} um of a register, in kit gates (flops)")
+    show(f"{'region':18s} {'registers':>9s} {'least':>11s} {'median':>11s}")
+    for region in REGIONS + ["all"]:
+        counts = []
+        for register in registers:
+            if region not in ("all", register.region):
+                continue
+            near = [cluster for cluster in placed
+                    if abs(cluster.x - register.x) + abs(cluster.y - register.y) <= CAPACITY_REACH]
+            counts.append((sum(gates[cluster.number] for cluster in near), len(near)))
+        if counts:
+            counts.sort()
+            least, middle = counts[0], counts[len(counts) // 2]
+            show(f"{region:18s} {len(counts):9d} {least[0]:6d} ({least[1]:2d}) {middle[0]:6d} ({middle[1]:2d})")
+    show()
 
 
 def check_flops(record, design, connectivity, failures, show):
