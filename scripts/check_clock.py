@@ -38,7 +38,7 @@ def middle(row, corner):
     return (row[f"{corner}_early_ps"] + row[f"{corner}_late_ps"]) / 2
 
 
-def check(path, period, spread_share, insertion_limit, macro_share, macros_expected):
+def check(path, spread_limits, insertion_limit, macro_limit, macros_expected):
     try:
         rows = read_report(path)
     except (OSError, ValueError) as error:
@@ -51,8 +51,6 @@ def check(path, period, spread_share, insertion_limit, macro_share, macros_expec
         faults.append("no register clock pins in the report")
     if len(macros) != macros_expected:
         faults.append(f"{len(macros)} macro clock pins, {macros_expected} expected")
-    spread_limit = spread_share * period
-    macro_limit = macro_share * period
 
     print(f"{'corner':6} {'registers':>9} {'mean':>7} {'first':>7} {'last':>7} {'spread':>7} "
           f"{'macros from mean':>17} {'port registers from mean':>25}")
@@ -68,8 +66,8 @@ def check(path, period, spread_share, insertion_limit, macro_share, macros_expec
         port_text = f"{min(ports):+7.1f} {max(ports):+7.1f} ({len(ports)})" if ports else "-"
         print(f"{corner:6} {len(arrivals):9d} {mean:7.1f} {min(arrivals):7.1f} {max(arrivals):7.1f} "
               f"{spread:7.1f} {macro_text:>17} {port_text:>25}")
-        if spread > spread_limit:
-            faults.append(f"{corner}: registers spread over {spread:.1f} ps, limit {spread_limit:.1f}")
+        if spread > spread_limits[corner]:
+            faults.append(f"{corner}: registers spread over {spread:.1f} ps, limit {spread_limits[corner]:.1f}")
         if mean > insertion_limit:
             faults.append(f"{corner}: mean insertion delay {mean:.1f} ps, limit {insertion_limit:.1f}")
         for offset, pin in offsets:
@@ -102,6 +100,8 @@ def self_test():
     cases = [("good", good, True),
              ("late macro", good[:-1] + [row("m1/clk", "macro", 380, 230)], False),
              ("wide spread", good + [row("late/CLK", "register", 390, 250)], False),
+             ("spread of 37 ps", good + [row("late/CLK", "register", 337, 190)], False),
+             ("macro 35 ps late", good[:-1] + [row("m1/clk", "macro", 345, 182)], False),
              ("missing macro", good[:-1], False),
              ("unreadable value", good[:-1] + [row("m1/clk", "macro", 290, 175)[:5] + ["-", "1", "2", "3"]],
               False)]
@@ -114,7 +114,7 @@ def self_test():
                 for entry in rows:
                     report.write("\t".join(entry) + "\n")
             print(f"self-test {name}:")
-            if check(path, 800.0, 0.05, 350.0, 0.05, 2) != expected:
+            if check(path, {"slow": 35.0, "fast": 40.0}, 350.0, 30.0, 2) != expected:
                 print(f"self-test {name}: expected {'pass' if expected else 'fail'}")
                 passed = False
     print(f"check_clock self-test: {'PASS' if passed else 'FAIL'}")
@@ -124,13 +124,14 @@ def self_test():
 def main():
     parser = argparse.ArgumentParser(description="Clock arrival spread from the flow's clock report.")
     parser.add_argument("report", nargs="?")
-    parser.add_argument("--period", type=float, default=800.0, help="ps")
-    parser.add_argument("--spread", type=float, default=0.05,
-                        help="largest spread of register arrivals, share of the period")
+    parser.add_argument("--spread", type=float, default=35.0,
+                        help="largest spread of register arrivals at SS, ps")
+    parser.add_argument("--spread-fast", type=float, default=40.0,
+                        help="largest spread of register arrivals at FF, ps")
     parser.add_argument("--insertion", type=float, default=350.0,
                         help="largest mean insertion delay at the registers, ps")
-    parser.add_argument("--macro-window", type=float, default=0.05,
-                        help="largest distance of a macro from the register mean, share of the period")
+    parser.add_argument("--macro-window", type=float, default=30.0,
+                        help="largest distance of a macro from the register mean, ps")
     parser.add_argument("--macros", type=int, default=18, help="macro clock pins expected")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
@@ -138,8 +139,8 @@ def main():
         sys.exit(0 if self_test() else 1)
     if not args.report:
         parser.error("the report is required")
-    sys.exit(0 if check(args.report, args.period, args.spread, args.insertion,
-                        args.macro_window, args.macros) else 1)
+    limits = {"slow": args.spread, "fast": args.spread_fast}
+    sys.exit(0 if check(args.report, limits, args.insertion, args.macro_window, args.macros) else 1)
 
 
 if __name__ == "__main__":

@@ -11,7 +11,8 @@ def   = "build/backend/final/drs.def"
 gds   = "build/backend/final/drs.gds"
 
 # ------------------------------------------------------------------------------
-# Goals of release 1.4, the area-recovery outline at the 1.25 GHz grade
+# Goals of release 1.5, the base layout for metal-only changes, in the
+# outline of release 1.4 at the 1.25 GHz grade
 # ------------------------------------------------------------------------------
 
 # Frozen outline, die 272.592 x 136.08 um, under the limits' 37,100 um2
@@ -32,10 +33,17 @@ max    = 0.800
 figure = "power_mw"
 max    = 90.1
 
-# Hold margin that the chip's flat timing needs, in func and shift at FF
+# Setup margin of the base at SS in func, for the wire that a metal-only
+# change adds (specification, section 18.6)
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.015
+
+# Hold margin of the base at FF in func and shift: the 5 ps that the chip's
+# flat timing needs and the wire of a metal-only change
 [[goal]]
 figure = "hold_slack_ns"
-min    = 0.005
+min    = 0.010
 
 # ------------------------------------------------------------------------------
 # Directed cases of the state bypass and the segment edge
