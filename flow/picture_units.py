@@ -41,6 +41,7 @@ NEUTRAL = [
     ("clock tree", "#303030"),
     ("scan-enable tree", "#767676"),
     ("hold buffers", "#b4b4b4"),
+    ("spare cells", "#000000"),
     ("taps and fill", "#ebebeb"),
     ("unassigned", "#e3d3a8"),
 ]
@@ -66,6 +67,7 @@ NEUTRAL_NAMES = [
     (r"(clkbuf|macro_clock_buffer)", "clock tree"),
     (r"scan_enable_buffer", "scan-enable tree"),
     (r"hold\d", "hold buffers"),
+    (r"spare_\d+_", "spare cells"),
 ]
 
 # The scan and clock pins would join every register to its chain neighbour and
@@ -326,7 +328,8 @@ def table(placed, classes, named, sizes):
         area[kind] += cell_area
 
     total = sum(area.values())
-    names = [unit for unit, _ in UNITS] + ["clock tree", "scan-enable tree", "hold buffers", "taps", "unassigned"]
+    names = [unit for unit, _ in UNITS] + ["clock tree", "scan-enable tree", "hold buffers", "spare cells", "taps",
+                                           "unassigned"]
     rows = [(name, registers[name], logic[name], registers[name] + logic[name], area[name], area[name] / total)
             for name in names]
     rows.append(("all but fill", sum(registers.values()), sum(logic.values()),
