@@ -454,7 +454,7 @@ def run_checks(inputs, out, result):
     result.done.add("reach")
     if result.registers:
         show_capacity(result.clusters, result.registers, show)
-    check_flops(record, design, connectivity, result.failures, show)
+    check_flops(record, design, connectivity, layout, masters, result.failures, show)
     result.done |= {"clock", "scan"}
     if inputs.slack:
         slack_table(inputs, result, show)
@@ -669,7 +669,7 @@ def show_capacity(clusters, registers, show):
     show()
 
 
-def check_flops(record, design, connectivity, failures, show):
+def check_flops(record, design, connectivity, layout, masters, failures, show):
     instances = {instance.name: instance for instance in design.instances}
     drivers = collections.defaultdict(list)
     for instance in design.instances:
@@ -680,8 +680,17 @@ def check_flops(record, design, connectivity, failures, show):
             failures[check].append(f"no port {port} in the netlist")
     clock_net = connectivity.find(CLOCK_PORT)
 
+    def centre(name):
+        component = layout.components.get(name)
+        master = masters.get(component.master) if component else None
+        if component is None or master is None or component.status is None:
+            return None
+        x0, y0, x1, y1 = box_of(component, master, layout.units)
+        return (x0 + x1) / 2, (y0 + y1) / 2
+
     # Clock and scan enable
     flops = [spare.instance for spare in record if REGISTER.match(spare.master) and spare.instance in instances]
+    leaf_distances = []
     for name in flops:
         instance = instances[name]
         if "CLK" not in instance.pins:
@@ -695,6 +704,10 @@ def check_flops(record, design, connectivity, failures, show):
             # An odd count of inverters would clock the flop on the falling edge.
             elif sum(check_chains.is_inverter(stage.cell) for stage in stages) % 2:
                 failures["clock"].append(f"{name}/CLK is inverted from port {CLOCK_PORT}")
+            else:
+                flop, leaf = centre(name), centre(stages[0].name)
+                if flop and leaf:
+                    leaf_distances.append(abs(flop[0] - leaf[0]) + abs(flop[1] - leaf[1]))
         if not connectivity.reaches(instance.pins.get("SE", ""), SCAN_ENABLE_PORT):
             failures["scan"].append(f"{name}/SE is not driven from port {SCAN_ENABLE_PORT}")
 
@@ -705,6 +718,9 @@ def check_flops(record, design, connectivity, failures, show):
     for name in flops:
         if name not in chain_of and f"{name} is in no chain" not in faults:
             failures["scan"].append(f"{name} is in no scan chain")
+    if leaf_distances:
+        show(f"spare flops on ungated leaves: {len(leaf_distances)}, leaf driver at most "
+             f"{max(leaf_distances):.1f} um and on average {sum(leaf_distances) / len(leaf_distances):.1f} um away")
     spares_in = collections.Counter(chain_of[name] for name in flops if name in chain_of)
     show(f"spare flops in the scan chains: {sum(spares_in.values())} of {len(flops)}")
     show(f"{'chain':>5s} {'flops':>6s} {'spare':>6s}")
