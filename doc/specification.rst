@@ -37,6 +37,7 @@ SRAM macros                             16 x ``fakeram_256x64``, 2 x ``fakeram_2
 Standard cells                          about 50,000 (estimate)
 Core                                    268.272 x 131.76 um from release 1.4 (section 11.1)
 Power                                   at most 90.1 mW at TT (section 9.1)
+Spare cells                             88 clusters of 15 from release 1.5 (section 18)
 ======================================  ==========================================
 
 
@@ -726,7 +727,8 @@ the whole core does not limit the shrink. The width, the controller region
 and the routing do.
 
 After the freeze an RTL change needs a reason from a report, a review
-finding or a failing test. Release 1.4 has the RTL of release 1.3.
+finding or a failing test. Release 1.4 has the RTL of release 1.3, and
+release 1.5 that of release 1.4.
 
 11.2 Column budget
 ------------------
@@ -941,6 +943,10 @@ from the nearest ungated leaf or up to three levels above it so that the
 macros behind the gate and its buffers arrive at the register mean. Gate,
 buffers and feed are chosen by the stage for the two 25 fF pins and their
 wire, within the sign-off clock slew limit.
+
+From release 1.5 the feeds of the macro taps, of the clock gates and of
+the ungated leaves are chosen again after the tree and after the routed
+tree repair, on the spread of register arrivals (section 18.6).
 
 Port registers sit at four edges: the two bus stages about 265 um apart, the
 south port registers and the north queue head. The tree must bring all of
@@ -1237,3 +1243,255 @@ another bound), and the ``+test=workload`` run fails when ``X`` falls below
 these plusargs, so it always checks the limits above. The make target
 ``bench-bounds-self-test`` sets each bound below the measured figure and shows
 both runs failing.
+
+
+18. Spare Cells and Base Margins
+================================
+
+Release 1.5 is the base layout of ``drs`` whose base layers the chip's
+next tape-out freezes ahead of its metal layers. A functional change found
+after the freeze is made in the metal layers alone, by wiring spare cells
+that the base already holds. The base therefore carries a kit of spare
+cells and keeps the timing and clock margins that such a change uses up.
+It has the function, RTL, outline, pins, supply straps and abstract of
+release 1.4 and the 800 ps grade.
+
+18.1 Kit
+--------
+
+The kit is a physical provision of the layout, like the taps and the fill.
+It is not in the RTL or the synthesized netlist. The layout stage
+``6_spare_cells`` creates it after global placement, and the cell-area
+report (``make cell-classes``) counts it as a class of its own. Each
+cluster holds the cells listed below, named ``spare_<cluster>_<role>``.
+
+=========================  ======  ==============================================
+Cell                       Count   Use in a change
+=========================  ======  ==============================================
+``INVx2``                  2       polarity, small delay
+``BUFx4``                  2       drive, hold delay, isolation of a leaf
+``NAND2x1``, ``NOR2x1``    2 each  any two-input function with the inverters
+``AOI22x1``, ``OAI22x1``   1 each  two-level select and merge
+``XOR2x2``, ``XNOR2x2``    1 each  compare and parity
+``AO22x1``                 1       2:1 select with an inverter
+``SDFHx1``                 1       one new register
+``TIELOx1``                1       drives every spare input of the cluster
+=========================  ======  ==============================================
+
+The mix follows the one late change seen so far. ECO 1 (release 1.1)
+needed 120 logic cells, 43 of them inverters, 20 XOR and XNOR gates and the
+rest AND, OR and AO reductions, with a buffer beside each of its 81 leaf
+registers. Counted in the kit's own gates, where a four-input OR takes
+three two-input gates, that change is about 250 gates and lies beyond any
+metal-only change (section 18.3). The kit is sized for a change of about 13
+gates and one register within one cluster. All cells are RVT, the threshold
+that the repairs use most (2,155 of 4,471 repair buffers and 2,585 of 2,601
+hold buffers in release 1.4's layout), at sizes that drive 20 um of wire and
+a few pins. The XOR and XNOR cells are the x2 sizes, which are narrower than
+the x1 sizes in this library. A cluster takes 6.75 um of row, laid as two
+rows of 3.73 um, and 1.82 um2.
+
+Every input of a spare gate, and the data input of the spare flop, is tied
+low by the cluster's tie cell, and every gate output is left open, so each
+output is at a constant and a change cuts an input from the tie net and
+wires it to its own net. The gates and the tie cell are ``dont_touch`` and
+placed as ``FIRM``, so that no repair uses, resizes or moves them. The flop
+is not ``dont_touch``: its clock comes from the ungated tree, its scan
+enable from the scan-enable tree, and its scan input and output join the
+chains, which are stitched by location after the kit exists and so stay
+balanced. Every spare flop is tested in scan shift.
+
+18.2 Grid
+---------
+
+The clusters stand on a lattice over the field between the two bus strips,
+x from 13.08 to 258.432 um over the core height of 131.76 um. At a pitch
+of at most 17 um that is 15 columns of 16.36 um and 8 lines of 16.47 um. A
+register inside a lattice cell then lies at most 16.36 / 2 + 16.47 / 2 =
+16.4 um from the cell's centre, which leaves 3.6 um under the reach of
+20 um for the move of the lattice point to a legal place and for
+legalization. Each point moves to the nearest span of two adjacent rows
+that is clear of taps, end caps and the partial keep-outs of the bank pin
+channels. A point whose nearest span lies outside its own lattice cell
+stands over a macro and is dropped. The channels hold no registers, and
+their logic is reached from the channel mouths in the middle band.
+
+Each strip gets six clusters, 21.96 um apart, so a bus register lies at
+most 10.98 um along and 6 um across from one. A last pass adds a cluster at
+the nearest legal span to any register that lies farther than 18 um from
+every cluster after global placement. Registers that global placement left
+deep in a bank channel (22 in the release layout) have no legal span
+within 18 um and are listed in the stage log. Detailed placement moves them
+out of the channels, and the routed layout is judged by ``make
+spare-report``.
+
+Of the 120 lattice points, 68 keep a cluster and 52 stand over macros or
+channels. With the 12 strip clusters and 8 added for reach, the kit has 88
+clusters, 1,320 cells (2.5% of the design's cells) and 160.4 um2 (1.8% of
+the standard-cell area). The count by region and the distance from every
+register to its nearest cluster in the release layout (run r19, ``make
+spare-report``) are listed below. A cluster counts in the region of its
+centre. No register of the release layout stands in a bank field or a bank
+channel.
+
+=================  ========  =====  =========  ================  ==============
+Region             Clusters  Cells  Registers  Largest distance  Mean distance
+=================  ========  =====  =========  ================  ==============
+West strip         6         90     528        15.4 um           7.4 um
+East strip         6         90     528        16.1 um           10.1 um
+Middle band        51        765    6,805      17.0 um           7.8 um
+Controller         11        165    2,082      15.9 um           7.4 um
+Output column      9         135    1,940      16.1 um           7.3 um
+Connection-state   5         75     882        13.3 um           6.8 um
+channel
+All                88        1,320  12,765     17.0 um           7.7 um
+=================  ========  =====  =========  ================  ==============
+
+Of the middle band's clusters 44 stand on the lattice and 7 were added for
+reach, and one of the output column's was added for reach.
+
+18.3 Capacity
+-------------
+
+The capacity of the kit is counted in its own gates. A cluster holds 13
+gates (the inverters, buffers, NAND, NOR, AOI, OAI, XOR, XNOR and AO cells)
+and one flop, and a change is counted in the same gates: a four-input AND
+or OR is three gates, a 2:1 multiplexer an AO22 and an inverter, and a
+buffer is needed wherever a new branch would load a register's output
+beyond the cost of section 18.4. The gates that a change near a register
+can use are those of the clusters within 40 um of it.
+
+The capacity by region in the release layout (run r19) is listed below: for
+the registers of each region, the least and the median number of kit gates
+(and clusters) within 40 um.
+
+=================================  =========  ============  ============
+Region                             Registers  Least         Median
+=================================  =========  ============  ============
+West strip                         528        26 (2)        26 (2)
+East strip                         528        39 (3)        52 (4)
+Middle band                        6,805      91 (7)        156 (12)
+Controller                         2,082      52 (4)        104 (8)
+Output column                      1,940      39 (3)        117 (9)
+Connection-state channel           882        65 (5)        104 (8)
+=================================  =========  ============  ============
+
+A change near a register in the middle band can use about 150 gates, one
+near the controller about 100, and one at a strip's end 26, with one new
+register per cluster. ECO 1, at about 250 gates, is beyond the kit
+everywhere.
+
+18.4 Cost of a change
+---------------------
+
+A metal change adds wire to every net that it touches. The costs at the
+kit's reach of 20 um are derived from the SS Liberty of the kit by
+``scripts/metal_change_cost.py`` (run by ``make spare-report``) and listed
+below.
+
+===============================  ==========================================  =======
+Change                           Load and delay at SS                        Cost
+===============================  ==========================================  =======
+Tap on a register output         3.97 fF on SDFHx1 QN (20 um of wire at      +28.3 ps
+                                 0.173 fF/um and a BUFx4 input): 100.3 to
+                                 128.6 ps, slew 47 to 100 ps
+Join on a register's data net    7.84 fF on an x1 driver (40 um of wire to   +57.6 ps
+                                 the cluster and back and a NAND2x1 input):
+                                 36.3 to 86.6 ps, and 7.2 ps of wire
+===============================  ==========================================  =======
+
+The clock slew at the register is taken as 50 ps, the data slew as 40 ps
+and the register's own load as 2 fF. A register whose output paths have
+less setup slack than the tap cost, or whose data input has less than the
+join cost, is outside the kit's reach for such a change unless a closer
+spare serves or the change itself gives the time back.
+
+18.5 Reach table
+----------------
+
+The registers whose output paths have less setup slack than the tap cost,
+or whose data input has less than the join cost, are listed below by unit,
+with the distance to their nearest cluster. The slack is sign-off's at SS
+in ``func`` on the release layout (run r19, ``make register-slack`` and
+``make spare-report``). The full list is written to
+``build/reports/spare_reach.tsv``.
+
+====================  =========  ==========  ==========  ================  ==============
+Unit                  Registers  Below tap   Below join  Largest distance  Mean distance
+====================  =========  ==========  ==========  ================  ==============
+``u_range_walker``    760        0           274         15.9 um           7.7 um
+``u_through_bus``     1,056      0           152         14.5 um           8.3 um
+``u_read_lanes``      1,095      0           46          15.0 um           9.7 um
+``u_sample_arith``    1,030      0           20          10.7 um           7.7 um
+``u_sample_queue``    2,579      0           8           14.9 um           9.5 um
+``u_bank_arbiter``    1,032      0           7           9.5 um            5.5 um
+``u_append``          1,186      0           1           8.2 um            8.2 um
+Other units           4,027      0           0
+All                   12,765     0           508         15.9 um           8.1 um
+====================  =========  ==========  ==========  ================  ==============
+
+No register lacks the slack for a tap, so any register's output can feed
+new logic from a cluster. The 508 registers short of a join are mostly port
+registers (the ACK port's input registers in the range walker and the first
+bus stage, whose paths keep about 285 and 330 ps inside the block) and the
+S4 lane registers. The cost falls with the distance: at 8 um, about their
+mean distance, a join costs 25.2 ps and at 16 um 46.3 ps
+(``metal_change_cost.py --reach``). The list is long only for the range
+walker, whose registers already stand within 15.9 um of a cluster, so no
+cluster was added for it. A change that must join the data input of one of
+these registers is outside the kit's reach unless it gives the time back
+elsewhere on the path.
+
+18.6 Margins of the base
+------------------------
+
+Once the base is frozen, a setup or hold repair can use spare cells alone,
+so the base keeps the margins listed below under the sign-off bounds.
+
+====================================  ==========  ===================  ===================
+Margin                                Bound       Release 1.4 (r16)    Release 1.5 (r19)
+====================================  ==========  ===================  ===================
+Setup at SS, ``func``                 >= +15 ps   +16.6 ps             +19.8 ps
+Hold at FF, ``func`` and ``shift``    >= +10 ps   +7.8 ps              +13.7 ps
+Macro clock pins from the             within      -32.9 to +6.2 ps     -15.8 to +10.7 ps
+register mean, SS                     30 ps
+Register spread at SS                 <= 35 ps    39.3 ps              33.0 ps
+====================================  ==========  ===================  ===================
+
+The setup margin covers about 10 um of new wire on a register's output (a
+tap of 8 um costs 14.7 ps). The hold margin covers the chip's flat timing
+(5 ps) and the shorter wires of a metal change. The routed repair aims
+at 14 ps of hold: the flow read 2.4 ps more than sign-off in release 1.4
+(10.2 against 7.8 ps) and 3.1 ps more in the first layout with the kit, so
+a target of at least 13.1 ps keeps 10 ps at sign-off. The release layout's
+flow read +14.2 ps.
+
+The clock figures rest on a step of the flow that moves whole groups of
+clock pins (a gated branch, an ungated leaf, a macro tap) onto the ungated
+net nearby that brings them nearest the register mean
+(``flow/clock_even.tcl``). It runs after the tree on placement wires, and
+again after the routed tree repair on extracted wires, where only the
+moved nets are routed again and one more routed hold repair follows. Its
+target is the spread of register arrivals itself, with a band of 14 ps
+either side of the mean for registers and 12 ps for macros, and a round
+that widens the spread or puts a macro farther out is taken back. The
+figures before and after each run of the step are listed below.
+
+=================================  ==================  ==================
+Clock figure at SS                 Before              After
+=================================  ==================  ==================
+Register spread, after the tree    43.3 ps             35.0 ps
+(placement wires)
+Macros from the mean, after the    within 11.9 ps      within 12.2 ps
+tree
+Register spread, after the routed  36.4 ps             33.0 ps
+tree repair (extracted wires)
+Macros from the mean, after the    within 15.8 ps      within 15.8 ps
+routed tree repair
+=================================  ==================  ==================
+
+Hold buffers are placed before the tree is final. Where the moved feeds
+left a chain with more hold slack at FF than it needs while setup at SS was
+short (the bus inputs, by 60 ps in the first layout with the kit), a step
+after the last routed repair takes out one buffer a chain, the slowest
+whose delay the path can lose while keeping the hold margin and 3 ps.
