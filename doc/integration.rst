@@ -859,3 +859,137 @@ block's 3% share. The power is within the grade's goal of 90.1 mW. The macro
 share (60.0 mW) rests on the typical-only views as in section 8, and is an
 estimate.
 
+
+
+13. Release 1.5 and Metal-Only Changes
+======================================
+
+Release 1.5 is the base layout that the chip freezes ahead of its metal
+layers. It has the function, RTL, outline, pins and supply straps of
+release 1.4 and carries a kit of spare cells for later changes
+(specification, section 18). The figures below come from run r19, a whole
+sign-off of the main build, and from run r20, the release run in a fresh
+clone.
+
+13.1 Abstract and views
+-----------------------
+
+The LEF and ``pins.csv`` of release 1.5 equal those of release 1.4 byte for
+byte: ``make lef-compare`` compares the rebuilt LEF with the one of commit
+``ee60210`` and names every differing line, ``make pin-check`` holds the
+pin sides and order to release 1.0's, and ``make handoff-check`` holds the
+size and the supply straps to the plan. The chip's floorplan therefore
+needs no change. The timing models and the SDC are new.
+
+The models of releases 1.4 and 1.5 were compared arc by arc at a 20 ps
+transition and a 5 fF load (``scripts/liberty_diff.py --by-interface``).
+The range of each arc kind over the ports of one interface is listed below
+in ps, release 1.4 first.
+
+============  ==================  ================  ================  ================  ================
+Ports         Arc                 SS, 1.4           SS, 1.5           FF, 1.4           FF, 1.5
+============  ==================  ================  ================  ================  ================
+``ack_``      setup               -99.0 to -32.0    -95.3 to -46.1    -76.8 to -37.4    -78.7 to -47.8
+``ack_``      hold                181.4 to 226.3    167.8 to 232.1    122.1 to 141.4    121.7 to 143.5
+``ack_``      clock to output     416.8 to 437.2    425.9 to 448.9    233.1 to 241.9    242.8 to 253.6
+``send_``     setup               -127.6 to -2.0    -120.5 to -26.6   -87.9 to -26.6    -87.6 to -39.5
+``send_``     hold                186.6 to 246.6    162.7 to 239.9    123.2 to 152.3    119.9 to 151.8
+``send_``     clock to output     409.2 to 431.8    409.4 to 430.4    227.4 to 237.2    232.1 to 242.4
+``rst_n``     setup               -79.8             -47.6             -66.0             -55.5
+``rst_n``     hold                222.2             201.5             138.8             137.9
+``txbus_``    setup               -156.3 to -3.5    -165.6 to -0.7    -97.0 to -40.0    -109.6 to -45.0
+``txbus_``    hold                142.6 to 248.4    136.2 to 257.3    97.5 to 145.2     103.8 to 160.6
+``txbus_``    clock to output     405.7 to 505.9    427.3 to 494.7    225.9 to 276.9    241.4 to 277.2
+``sample_``   clock to output     402.6 to 452.6    421.7 to 489.3    224.3 to 250.3    236.0 to 270.3
+``sample_``   setup               25.0              13.9              3.8               2.6
+``scan_``     clock to output     412.0 to 537.9    415.2 to 578.5    225.1 to 295.0    229.3 to 345.1
+``clk``       clock tree, late    340.8             351.4             202.4             214.5
+============  ==================  ================  ================  ================  ================
+
+The clock tree is 10.6 ps longer at SS and 12.1 ps at FF, and the
+``sample_`` outputs leave up to 36.7 ps later at SS. Which of the tree's
+changes moved the output queue was not traced. The chip's flat timing must
+be run again with the new models.
+
+13.2 Metal-change policy
+------------------------
+
+After the base freeze a functional change of ``drs`` is made in the
+layers listed below, by cutting spare inputs from their tie nets and wiring
+spare cells to the design's nets.
+
+==================================  =============================================
+Layers                              In a metal-only change
+==================================  =============================================
+M1 to M7 and the vias V1 to V6      may change (signal routing and cell pins)
+V7, M8, V8, M9                      held (supply straps and the chip's grid)
+Every layer below M1                held (the base: wells, active, gates,
+                                    contacts), so every cell keeps its place
+==================================  =============================================
+
+Such a change keeps every cell, its master and its place, fill included.
+It is signed off with the sign-off command's ``[frozen]`` check against the
+base layout, keeping ``base_layers`` (the same cells in the same places),
+``pins`` and ``outline``. The change is first
+written and proved in the RTL as a patch, as ECO 1 was, and its gates are
+counted in the kit's own gates before it is accepted for the metal layers.
+
+13.3 Capacity by region
+-----------------------
+
+The kit's capacity near a register is listed below by region, in the kit's
+own gates within 40 um (specification, section 18.3): the least and the
+median over the registers of the region, with the clusters in parentheses.
+Each cluster also holds one spare register.
+
+=================================  =========  ============  ============
+Region                             Registers  Least         Median
+=================================  =========  ============  ============
+West strip (bus stage 1)           528        26 (2)        26 (2)
+East strip (bus stage 2)           528        39 (3)        52 (4)
+Middle band                        6,805      91 (7)        156 (12)
+Controller                         2,082      52 (4)        104 (8)
+Output column                      1,940      39 (3)        117 (9)
+Connection-state channel           882        65 (5)        104 (8)
+=================================  =========  ============  ============
+
+A tap on a register output and a join on a data input 20 um away cost
+28.3 ps and 57.6 ps at SS. The kit has 88 clusters of 13 gates and one
+flop, every register within 17.0 um of one.
+
+13.4 Registers outside the kit's reach
+--------------------------------------
+
+No register lacks the setup slack for a tap on its output. The 508
+registers listed below have less slack at their data input than a join at
+the kit's reach costs, and a change that must join their data input is
+outside the kit's reach unless it gives the time back elsewhere on the
+path. The list by register is written by ``make spare-report`` to
+``build/reports/spare_reach.tsv``.
+
+=====================================================  =========
+Registers short of a join                              Count
+=====================================================  =========
+Range walker, mostly the ACK port's input registers    274
+Bus stage 1                                            152
+S4 lane registers                                      46
+Sample arithmetic                                      20
+Output queue                                           8
+Bank arbiter                                           7
+Append path                                            1
+=====================================================  =========
+
+Their mean distance to a cluster is 8.1 um, where a join costs about
+25 ps, so many of them can still take a short join.
+
+13.5 Larger changes
+-------------------
+
+A change that needs more gates than the clusters near its registers hold,
+or a register outside the kit's reach, cannot be made in the metal layers
+alone. Before the base freeze, such a change is a placement ECO with new
+cells, made by the ECO stage of release 1.1 (``flow/eco.tcl``) on the
+routed database. That stage adds cells and therefore changes the base
+layers, so it applies only before the base is frozen. After the freeze, a
+change beyond the kit needs new base masks, which is a new base release of
+``drs`` with its own layout and sign-off.
