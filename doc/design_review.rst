@@ -14,8 +14,10 @@ only faults they could show. The first review found R1 to R12, and a
 second review of the revised plan found S1 to S5. The plan of release 1.2
 (power recovery, specification section 15) was reviewed in the same way and
 gave R13 to R16, the plan of release 1.3 (the 1.25 GHz grade,
-specification section 9.1) gave R17 to R21, and the plan of release 1.4
-(area recovery, specification section 11) gave R22 to R25. Every fix is in the specification
+specification section 9.1) gave R17 to R21, the plan of release 1.4
+(area recovery, specification section 11) gave R22 to R25, and the plan
+of release 1.5 (the base layout for metal-only changes, specification
+section 18) gave R26 to R30. Every fix is in the specification
 and the interface document. Each case is covered by a testbench run
 (``+test=NAME``), a flow run or a sign-off check. The status column gives
 the result and the run record (``runs/``) where it came from.
@@ -374,3 +376,71 @@ the result and the run record (``runs/``) where it came from.
      - global-route demand by layer in the bank channels (below 30% on
        every layer) and over the macro rows, ``make route-congestion``
      - passed, r16
+   * - R26
+     - A metal change that taps a register 20 um from its cluster adds
+       about 4 fF to its output, which slows an SDFHx1 at SS by 25 to
+       29 ps and doubles its output slew, and a join 20 um away adds about
+       40 um of wire to the changed data net. The +15 ps setup margin does
+       not cover that, and the buffer beside each leaf that ECO 1 used is
+       not available after the freeze.
+     - high
+     - The costs are derived from the SS Liberty (a tap +28.3 ps, a join
+       +57.6 ps on an x1 driver), and the specification lists from the
+       routed base, by unit, the registers whose output or input slack is
+       below them, with the distance to their nearest cluster. The
+       integration notes name them as outside the kit's reach unless a
+       closer spare serves.
+     - reach table of ``make spare-report`` on the sign-off slack at every
+       register (specification section 18.5)
+     - passed, r19: no register below the tap cost, 508 below the join cost
+   * - R27
+     - The macro taps were chosen on placement parasitics, and the routed
+       tree repair after them moved bank arrivals by up to 36 ps in
+       release 1.3 and 22 ps in release 1.4, so a tap set at 0 ps can end
+       outside the 30 ps bound.
+     - medium
+     - The feeds of the macro taps (and of every register group) are
+       checked and moved on extracted parasitics after the routed tree
+       repair, the touched nets are routed again, one more routed hold
+       repair follows, and the bound is judged there.
+     - own clock check on the routed layout (every macro clock pin within
+       30 ps of the register mean) and sign-off's figures
+     - passed, r19: macros -15.8 to +10.7 ps at SS
+   * - R28
+     - The register-spread bound of 35 ps had no measure behind it:
+       release 1.4 read 39.3 ps after a tree repair that aims at 30 ps of
+       pairwise skew, the tap and hold changes move no register arrival,
+       and spare flops at fixed grid points can only widen it.
+     - medium
+     - A feed repair whose target is the spread of register arrivals
+       itself: groups that hold the earliest or latest registers move to
+       the feed that centres them on the mean, after the tree and again on
+       extracted wires, and rounds that widen the spread are taken back.
+       Each spare flop sits on a leaf near its cluster.
+     - own clock check: register spread at SS in the trial and the release
+       layouts, against 35 ps
+     - passed, r18 (31.8 ps after the tree) and r19 (35.0 ps after the
+       tree, 33.0 ps routed)
+   * - R29
+     - "About 10 gates a cluster" counted a change in the design's own
+       wide gates. A four-input OR takes three of the kit's two-input
+       gates, so ten of ECO 1's cells need about 20 kit gates, 16 of them
+       NAND, NOR, AOI, OAI or AO, where a cluster has 7 of those and 13
+       gates in all. ECO 1 is about 250 kit gates.
+     - medium
+     - Capacity is stated in the kit's own gates: 13 gates and one flop a
+       cluster, and by region the gates of the clusters within 40 um of a
+       register. A change is counted the same way.
+     - capacity table of ``make spare-report`` (specification section
+       18.3, integration notes section 13)
+     - passed, r19: 156 gates (median) in the middle band, 26 at a strip's end
+   * - R30
+     - The plan sent a change beyond the kit to a placement ECO with new
+       cells, which adds cells and so breaks the frozen base layers once
+       the base is frozen.
+     - low
+     - The integration notes say that a placement ECO applies only before
+       the base freeze, and that a change beyond the kit after it needs new
+       base masks, which is a new base release.
+     - metal-change policy in the integration notes, section 13
+     - done, integration notes section 13.5
