@@ -329,7 +329,7 @@ bench-check:
 	signoff run signoff/drs.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 test: model-test bench-check bench-bounds-self-test gating-check gating-self-test case-check copy-check own-checks-self-test \
-  pin-check-self-test ci-flow
+  pin-check-self-test spare-report-self-test ci-flow
 
 # ==============================================================================
 # Sign-off
@@ -424,7 +424,7 @@ METAL_COST     := $(REPORT_DIR)/metal_change_cost.txt
 SPARE_INPUTS    = --def $(FINAL_DEF) --netlist $(FINAL_V) --spares $(FLOW)/spare_cells.tsv \
   --plan $(FLOW)/floorplan/plan.json --lef $(CELL_LEFS)
 
-.PHONY: register-slack spare-report
+.PHONY: register-slack spare-report spare-report-self-test
 register-slack:
 	@mkdir -p $(REPORT_DIR)
 	SLACK_RUN=build/signoff/drs SLACK_SDC=constraints/drs_func.sdc SLACK_TSV=$(REGISTER_SLACK) \
@@ -444,6 +444,10 @@ spare-report: $(FINAL_DEF) register-slack
 	  --join-cost $$(awk '/^join_cost_ps/ {print $$2}' $(METAL_COST)) \
 	  --tsv $(REPORT_DIR)/spare_clusters.tsv --reach-tsv $(REPORT_DIR)/spare_reach.tsv \
 	  | tee $(REPORT_DIR)/spare_report.txt
+
+# The same self-test on a small layout that the script draws, for CI
+spare-report-self-test:
+	python3 scripts/spare_report.py --self-test | tail -1
 
 # Reports of the final layout for the documents
 .PHONY: layout-reports
