@@ -1005,7 +1005,11 @@ estimated at about 2.7% before the trial. The sign-off IR check, on the
 activity of the sustained workload, measures 19.4 mV (2.78%) on the first
 trial layout (run r15), and 19.1 mV (2.72%) on VDD and 15.1 mV (2.16%) on
 VSS on the release layout (run r16), the VDD peak at the macro clock
-buffer beside bank 4.
+buffer beside bank 4. Release 1.5 measures 15.5 mV (2.21%) on VDD and
+13.4 mV (1.92%) on VSS (run r19). Its first layout with the kit read
+24.8 mV (3.54%) on VSS at a leaf clock buffer that the tree had placed at
+the foot of bank 0's channel, where a spare cluster had cut the channel's
+keep-out, so the kit stays out of the channels (section 18.2).
 
 
 14. Cell Libraries and Vt
