@@ -82,7 +82,7 @@ foreach blockage [$block getBlockages] {
 # Cluster contents
 # ------------------------------------------------------------------------------
 
-# Two rows a cluster. The flop goes first, then each cell to the shorter row.
+# Two rows a cluster, each cell of the kit in turn to the shorter row.
 proc row_length {cells} {
     tcl::mathop::+ 0 {*}[lmap cell $cells {[lindex $cell 1] getWidth}]
 }
@@ -182,8 +182,8 @@ proc nearest_spot {x y} {
 
 # A lattice of about spare_pitch over the field between the strips, with each
 # point moved to the nearest legal spot, and spare_strip_clusters along each
-# strip. A point whose nearest spot lies outside its own lattice cell is under
-# a macro and is dropped.
+# strip. A point whose nearest spot lies outside its own lattice cell stands
+# over a macro or a bank channel and is dropped.
 set targets {}
 set field_width  [expr {$field_x1 - $field_x0}]
 set field_height [expr {$field_y1 - $field_y0}]
