@@ -335,6 +335,14 @@ case. Every other field of such a sample, every sample in which either
 elapsed time is not 0 and every sample with ``valid`` 0 are the same in both
 releases.
 
+From release 1.6 on, the uncorrectable rows that a range reads count as lost
+packets of its connection (section 8.2). ``C.lost`` and ``C.loss_in_round``
+then also follow the ``uncorrectable`` figures of the connection's ranges,
+so ``lost``, ``round_lost`` and ``loss_round`` count them too, with the
+formulas of the table above. Release 1.5 counts only loss reports there.
+Every sample of a connection none of whose ranges read an uncorrectable row
+is the same in both releases.
+
 
 6. Order of Items
 =================
@@ -379,7 +387,8 @@ the block do not show at the ports.
      - send time of the newest retired record
    * - ``C.lost``
      - 13
-     - packets declared lost
+     - packets declared lost, and from release 1.6 on also uncorrectable
+       slot reads of ranges
    * - ``C.next_round_delivered``
      - 26
      - delivered mark at which the next round starts
@@ -388,7 +397,8 @@ the block do not show at the ports.
      - ``C.lost`` at the start of the round
    * - ``C.loss_in_round``
      - 1
-     - a loss was reported in the round
+     - a loss was reported in the round, or from release 1.6 on a range of
+       the round read an uncorrectable row
    * - ``C.open``
      - 1
      - set by open, cleared by close
@@ -486,6 +496,30 @@ On a valid segment ``retired + mismatched + uncorrectable`` equals
 ``count``, with ``uncorrectable`` counted before it saturates. A range is
 one update of ``C``, however many cycles its walk takes.
 
+Release 1.6 adds one step between steps 4 and 5, on a valid segment only.
+If ``uncorrectable`` is not 0, ``C.lost`` is increased by ``uncorrectable``
+and ``C.loss_in_round`` is set, exactly as a loss report of that many
+packets directly ahead of the range would do (section 8.3). Every later step
+reads ``C`` as this step leaves it: the sample's ``lost`` in step 10, and in
+step 9 its ``round_lost`` and ``loss_round`` and the new ``C.round_lost``. A
+range that retires nothing still makes the change, and its sample is the
+one of step 5, with ``valid`` 0 and bits 17 to 111 zero. A range on a
+segment that is not valid stops at step 3 and changes nothing.
+
+The figure added is the sample's ``uncorrectable``, so it counts slot reads,
+not packets, and it saturates at 15:
+
+* a range longer than its segment that reads one uncorrectable row twice
+  adds 2
+* a late range that reads the uncorrectable row of a reused slot adds 1, and
+  the range of the packet that wrote the row adds 1 again when it reads it
+* a range that reads 20 uncorrectable rows adds 15
+
+An exact count of packets would need the range's count at the state update
+and a 12-bit subtractor. That is more logic than a metal-only change of the
+release 1.5 layout can build from its spare cells, so the rule counts slot
+reads.
+
 8.3 Loss report
 ---------------
 
@@ -572,6 +606,16 @@ If step 4 is instead a range of count 1 on ``pn`` 0 with ``ack_time`` 110,
 ``000000000101000000000000000040003e850005``. Release 1.0 emits the same
 word with ``interval`` 0 (``000000000101000000000000000000003e850005``).
 
+If an inject with ``bit_a`` 3, ``bit_b`` 4 and both flips set comes between
+steps 2 and 3, the row of ``pn`` 1 is uncorrectable at step 4, and only the
+record of ``pn`` 0 is retired. Release 1.5 gives ``conn`` 5, ``valid`` 1,
+``round_start`` 1, ``delivered`` 1,000, ``ack_elapsed`` 90, ``interval`` 90,
+``round_count`` 1, ``retired`` 1, ``uncorrectable`` 1 and every other field
+0, which is ``001000000101000000000168001680003e850005``. From release 1.6
+on, ``C.lost`` is 1 before the round decision, so the sample also has
+``loss_round`` 1, ``lost`` 1 and ``round_lost`` 1, which is
+``001000000101000800400168001680003e8d0005``.
+
 
 9. Read Outcomes and Status Fields
 ==================================
@@ -612,7 +656,8 @@ The per-sample status fields and the counters are summarized below.
        mismatched, saturating at 15
    * - ``uncorrectable``
      - slots with an uncorrectable error, neither retired nor mismatched,
-       saturating at 15
+       saturating at 15, and from release 1.6 on added to ``C.lost``
+       (section 8.2)
 
 A range on a segment that is not valid is not counted in ``dropped``. It
 produces a sample with ``valid`` 0 and all counts 0.

@@ -453,6 +453,48 @@ is not lengthened. The change was made as ECO 1 on the routed layout of
 release 1.0, and its RTL stands in ``eco/eco1/rtl.patch``. The sources of
 release 1.0 are kept as they were, so that the build reproduces that release.
 
+4.5 Uncorrectable rows as losses (release 1.6)
+----------------------------------------------
+
+From release 1.6 on, a range on a valid segment adds its uncorrectable
+figure ``U`` (slot reads, at most 15) to the connection's ``lost`` and sets
+``loss_in_round``, ahead of its retired records (*drs Delivery-Rate Sampler:
+Interface*, section 8.2). The update is made in S7 from the bypassed state
+word and the reduction's uncorrectable count. The slot of a range's last
+walk cycle on a valid segment already reads and writes the word, so no read
+or write enable changes.
+
+The loss-report adder serves both kinds of slot. On a range slot its operand
+carries the info field's dropped-item count, which must not reach ``lost``,
+so the operand is replaced there rather than widened. The range slot is
+decoded from the S6 sample flag and segment valid flag alone. The changed
+terms are listed below.
+
+=======================  ==============================  ==============================
+Term                     Release 1.5                     Release 1.6
+=======================  ==============================  ==============================
+Adder operand            info field, every slot          ``U`` in bits 3:0 and zeros
+                                                         above on a range slot, else
+                                                         the info field
+``lost`` of the word     adder output on a loss report   adder output on a loss report
+                                                         or a range slot
+``loss_in_round``        loss report with a count        also a range slot with ``U``
+                         other than 0                    other than 0
+S7 loss-round flag       ``loss_in_round`` of the state  also set by a range slot with
+                                                         ``U`` other than 0
+``round_lost`` at a      ``lost`` of the state           adder output
+round start
+=======================  ==============================  ==============================
+
+The changed bits end at the S7 registers (``s7_word`` bits 66 to 78 and
+105 to 118, and ``s7_loss_round``) and, with no register between, at
+``wd_in`` of both connection-state macros. Both bypass levels carry the
+whole word, so a slot one or two behind the range sees the new ``lost``. No
+register, stage or slot is added, so the latency of section 5 and the retire
+rate of section 6 are those of release 1.5. The change is made as ECO 2 in
+the metal layers of the routed release 1.5 layout, and its RTL stands in
+``eco/eco2/rtl.patch``. The sources of release 1.5 are kept as they were.
+
 
 5. Latency
 ==========

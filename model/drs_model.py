@@ -13,6 +13,9 @@ DELIVERED_MASK = (1 << 26) - 1
 LOST_MASK = (1 << 13) - 1
 PN_MASK = 0xFFFF
 
+# Release 1.6 (ECO 2) counts the uncorrectable rows of a range as lost packets.
+RULES = ("1.5", "1.6")
+
 KIND_RANGE, KIND_LOSS, KIND_CONFIG = 0, 1, 2
 OP_OPEN, OP_MOVE, OP_CLOSE, OP_INJECT = 0, 1, 2, 3
 
@@ -156,7 +159,10 @@ class Sample:
 # ------------------------------------------------------------------------------
 
 class Model:
-    def __init__(self):
+    def __init__(self, rule="1.5"):
+        if rule not in RULES:
+            raise ValueError(f"rule {rule}: not one of {', '.join(RULES)}")
+        self.rule = rule
         self.reset()
 
     def reset(self):
@@ -282,6 +288,11 @@ class Model:
 
         state = self.state(conn)
         sample.round_count = state.round_count
+
+        # The figure counts slot reads, so a row read twice adds 2.
+        if self.rule == "1.6" and sample.uncorrectable:
+            state.lost = (state.lost + sample.uncorrectable) & LOST_MASK
+            state.loss_in_round = 1
         if not retired:
             return sample.pack()
 
@@ -315,6 +326,7 @@ class Model:
     def snapshot(self):
         """Copy of the model, for order checks of paired items."""
         other = Model.__new__(Model)
+        other.rule = self.rule
         other.rows = list(self.rows)
         other.segments = list(self.segments)
         other.states = [None if s is None else replace(s) for s in self.states]

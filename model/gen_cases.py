@@ -11,9 +11,9 @@ from dataclasses import replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from drs_model import (KIND_RANGE, KIND_LOSS, Model, TIME_MASK, close_word, config_word,
-                       field, inject_word, loss_word, move_word, open_word, range_word,
-                       send_word)
+from drs_model import (KIND_RANGE, KIND_LOSS, Model, RULES, TIME_MASK, close_word,
+                       config_word, field, inject_word, loss_word, move_word, open_word,
+                       range_word, send_word)
 
 END, SEND, ACK, RESET, DRAIN, MARK = 0, 1, 2, 3, 4, 5
 MARK_OPEN, MARK_CLOSE, MARK_HOLD = 1, 2, 3
@@ -29,6 +29,10 @@ ESTIMATE_LANES = 4
 DRAIN_BOUND = 40
 SAMPLE_LATENCY = 10
 
+# A case whose samples change under the rule of a later release is written
+# beside the locked one, under its name with the release's suffix.
+SUFFIXES = {"1.5": "", "1.6": "_eco2"}
+
 
 # ------------------------------------------------------------------------------
 # Case builder
@@ -43,9 +47,11 @@ class Case:
     was last appended at least APPEND_DISTANCE cycles earlier on both counts.
     """
 
+    rule = "1.5"
+
     def __init__(self, name, seed=1):
         self.name = name
-        self.model = Model()
+        self.model = Model(self.rule)
         self.random = random.Random(seed)
         self.stim = []
         self.exp = []
@@ -590,6 +596,8 @@ def ecc():
     case.packet(conn, 0, 900)
     case.range(conn, 0, 1)
     case.drain()
+    if case.model.rule == "1.6":
+        uncorrectable_loss(case)
     return case
 
 
@@ -1604,6 +1612,138 @@ def segment_edge():
     return case
 
 
+# ------------------------------------------------------------------------------
+# Uncorrectable rows counted as lost (release 1.6)
+# ------------------------------------------------------------------------------
+
+# From release 1.6 a range on a valid segment adds its uncorrectable figure U
+# to the lost count of its connection and sets the loss-in-round flag, ahead
+# of its retired records. U counts slot reads and saturates at 15. These
+# sequences follow the ecc case's own under that rule, on rows 16 to 39,
+# which its last open leaves free. Every row made uncorrectable takes two
+# flipped bits from the injection right ahead of its send event.
+
+def stale_lost(conn, line, before):
+    """Hook that hands the item on a line the lost count of ``before``."""
+    def hook(model, index, ahead):
+        if index == line and ahead:
+            model.states[conn].lost = before.states[conn].lost
+    return hook
+
+
+class BadRows(Packets):
+    def bad(self):
+        position = 3 + self.next_pn % 60
+        self.case.ack(inject_word(position, position + 64, 1, 1))
+        return self.send()
+
+
+def uncorrectable_loss(case):
+    # Send events of a closed connection are dropped. Every range below then
+    # carries a dropped count of 3, which no U of theirs equals.
+    for pn in range(3):
+        case.packet(0x70, pn, 100)
+
+    # retire some, then none, then a round that counts both
+    some = BadRows(case, 0x61, 16, 1)
+    some.open()
+    some.send()
+    some.bad()
+    some.send()
+    case.drain(SETTLE)
+    case.range(some.conn, 0, 3)
+    later = some.send()
+    bad = some.bad()
+    case.drain(SETTLE)
+    case.range(some.conn, bad, 1)
+    case.range(some.conn, later, 1)
+
+    # 20 uncorrectable rows saturate U at 15
+    saturated = BadRows(case, 0x62, 20, 2)
+    saturated.open()
+    saturated.send()
+    for _ in range(20):
+        saturated.bad()
+    saturated.send()
+    case.drain(SETTLE)
+    case.range(saturated.conn, 0, 22)
+
+    # A range of 16 on 8 slots reads its bad row twice. The late range then
+    # reads the bad row of packet 10 in slot 2, which the range of packet 10
+    # reads again.
+    short = BadRows(case, 0x63, 18, 0)
+    short.open()
+    for pn in range(8):
+        short.bad() if pn == 2 else short.send()
+    case.drain(SETTLE)
+    case.range(short.conn, 0, 16)
+    for pn in range(8, 12):
+        short.bad() if pn == 10 else short.send()
+    case.drain(SETTLE)
+    case.range(short.conn, 2, 1)
+    case.range(short.conn, 8, 4)
+
+    # A loss report, a send event or a range right behind the range, 1, 2 or
+    # 3 slots, as in the bypass sequences. The range as reader has a bad row
+    # too, so at 1 slot the two ranges are back to back.
+    subject = BadRows(case, 0x65, 24, 3)
+    neighbour = Packets(case, 0x67, 32, 3)
+    subject.open()
+    neighbour.open()
+    fillers = {"loss": lambda: neighbour.loss(0), "send": neighbour.send,
+               "range": lambda: neighbour.range(2)}
+    count = 0
+    for reader in ("loss", "send", "range"):
+        for distance in (1, 2, 3):
+            witness = subject.send()
+            first = subject.bad()
+            retiring = count % 2
+            if retiring:
+                subject.send()
+            if reader == "range":
+                second = subject.bad()
+            neighbour.stock(8)
+            case.drain(SETTLE)
+
+            replay = StaleReplay(case)
+            case.range(subject.conn, first, 1 + retiring, exact=True)
+            kinds = ((), ("loss", "send", "range")[count % 3:][:1],
+                     (("send", "loss"), ("range", "send"), ("loss", "range"))[count % 3])
+            for kind in kinds[distance - 1]:
+                fillers[kind]()
+            line = replay.line()
+            if reader == "loss":
+                subject.loss(2)
+            elif reader == "send":
+                sent = subject.send()
+            else:
+                case.range(subject.conn, second, 1, exact=True)
+
+            case.drain(QUIET)
+            if reader == "send":
+                subject.acknowledge(sent)
+            subject.acknowledge(witness)
+            replay.differs(stale_lost(subject.conn, line, replay.before),
+                           stale_state(subject.conn, line, replay.before))
+            count += 1
+
+    # A range on a closed segment right behind a range with U reads no row
+    closed = BadRows(case, 0x66, 19, 0)
+    closed.open()
+    closed.send()
+    closed.bad()
+    witness = subject.send()
+    first = subject.bad()
+    case.drain(SETTLE)
+    closed.close()
+    case.range(subject.conn, first, 1, exact=True)
+    case.range(closed.conn, 0, 2, exact=True)
+    subject.loss(1)
+    case.drain(QUIET)
+    subject.acknowledge(witness)
+    case.drain()
+
+
 CASES = {
     "workload": None,
     "latency": latency,
@@ -1628,22 +1768,50 @@ def build(name, lanes):
     return workload(lanes) if name == "workload" else CASES[name]()
 
 
+def read_lines(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle]
+
+
+def changed_samples(case, folder):
+    """Samples that differ from the locked case of the same name, and added."""
+    stim = read_lines(os.path.join(folder, case.name + ".stim"))[:-1]
+    exp = read_lines(os.path.join(folder, case.name + ".exp"))[:-1]
+    if stim != case.stim[:len(stim)]:
+        sys.exit(f"{case.name}: the stimulus does not extend the locked case's")
+    changed = sum(1 for old, new in zip(exp, case.exp) if old != new)
+    return changed, len(case.exp) - len(exp)
+
+
 def main():
+    folder = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
     parser = argparse.ArgumentParser(description="Write the sampler test vectors.")
     parser.add_argument("--lanes", type=int, default=8, help="range length of the throughput window")
-    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
-                                                      "..", "tests", "cases"))
+    parser.add_argument("--out", default=folder)
+    parser.add_argument("--rule", choices=RULES, default="1.5",
+                        help="release whose rule gives the samples; a later one writes only "
+                             "the cases that differ from the locked ones, under a new name")
+    parser.add_argument("--locked", default=folder, help="locked cases of release 1.5")
     parser.add_argument("cases", nargs="*", default=list(CASES))
     options = parser.parse_args()
     if not 4 <= options.lanes <= 8:
         parser.error("LANES is 4 to 8")
     os.makedirs(options.out, exist_ok=True)
+    Case.rule = options.rule
     for name in options.cases:
         case = build(name, options.lanes)
-        case.write(options.out)
         samples = sum(1 for word in case.exp if word >> 160 == TAG_SAMPLE)
-        print(f"{name:13s} {len(case.stim):6d} lines {samples:6d} samples "
-              f"{case.cycles():7d} cycles (estimate)")
+        line = (f"{name:13s} {len(case.stim):6d} lines {samples:6d} samples "
+                f"{case.cycles():7d} cycles (estimate)")
+        if SUFFIXES[options.rule]:
+            changed, added = changed_samples(case, options.locked)
+            if not changed and not added:
+                print(f"{line}, as locked")
+                continue
+            case.name += SUFFIXES[options.rule]
+            line += f", {changed} changed and {added} added as {case.name}"
+        case.write(options.out)
+        print(line)
 
 
 if __name__ == "__main__":

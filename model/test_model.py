@@ -372,6 +372,112 @@ class StoreTest(unittest.TestCase):
 
 
 # ------------------------------------------------------------------------------
+# Uncorrectable rows counted as lost (release 1.6)
+# ------------------------------------------------------------------------------
+
+def bad(conn, pns, size=1000):
+    """Send events whose rows get two flipped bits."""
+    items = []
+    for pn in pns:
+        items += ack(inject_word(4, 70, 1, 1)) + sends(conn, [pn], size)
+    return items
+
+
+class ReleaseRuleTest(unittest.TestCase):
+    def test_rules(self):
+        self.assertEqual(Model().rule, "1.5")
+        self.assertEqual(Model("1.6").snapshot().rule, "1.6")
+        with self.assertRaises(ValueError):
+            Model("1.7")
+
+    def test_retire_some(self):
+        items = ack(open_word(3, 0, 1, 0)) + sends(3, [0], 1000) + bad(3, [1])
+        items += sends(3, [2], 1000) + ack(range_word(3, 0, 3, 50))
+        for rule, lost in (("1.5", 0), ("1.6", 1)):
+            model = Model(rule)
+            sample = run(model, items)[0]
+            self.assertEqual((sample["retired"], sample["uncorrectable"]), (2, 1))
+            self.assertEqual((sample["lost"], model.states[3].lost), (lost, lost), rule)
+
+    def test_retire_none(self):
+        model = Model("1.6")
+        run(model, ack(open_word(3, 0, 1, 0)) + bad(3, [0, 1]) + sends(3, [2], 500))
+        word = model.ack_item(range_word(3, 0, 2, 50))
+        sample = unpack_sample(word)
+        self.assertEqual((sample["valid"], sample["uncorrectable"]), (0, 2))
+        self.assertEqual(word >> 17 & (1 << 95) - 1, 0)
+        self.assertEqual((model.states[3].lost, model.states[3].loss_in_round), (2, 1))
+
+        # a later sample counts the rows as lost
+        sample = run(model, ack(range_word(3, 2, 1, 60)))[0]
+        self.assertEqual((sample["valid"], sample["lost"], sample["loss_round"]), (1, 2, 1))
+
+    def test_slot_reads(self):
+        # 20 bad rows saturate at 15
+        model = Model("1.6")
+        items = ack(open_word(3, 0, 2, 0)) + bad(3, range(20)) + sends(3, [20], 500)
+        sample = run(model, items + ack(range_word(3, 0, 21, 50)))[0]
+        self.assertEqual((sample["uncorrectable"], sample["lost"]), (15, 15))
+
+        # a range of 16 on 8 slots reads its bad row twice
+        items = ack(open_word(4, 8, 0, 0)) + sends(4, range(7), 500) + bad(4, [7])
+        sample = run(model, items + ack(range_word(4, 0, 16, 60)))[0]
+        self.assertEqual((sample["retired"], sample["mismatched"]), (7, 7))
+        self.assertEqual((sample["uncorrectable"], model.states[4].lost), (2, 2))
+
+        # a late range reads the bad row of a reused slot, and so does its own
+        items = bad(4, [9]) + ack(range_word(4, 1, 1, 70)) + ack(range_word(4, 9, 1, 71))
+        samples = run(model, items)
+        self.assertEqual([s["uncorrectable"] for s in samples], [1, 1])
+        self.assertEqual(model.states[4].lost, 4)
+
+    def test_round_start(self):
+        model = Model("1.6")
+        items = ack(open_word(3, 0, 1, 0)) + bad(3, [0]) + sends(3, [1], 1000)
+        sample = run(model, items + ack(range_word(3, 0, 2, 50)))[0]
+        self.assertEqual([sample[k] for k in ("round_start", "loss_round", "round_lost", "lost")],
+                         [1, 1, 1, 1])
+        state = model.states[3]
+        self.assertEqual((state.round_lost, state.loss_in_round), (1, 0))
+
+        # the next round counts only what came after the first
+        items = sends(3, [2], 1000) + bad(3, [3]) + ack(range_word(3, 3, 1, 60))
+        items += ack(loss_word(3, 2, 61)) + ack(range_word(3, 2, 1, 62))
+        sample = run(model, items)[-1]
+        self.assertEqual([sample[k] for k in ("round_start", "loss_round", "round_lost", "lost")],
+                         [1, 1, 3, 3])
+
+    def test_invalid_segment(self):
+        model = Model("1.6")
+        run(model, ack(open_word(3, 0, 0, 0)) + bad(3, [0]) + ack(close_word(3, 10)))
+        word = model.ack_item(range_word(3, 0, 1, 20))
+        self.assertEqual(word >> 16, 0)
+        self.assertEqual((model.states[3].lost, model.states[3].loss_in_round), (0, 0))
+        self.assertEqual(model.ack_item(range_word(9, 0, 1, 21)) >> 16, 0)
+
+    def test_ecc_sequences(self):
+        locked = gen_cases.ecc()
+        gen_cases.Case.rule = "1.6"
+        try:
+            case = gen_cases.ecc()
+        finally:
+            gen_cases.Case.rule = "1.5"
+        self.assertEqual(case.stim[:len(locked.stim)], locked.stim)
+        start = sum(1 for word in locked.exp if word >> 160 == 1)
+        new = replay(Model("1.6"), case.stim)
+        self.assertEqual(new, [word & (1 << 160) - 1 for word in case.exp if word >> 160 == 1])
+
+        added = [unpack_sample(word) for word in new[start:]]
+        figures = {(s["uncorrectable"], bool(s["retired"])) for s in added}
+        self.assertLessEqual({(1, True), (1, False), (2, True), (15, True)}, figures)
+        self.assertIn((1, 1, 1), {(s["round_start"], s["loss_round"], s["uncorrectable"])
+                                  for s in added})
+
+        # the added sequences alone tell the rules apart
+        self.assertNotEqual(replay(Model("1.5"), case.stim)[start:], new[start:])
+
+
+# ------------------------------------------------------------------------------
 # Vectors
 # ------------------------------------------------------------------------------
 
@@ -393,13 +499,20 @@ class VectorTest(unittest.TestCase):
     def test_committed_vectors_replay(self):
         folder = os.path.join(HERE, "..", "tests", "cases")
         names = [name[:-5] for name in os.listdir(folder) if name.endswith(".stim")]
-        self.assertEqual(sorted(names), sorted(gen_cases.CASES))
+        rules = {name: "1.5" for name in names}
+        for name in names:
+            for rule, suffix in gen_cases.SUFFIXES.items():
+                if suffix and name.endswith(suffix):
+                    self.assertIn(name[:-len(suffix)], gen_cases.CASES, name)
+                    rules[name] = rule
+        locked = [name for name in names if rules[name] == "1.5"]
+        self.assertEqual(sorted(locked), sorted(gen_cases.CASES))
         for name in names:
             with open(os.path.join(folder, name + ".stim")) as handle:
                 stim = [int(line, 16) for line in handle]
             with open(os.path.join(folder, name + ".exp")) as handle:
                 expected = [int(line, 16) for line in handle]
-            model, produced = Model(), []
+            model, produced = Model(rules[name]), []
             clock, appended = 0, {}
             for index, word in enumerate(stim):
                 command, argument = word >> 132, word >> 112 & 0xFFFFF
@@ -438,6 +551,20 @@ class VectorTest(unittest.TestCase):
                 elif command == 4:
                     clock += argument
             self.assertEqual(produced + [0], expected, name)
+
+    def test_rules_regenerate_committed_vectors(self):
+        folder = os.path.join(HERE, "..", "tests", "cases")
+        for rule, suffix in gen_cases.SUFFIXES.items():
+            with tempfile.TemporaryDirectory() as out:
+                self.generate(out, "--rule", rule)
+                names = sorted(os.listdir(out))
+                if suffix:
+                    self.assertEqual(names, sorted(name for name in os.listdir(folder)
+                                                   if name.rsplit(".", 1)[0].endswith(suffix)))
+                else:
+                    self.assertEqual(len(names), 2 * len(gen_cases.CASES))
+                match, mismatch, errors = filecmp.cmpfiles(out, folder, names, shallow=False)
+                self.assertEqual((mismatch, errors), ([], []), rule)
 
     def check_range(self, model, payload, clock, appended, name):
         """Every slot a range reads was appended at least 48 cycles earlier."""
