@@ -19,7 +19,9 @@ BENCH_PLATFORM   ?= $(or $(PLATFORM),$(FLOW_HOME)/platforms/asap7)
 BENCH_CELLS ?= $(BENCH_PLATFORM)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # Sources, timescale and clock period as design.json gives them to sign-off
-bench_design = $(shell cd $(BENCH_ROOT) && python3 -c 'import json; d = json.load(open("design.json")); print($(1))')
+BENCH_DESIGN ?= design.json
+bench_json   = $(shell cd $(BENCH_ROOT) && python3 -c 'import json; d = json.load(open("$(1)")); print($(2))')
+bench_design = $(call bench_json,$(BENCH_DESIGN),$(1))
 BENCH_FILES     = $(call bench_design," ".join(d["files"] + d["bench"]["files"]))
 BENCH_TIMESCALE = $(call bench_design,d["bench"].get("timescale") or "1ns/1ps")
 BENCH_PERIOD_NS = $(call bench_design,d["clocks"][0]["period_ns"])
@@ -129,7 +131,7 @@ gating-check:
 	@mkdir -p $(BENCH_GATING_OUT)/runs
 	@rm -f $(BENCH_GATING_OUT)/runs/*
 	@{ printf '%s\n' $(filter-out $(BENCH_GATING_CHECKER),$(BENCH_FILES)) $(BENCH_GATING_CHECKER); echo "-v $(BENCH_CELLS)"; } > $(BENCH_GATING_OUT)/files.f
-	@cd $(BENCH_ROOT) && python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	@cd $(BENCH_ROOT) && python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"]))' \
 	  > $(BENCH_GATING_OUT)/runs/plusargs.txt
 	@status=0; count=0; \
 	while read -r plusargs; do \
@@ -232,3 +234,120 @@ copy-check:
 	if [ $$count -eq 0 ]; then echo "copy-check: no row in $(BENCH_COPY_TABLE)"; status=1; fi; \
 	echo "copy-check: $$count copies, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
+
+# ==============================================================================
+# ECO 2 of release 1.6
+# ==============================================================================
+
+# The ECO level runs the locked testbench on the patched RTL of the copy that
+# eco2-design writes, with the release 1.6 cases that its design.json names by
+# +case= from tests/cases at the root. eco2-bench builds the bench once in
+# Verilator, as sign-off does, and runs every run of the copy's design.json.
+# Each must end in BENCH PASS, there may be twelve runs at most, and together
+# they must take less than 40 s. eco2-copy-check runs the ECO level's ecc run
+# on the release 1.5 RTL, on the patched RTL and on copies of the patched RTL
+# made by the rows of eco/eco2/copies.txt, in the format of rtl_copies.txt.
+# It passes when the release 1.5 RTL and every copy fail the run and the
+# patched RTL passes it. eco2-gating-check is gating-check on the copy's
+# design.json.
+
+ECO2_SRC            ?= $(BENCH_ROOT)/build/eco2/design
+BENCH_ECO2_DIR      ?= $(BENCH_ROOT)/build/eco2-verif
+BENCH_ECO2_OUT       = $(abspath $(BENCH_ECO2_DIR))
+BENCH_ECO2_TABLE    ?= $(BENCH_ROOT)/eco/eco2/copies.txt
+BENCH_ECO2_DESIGN    = $(patsubst $(BENCH_ROOT)/%,%,$(abspath $(ECO2_SRC)))/design.json
+BENCH_ECO2_LIMIT_MS := 40000
+BENCH_ECO2_RUNS_MAX := 12
+
+VERILATOR        ?= verilator
+BENCH_BUILD_JOBS ?= 3
+
+BENCH_ECO2_BINARY = $(BENCH_ECO2_OUT)/bench/obj/V$(call bench_json,$(BENCH_ECO2_DESIGN),d["bench"]["top"])
+
+eco2_files = { printf '%s\n' $(call bench_json,$(BENCH_ECO2_DESIGN)," ".join(d["files"] + d["bench"]["files"])); \
+  echo "-v $(BENCH_CELLS)"; }
+eco2_runs  = cd $(BENCH_ROOT) && python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_ECO2_DESIGN)"))["bench"]["plusargs"]))'
+
+# Verilator ends a run with lines of its own, each starting with "- ", so the
+# last line is looked for among the others.
+.PHONY: eco2-bench
+eco2-bench: eco2-design
+	@mkdir -p $(BENCH_ECO2_OUT)/bench/runs
+	@rm -f $(BENCH_ECO2_OUT)/bench/summary.txt $(BENCH_ECO2_OUT)/bench/runs/*.log
+	@$(eco2_files) > $(BENCH_ECO2_OUT)/bench/files.f
+	@$(eco2_runs) > $(BENCH_ECO2_OUT)/bench/runs.txt
+	@cd $(BENCH_ROOT) && $(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(call bench_json,$(BENCH_ECO2_DESIGN),d["bench"]["top"]) \
+	  --timescale $(call bench_json,$(BENCH_ECO2_DESIGN),d["bench"].get("timescale") or "1ns/1ps") \
+	  -j $(BENCH_BUILD_JOBS) -Mdir $(BENCH_ECO2_OUT)/bench/obj -f $(BENCH_ECO2_OUT)/bench/files.f \
+	  > $(BENCH_ECO2_OUT)/bench/build.log 2>&1 \
+	  || { grep -m 6 '%Error' $(BENCH_ECO2_OUT)/bench/build.log; echo "eco2-bench: the bench does not build"; exit 1; }
+	@status=0; count=0; total=0; \
+	while read -r plusargs; do \
+	  count=$$((count + 1)); log=$(BENCH_ECO2_OUT)/bench/runs/run_$$count.log; rc=0; begin=$$(date +%s%N); \
+	  ( cd $(BENCH_ROOT) && $(BENCH_ECO2_BINARY) $$plusargs +period_ns=$(call bench_json,$(BENCH_ECO2_DESIGN),d["clocks"][0]["period_ns"]) ) \
+	    < /dev/null > $$log 2>&1 || rc=$$?; \
+	  took=$$(( ($$(date +%s%N) - begin) / 1000000 )); total=$$((total + took)); \
+	  if [ $$rc -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error' $$log; then \
+	    line="passes ($$(sed -n -E 's/^summary: case ([^,]*), ([0-9]+) edges,.* ([0-9]+) samples,.*/case \1, \2 cycles, \3 samples/p' $$log), $$took ms)"; \
+	  else line="FAILS (exit $$rc, $$({ grep -m 1 -E 'BENCH FAIL|%Error' $$log || echo 'no failure line'; } | cut -c1-100))"; status=1; fi; \
+	  echo "eco2-bench: $$plusargs: $$line" | tee -a $(BENCH_ECO2_OUT)/bench/summary.txt; \
+	done < $(BENCH_ECO2_OUT)/bench/runs.txt; \
+	if [ $$count -eq 0 ] || [ $$count -gt $(BENCH_ECO2_RUNS_MAX) ]; then \
+	  echo "eco2-bench: $$count runs, but 1 to $(BENCH_ECO2_RUNS_MAX) are allowed"; status=1; fi; \
+	if [ $$total -ge $(BENCH_ECO2_LIMIT_MS) ]; then \
+	  echo "eco2-bench: the runs took $$total ms, over the $(BENCH_ECO2_LIMIT_MS) ms budget"; status=1; fi; \
+	echo "eco2-bench: $$count runs in $$total ms, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)" \
+	  | tee -a $(BENCH_ECO2_OUT)/bench/summary.txt; \
+	exit $$status
+
+.PHONY: eco2-copy-check
+eco2-copy-check: eco2-design
+	@mkdir -p $(BENCH_ECO2_OUT)/copies
+	@rm -f $(BENCH_ECO2_OUT)/copies/summary.txt $(BENCH_ECO2_OUT)/copies/*.log $(BENCH_ECO2_OUT)/copies/*.f
+	@: > $(BENCH_ECO2_OUT)/copies/checked.txt
+	@$(eco2_files) > $(BENCH_ECO2_OUT)/copies/patched.f
+	@{ printf '%s\n' $(BENCH_FILES); echo "-v $(BENCH_CELLS)"; } > $(BENCH_ECO2_OUT)/copies/release.f
+	@$(eco2_runs) > $(BENCH_ECO2_OUT)/copies/runs.txt
+	@source=$(patsubst $(BENCH_ROOT)/%,%,$(abspath $(ECO2_SRC))); out=$(BENCH_ECO2_OUT)/copies; \
+	summary() { echo "eco2-copy-check: $$1" | tee -a $$out/summary.txt; }; \
+	status=0; count=0; \
+	while read -r name test rest; do \
+	  case "$$name" in ''|'#'*) continue ;; esac; \
+	  count=$$((count + 1)); \
+	  plusargs=$$(grep -m 1 -E "^\+test=$$test( |$$)" $$out/runs.txt || true); \
+	  if [ -n "$$plusargs" ] && ! grep -q -x -F -e "$$plusargs" $$out/checked.txt; then \
+	    echo "$$plusargs" >> $$out/checked.txt; log=$$out/$$test; \
+	    $(call bench_case_run,$$log.patched.log,$$out/patched.f,$$plusargs); \
+	    if [ $$verdict = pass ]; then summary "patched RTL: passes $$plusargs ($$result, $$took ms)"; \
+	    else summary "patched RTL: FAILS $$plusargs (exit $$rc, $${result:-the bench did not start})"; status=1; fi; \
+	    $(call bench_case_run,$$log.release.log,$$out/release.f,$$plusargs); \
+	    if [ $$verdict = fail ]; then summary "release 1.5 RTL: passes, $$plusargs fails there (exit $$rc, $$result)"; \
+	    else summary "release 1.5 RTL: FAILS, $$plusargs does not fail there ($$verdict, exit $$rc)"; status=1; fi; \
+	  fi; \
+	  file=$$(printf '%s\n' "$$rest" | awk '{ print $$NF }'); \
+	  expression=$$(printf '%s\n' "$$rest" | sed -E 's/[[:space:]]+[^[:space:]]+[[:space:]]*$$//'); \
+	  copy=$$out/$$name; target=$$copy/$${file#rtl/}; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -R $(ECO2_SRC)/rtl/. $$copy/; \
+	  if [ -z "$$plusargs" ] || [ -z "$$expression" ] || [ "$${file#rtl/}" = "$$file" ] || [ ! -f $$target ]; then \
+	    summary "$$name: FAILS, the row needs a name, a run of the ECO level, an expression and a file under rtl/"; \
+	    status=1; continue; fi; \
+	  if ! sed -i -e "$$expression" $$target || cmp -s $(ECO2_SRC)/$$file $$target; then \
+	    summary "$$name: FAILS, the expression does not change $$file"; status=1; continue; fi; \
+	  sed "s#^$$source/rtl/#$$copy/#" $$out/patched.f > $$out/$$name.f; \
+	  if cmp -s $$out/patched.f $$out/$$name.f; then \
+	    summary "$$name: FAILS, the file list does not name the copy"; status=1; continue; fi; \
+	  $(call bench_case_run,$$out/$$name.log,$$out/$$name.f,$$plusargs); \
+	  if [ $$verdict = fail ]; then line="passes, $$plusargs fails on the copy (exit $$rc, $$result)"; \
+	  elif [ $$verdict = none ]; then line="FAILS, the bench did not start on the copy (exit $$rc)"; status=1; \
+	  else line="FAILS, $$plusargs passes on the copy"; status=1; fi; \
+	  summary "$$name ($$file): $$line"; \
+	done < $(BENCH_ECO2_TABLE); \
+	if [ $$count -eq 0 ]; then summary "no row in $(BENCH_ECO2_TABLE)"; status=1; fi; \
+	summary "$$count copies, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status
+
+.PHONY: eco2-gating-check
+eco2-gating-check: eco2-design
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gating-check \
+	  BENCH_DESIGN=$(BENCH_ECO2_DESIGN) BENCH_GATING_DIR=$(BENCH_ECO2_OUT)/gating
