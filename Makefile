@@ -247,10 +247,10 @@ layout-script:
 # the cone of the changed register, cut at a kept net, into the final
 # database with every existing cell locked, and routes the changed nets.
 # ECO 1 of release 1.1 (commit 72a9d6c) was made this way; its patches and
-# sign-off configuration stay in that commit. Example:
-#   make eco-layout ECO=eco2 ECO_REGISTER='u_unit.flag$$_DFF_P_' ECO_NET=u_unit.flag_next
+# sign-off configuration stay in that commit. ECO 2 of release 1.6 is a
+# metal-only change by spare cells and has a stage of its own below.
 
-ECO          ?=
+ECO          ?= eco2
 ECO_REGISTER ?=
 ECO_NET      ?=
 ECO_DIR      := $(CURDIR)/build/$(ECO)
@@ -267,7 +267,10 @@ include tools/eco.mk
 eco_needs = $(if $(and $(ECO),$(ECO_PATCHES)),,$(error ECO=NAME with patches in eco/NAME/ is required))
 
 ECO_SOURCES = $(shell find rtl tb model tests -type f -not -path '*/__pycache__/*' | sort) design.json
-eco_copy = python3 scripts/eco_copy.py --out $(ECO_SRC) $(foreach patch,$(ECO_PATCHES),--patch $(patch))
+# ECO 2 keeps the locked testbench and its release 1.6 cases at the root, and
+# only its RTL comes from the copy.
+ECO_COPY_OPTIONS = $(if $(filter eco2,$(ECO)),--bench-at-root 1.6)
+eco_copy = python3 scripts/eco_copy.py --out $(ECO_SRC) $(foreach patch,$(ECO_PATCHES),--patch $(patch)) $(ECO_COPY_OPTIONS)
 
 $(ECO_DIR)/keys/design: FORCE
 	$(eco_needs)
@@ -314,6 +317,126 @@ eco-synth:  $(ECO_NETLIST)
 eco-cone:   $(ECO_CONE)
 eco-layout: $(ECO_DEF)
 eco-gds:    $(ECO_GDS)
+
+# ==============================================================================
+# ECO 2: metal-only change by spare cells (release 1.6)
+# ==============================================================================
+
+# The patched copy and its synthesis are those of the generic ECO targets
+# above. The layout change is a spare-cell patch, generated from the routed
+# release 1.5 netlist and layout by flow/eco2_patch.py and committed, which
+# flow/eco_spares.tcl applies to the release 1.5 database: it wires kit cells,
+# moves base pins, and routes the touched nets on M2 to M7.
+ECO2        := $(CURDIR)/build/eco2
+ECO2_SRC    := $(ECO2)/design
+ECO2_OUT    := $(ECO2)/layout
+ECO2_PATCH  := eco/eco2/patch.txt
+ECO2_DB     := $(ECO2_OUT)/drs.odb
+ECO2_DEF    := $(ECO2_OUT)/drs.def
+ECO2_V      := $(ECO2_OUT)/drs.v
+ECO2_GDS    := $(ECO2_OUT)/drs.gds
+ECO2_ENDPOINTS := eco/eco2/endpoints.txt
+
+.PHONY: eco2-design
+eco2-design:
+	@$(MAKE) --no-print-directory eco-design ECO=eco2
+
+# Cell functions come from the RVT Liberty at SS.
+run_eco2_patch = python3 flow/eco2_patch.py --netlist $(FINAL_V) --def $(FINAL_DEF) --spares $(FLOW)/spare_cells.tsv \
+  $(foreach lib,$(call liberty_ss,R),--liberty $(lib)) --output $(ECO2)/patch/patch.txt --report $(ECO2)/patch/report.txt
+
+.PHONY: eco2-patch eco2-patch-commit
+eco2-patch: $(FINAL_DEF)
+	@mkdir -p $(ECO2)/patch
+	$(run_eco2_patch)
+	@tail -n 3 $(ECO2)/patch/report.txt
+	@cmp -s $(ECO2)/patch/patch.txt $(ECO2_PATCH) \
+	  || { echo "eco2-patch: the patch made from the base differs from $(ECO2_PATCH)"; exit 1; }
+
+eco2-patch-commit: $(FINAL_DEF)
+	@mkdir -p $(ECO2)/patch
+	$(run_eco2_patch)
+	cp $(ECO2)/patch/patch.txt $(ECO2_PATCH)
+
+$(ECO2)/keys/spare_layout: $(FINAL_DEF) FORCE
+	$(call content_key,$@,$(FINAL_DB) $(ECO2_PATCH) $(SDC) flow/eco_spares.tcl $(BACKEND_COMMON),$(run_eco2_layout))
+
+$(ECO2_DEF): $(ECO2)/keys/spare_layout
+	@mkdir -p $(ECO2_OUT)
+	@$(run_eco2_layout)
+
+$(ECO2_V) $(ECO2_DB): $(ECO2_DEF)
+
+run_eco2_gds = $(PINNED) $(PYTHON_EXE) flow/gds.py --def $(ECO2_DEF) --tech $(KLAYOUT_TECH) \
+  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) --allow-empty ^fakeram \
+  --output $(ECO2_GDS) > $(ECO2_OUT)/gds.log 2>&1
+
+$(ECO2)/keys/spare_gds: $(ECO2_DEF) FORCE
+	$(call content_key,$@,$(ECO2_DEF) flow/gds.py $(KLAYOUT_TECH) $(CELL_GDS),$(run_eco2_gds))
+
+$(ECO2_GDS): $(ECO2)/keys/spare_gds
+	$(run_eco2_gds)
+
+.PHONY: eco2-layout eco2-gds
+eco2-layout: $(ECO2_DEF)
+eco2-gds:    $(ECO2_GDS)
+
+# The stage stops before any change on a patch that names a net or pin that
+# the database lacks. The self-test renames the net of one move and of one
+# gate pin in copies of the patch.
+.PHONY: eco2-match-self-test
+eco2-match-self-test: $(FINAL_DEF)
+	@mkdir -p $(ECO2)/match
+	@$(call run_eco2_match,$(ECO2_PATCH),$(ECO2)/match/patch.log) \
+	  || { tail -n 3 $(ECO2)/match/patch.log; echo "eco2-match-self-test: the committed patch does not match"; exit 1; }
+	@grep -m 1 'matches the database' $(ECO2)/match/patch.log
+	@awk '/^move / && !done { $$3 = $$3 "_renamed"; done = 1 } { print }' $(ECO2_PATCH) > $(ECO2)/match/bad_move.txt
+	@awk '/^gate / && !done { sub(/ A=[^ ]+/, " A=_no_such_net_"); done = 1 } { print }' $(ECO2_PATCH) > $(ECO2)/match/bad_gate.txt
+	@for bad in bad_move bad_gate; do \
+	  if cmp -s $(ECO2)/match/$$bad.txt $(ECO2_PATCH); then echo "eco2-match-self-test: $$bad is not changed"; exit 1; fi; \
+	  if $(call run_eco2_match,$(ECO2)/match/$$bad.txt,$(ECO2)/match/$$bad.log); then \
+	    echo "eco2-match-self-test: $$bad passes, but must stop the stage"; exit 1; fi; \
+	  echo "eco2-match-self-test: $$bad stops the stage: $$(grep -m 1 -o 'eco: .*' $(ECO2)/match/$$bad.log)"; \
+	done
+
+# Views of release 1.6, written from the ECO layout by the release's hand-off
+# scripts into their own folder
+ECO2_HANDOFF_VARS = HANDOFF=$(ECO2)/handoff HANDOFF_DB=$(ECO2_DB) HANDOFF_DEF=$(ECO2_DEF) \
+  HANDOFF_V=$(ECO2_V) HANDOFF_GDS=$(ECO2_GDS)
+
+.PHONY: eco2-handoff eco2-handoff-commit
+eco2-handoff: $(ECO2_GDS)
+	@$(MAKE) --no-print-directory handoff $(ECO2_HANDOFF_VARS)
+
+eco2-handoff-commit: eco2-handoff
+	mkdir -p handoff/eco2
+	cp $(addprefix $(ECO2)/handoff/,drs_ss.lib drs_tt.lib drs_ff.lib) handoff/eco2/
+
+# Sign-off of release 1.6 with the project's own checks on the ECO layout
+.PHONY: eco2-signoff
+eco2-signoff: eco2-design $(ECO_NETLIST) $(ECO2_GDS) eco2-handoff
+	status=0; \
+	$(PINNED) signoff run signoff/drs_eco2.toml $(SIGNOFF_ARGS) --out build/signoff/drs_eco2 || status=1; \
+	$(MAKE) --no-print-directory eco2-own-checks eco2-endpoints eco2-match-self-test || status=1; \
+	$(MAKE) --no-print-directory lef-compare pin-check $(ECO2_HANDOFF_VARS) BASE_RELEASE=780a64b || status=1; \
+	exit $$status
+
+.PHONY: eco2-own-checks
+eco2-own-checks: $(ECO2_DEF)
+	$(call own_checks,$(ECO2_DEF),$(ECO2_V),$(ECO2_OUT)/clock.tsv,$(ECO2)/checks)
+
+# Endpoints of the change on the release 1.5 and 1.6 layouts, from the flow's
+# extraction, beside each other
+.PHONY: eco2-endpoints
+eco2-endpoints: $(ECO2_DEF)
+	@mkdir -p $(ECO2)/reports
+	$(call run_eco2_endpoints,$(FINAL_DB),$(BACKEND)/final/drs.spef,$(ECO2_ENDPOINTS),$(ECO2)/reports/endpoints_base.tsv)
+	$(call run_eco2_endpoints,$(ECO2_DB),$(ECO2_OUT)/drs.spef,$(ECO2_ENDPOINTS),$(ECO2)/reports/endpoints_eco2.tsv)
+	@paste $(ECO2)/reports/endpoints_base.tsv $(ECO2)/reports/endpoints_eco2.tsv \
+	  | awk -F'\t' 'NR == 1 { print "endpoint\tsetup_1.5\thold_1.5\tsetup_1.6\thold_1.6"; next } \
+	    $$1 != $$4 { print "row mismatch"; exit 1 } { print $$1 "\t" $$2 "\t" $$3 "\t" $$5 "\t" $$6 }' \
+	  > $(ECO2)/reports/endpoints.tsv
+	@sort -t '	' -k4 -n $(ECO2)/reports/endpoints.tsv | head -n 12
 
 # ==============================================================================
 # Tests
@@ -464,4 +587,5 @@ signoff: $(FINAL_GDS) $(HANDOFF_VIEWS)
 	$(PINNED) signoff run signoff/drs.toml $(SIGNOFF_ARGS) --out build/signoff/drs || status=1; \
 	$(MAKE) --no-print-directory own-checks floorplan-check handoff-check pin-check lef-compare || status=1; \
 	$(MAKE) --no-print-directory layout-reports power-groups gating-report || status=1; \
+	$(MAKE) --no-print-directory eco2-signoff || status=1; \
 	exit $$status
