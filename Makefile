@@ -417,7 +417,7 @@ eco2-handoff-commit: eco2-handoff
 eco2-signoff: eco2-design $(ECO_NETLIST) $(ECO2_GDS) eco2-handoff
 	status=0; \
 	$(PINNED) signoff run signoff/drs_eco2.toml $(SIGNOFF_ARGS) --out build/signoff/drs_eco2 || status=1; \
-	$(MAKE) --no-print-directory eco2-own-checks eco2-endpoints eco2-match-self-test || status=1; \
+	$(MAKE) --no-print-directory eco2-own-checks eco2-endpoints eco2-match-self-test eco2-masks eco2-picture || status=1; \
 	$(MAKE) --no-print-directory lef-compare pin-check $(ECO2_HANDOFF_VARS) BASE_RELEASE=780a64b || status=1; \
 	exit $$status
 
@@ -425,13 +425,43 @@ eco2-signoff: eco2-design $(ECO_NETLIST) $(ECO2_GDS) eco2-handoff
 eco2-own-checks: $(ECO2_DEF)
 	$(call own_checks,$(ECO2_DEF),$(ECO2_V),$(ECO2_OUT)/clock.tsv,$(ECO2)/checks)
 
+# Masks that the metal revision changes, layer by layer against release 1.5.
+# Only M1 to M7 and V1 to V6 may differ.
+ECO2_MASKS_ALLOWED := M1,M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
+
+.PHONY: eco2-masks eco2-masks-self-test
+eco2-masks: $(ECO2_GDS) $(FINAL_GDS)
+	@mkdir -p $(ECO2)/reports
+	$(PINNED) $(PYTHON_EXE) scripts/gds_mask_compare.py --base $(FINAL_GDS) --revised $(ECO2_GDS) \
+	  --allowed $(ECO2_MASKS_ALLOWED) --tech $(KLAYOUT_TECH) --threads $(THREADS) \
+	  --report $(ECO2)/reports/masks.txt | tail -n 4
+
+eco2-masks-self-test:
+	$(PYTHON_EXE) scripts/gds_mask_compare.py --self-test --tech $(KLAYOUT_TECH)
+
+# The ECO's cells and wires over the layout, whole and around the change
+ECO2_PNG := $(ECO2)/reports/eco2_cells.png
+
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_DEF)
+	@mkdir -p $(ECO2)/reports
+	awk -F'\t' '$$2 == "spare"' $(ECO2_OUT)/cells.tsv > $(ECO2)/reports/used.txt
+	awk -F'\t' '$$2 == "rewired" || $$2 == "dead"' $(ECO2_OUT)/cells.tsv > $(ECO2)/reports/rewired.txt
+	awk -F'\t' 'NR > 1 && $$2 == "new"' $(ECO2_OUT)/nets.tsv > $(ECO2)/reports/nets.txt
+	$(PYTHON_EXE) flow/picture_metal_eco.py --def $(ECO2_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --used $(ECO2)/reports/used.txt --rewired $(ECO2)/reports/rewired.txt --nets $(ECO2)/reports/nets.txt \
+	  --output $(ECO2_PNG)
+	$(PYTHON_EXE) flow/picture_metal_eco.py --def $(ECO2_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --used $(ECO2)/reports/used.txt --rewired $(ECO2)/reports/rewired.txt --nets $(ECO2)/reports/nets.txt \
+	  --window 180,15,270,115 --output $(ECO2)/reports/eco2_cells_window.png
+
 # Endpoints of the change on the release 1.5 and 1.6 layouts, from the flow's
 # extraction, beside each other
 .PHONY: eco2-endpoints
 eco2-endpoints: $(ECO2_DEF)
 	@mkdir -p $(ECO2)/reports
-	$(call run_eco2_endpoints,$(FINAL_DB),$(BACKEND)/final/drs.spef,$(ECO2_ENDPOINTS),$(ECO2)/reports/endpoints_base.tsv)
-	$(call run_eco2_endpoints,$(ECO2_DB),$(ECO2_OUT)/drs.spef,$(ECO2_ENDPOINTS),$(ECO2)/reports/endpoints_eco2.tsv)
+	@$(call run_eco2_endpoints,$(FINAL_DB),$(BACKEND)/final/drs.spef,$(ECO2_ENDPOINTS),$(ECO2)/reports/endpoints_base.tsv)
+	@$(call run_eco2_endpoints,$(ECO2_DB),$(ECO2_OUT)/drs.spef,$(ECO2_ENDPOINTS),$(ECO2)/reports/endpoints_eco2.tsv)
 	@paste $(ECO2)/reports/endpoints_base.tsv $(ECO2)/reports/endpoints_eco2.tsv \
 	  | awk -F'\t' 'NR == 1 { print "endpoint\tsetup_1.5\thold_1.5\tsetup_1.6\thold_1.6"; next } \
 	    $$1 != $$4 { print "row mismatch"; exit 1 } { print $$1 "\t" $$2 "\t" $$3 "\t" $$5 "\t" $$6 }' \
@@ -452,7 +482,7 @@ bench-check:
 	signoff run signoff/drs.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 test: model-test bench-check bench-bounds-self-test gating-check gating-self-test case-check copy-check own-checks-self-test \
-  pin-check-self-test spare-report-self-test ci-flow
+  pin-check-self-test spare-report-self-test eco2-bench eco2-copy-check eco2-gating-check ci-flow
 
 # ==============================================================================
 # Sign-off

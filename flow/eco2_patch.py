@@ -17,6 +17,18 @@ import threading
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
 import netlist  # noqa: E402
 
+# Round-lost bits whose join takes a sum formed at the carry, for speed
+FAST_SUMS = ()
+
+# Bypassed lost bits whose select is copied for the carry chain
+BYPASS_COPIES = ()
+
+# Round-lost bits whose select drives the macro pins' hold buffers itself
+PIN_BUFFERS_DROPPED = ()
+
+# How far west of the adder the registers of the operand's low bits stand, um
+LOW_OPERAND_WEST = 25.0
+
 SEQUENTIAL = ("SDF", "DFF", "fakeram", "ICG", "TIE", "DLL", "DHL")
 OUTPUTS = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
 ARITH = "u_sample_arith"
@@ -210,10 +222,11 @@ class Change:
             "figure": [f"u_reduction.out_uncorrectable[{index}]$_DFFE_PP_" for index in range(4)],
             "early_sample": f"{ARITH}.s5_sample$_DFF_P_",
             "early_segment": f"{ARITH}.s5_segment_valid$_DFF_P_",
-            "early_info": [f"{ARITH}.s5_info[{index}]$_DFF_P_" for index in range(4)],
+            "early_info": [f"{ARITH}.s5_info[{index}]$_DFF_P_" for index in range(13)],
         }
         self.figure_next = [design.pin_net(name, "D") for name in self.flops["figure"]]
         self.registers = {}
+        self.polarity = {}
         self.lost_flops = [f"{ARITH}.s7_word[{66 + index}]$_DFF_P_" for index in range(13)]
         self.round_flops = [f"{ARITH}.s7_word[{105 + index}]$_DFF_P_" for index in range(13)]
         self.flag_flop = f"{ARITH}.s7_word[118]$_DFF_P_"
@@ -224,17 +237,29 @@ class Change:
         self.loss_round_d = design.pin_net(self.loss_round_flop, "D")
 
     # Kit flops that hold the range flag and the operand's low bits
-    def take_registers(self, names):
+    def take_registers(self, names, polarity):
         self.registers = dict(names)
+        self.polarity = dict(polarity)
         self.leaf_values()
 
     def qn(self, name):
         return self.design.pin_net(name, "QN")
 
-    # Random values on the QN nets of every register and macro output
+    # Random values on the QN nets of every register and macro output. A
+    # third of the vectors hold mostly ones and a third mostly zeros, so
+    # that wide terms such as a zero count take both values.
     def leaf_values(self):
         rng = random.Random(1)
         self.leaves = {}
+        third = VECTORS // 3
+        sparse_part = (1 << third) - 1
+        dense_part = ((1 << (2 * third)) - 1) ^ sparse_part
+        uniform_part = ((1 << VECTORS) - 1) ^ sparse_part ^ dense_part
+
+        def draw():
+            words = [rng.getrandbits(VECTORS) for _ in range(3)]
+            return ((words[0] & words[1] & words[2] & sparse_part) | ((words[0] | words[1] | words[2]) & dense_part)
+                    | (words[0] & uniform_part))
         nets = self.lost_d + self.round_d + [self.flag_d, self.loss_round_d]
         for name in [self.flops["sample"], self.flops["segment"], self.flops["early_sample"],
                      self.flops["early_segment"]] + self.flops["figure"] + self.flops["early_info"]:
@@ -245,10 +270,10 @@ class Change:
         for cell in sorted(cone_cells(self.design, nets)):
             for pin, net in sorted(self.design.inst[cell].pins.items()):
                 if self.design.is_leaf(net) and net not in self.leaves:
-                    self.leaves[net] = rng.getrandbits(VECTORS)
+                    self.leaves[net] = draw()
         for net in nets:
             if self.design.is_leaf(net) and net not in self.leaves:
-                self.leaves[net] = rng.getrandbits(VECTORS)
+                self.leaves[net] = draw()
         self.mask = (1 << VECTORS) - 1
 
     def true(self, name):
@@ -257,6 +282,7 @@ class Change:
     def model_terms(self):
         mask = self.mask
         bypass = self.true(self.flops["bypass"])
+        self.bypass = bypass
         self.state_lost = [(bypass & self.true(f"{ARITH}.s7_word[{66 + i}]$_DFF_P_"))
                            | (~bypass & mask & self.true(f"{ARITH}.s6_read_word[{66 + i}]$_DFF_P_"))
                            for i in range(13)]
@@ -264,12 +290,17 @@ class Change:
         self.state_flag = ((bypass & self.true(f"{ARITH}.s7_word[{flag}]$_DFF_P_"))
                            | (~bypass & mask & self.true(f"{ARITH}.s6_read_word[{flag}]$_DFF_P_")))
         self.count = [self.true(name) for name in self.flops["info"]]
+        if not self.registers:
+            return
         # Registered terms: the range flag register takes the flag, so its QN
-        # is the complement; the operand registers take the complement, so
-        # their QN carries the operand.
+        # is the complement, and an operand register's QN carries the operand
+        # or its complement as its polarity says.
         self.range_slot = self.true(self.registers["range_slot"])
-        self.low = [~self.true(self.registers[f"operand{i}"]) & mask for i in range(4)]
-        self.operand = [self.low[i] if i < 4 else ~self.range_slot & mask & self.count[i] for i in range(13)]
+        self.operand = []
+        for i in range(13):
+            output = self.leaves[self.qn(self.registers[f"operand{i}"])]
+            self.operand.append(output if self.polarity[i] == "+" else ~output & mask)
+        self.low = self.operand[:4]
         self.lost_sum = []
         carry = 0
         for i in range(13):
@@ -382,6 +413,7 @@ class Change:
 
         # Carries into each bit, for the round-lost join
         self.carry_net = [None]
+        self.carry_nets = [{}]
         carry = 0
         for i in range(12):
             a, b = self.state_lost[i], self.count[i]
@@ -391,14 +423,18 @@ class Change:
                 driver = design.driver.get(net)
                 if not driver or driver[0] not in self.lost_cone:
                     continue
-                isolated = not base_cell(design.inst[driver[0]].cell).startswith("INV")
+                inverter = base_cell(design.inst[driver[0]].cell).startswith("INV")
                 if value == carry:
-                    found.append((isolated, net, "+"))
+                    found.append((inverter, net, "+"))
                 elif value == ~carry & self.mask:
-                    found.append((isolated, net, "-"))
+                    found.append((inverter, net, "-"))
             if not found:
                 fail(f"no net carries into lost bit {i + 1}")
             self.carry_net.append(sorted(found)[0][1:])
+            nets = {}
+            for _, net, polarity in sorted(found):
+                nets.setdefault(polarity, net)
+            self.carry_nets.append(nets)
 
         # Round-lost pins on the bypassed lost bits
         self.round_pins = []
@@ -436,6 +472,7 @@ IMPLEMENTATIONS = {
     "BUF": [("BUFx4", ["A"])],
     "AO22": [("AO22x1", ["A1", "A2", "B1", "B2"])],
     "AOI22": [("AOI22x1", ["A1", "A2", "B1", "B2"])],
+    "OAI22": [("OAI22x1", ["A1", "A2", "B1", "B2"])],
     "OR2": [("AO22x1", ["A1", "B1"], {"A2": "A1", "B2": "B1"})],
     "XOR2": [("XOR2x2", ["A", "B"])],
     "XNOR2": [("XNOR2x2", ["A", "B"])],
@@ -488,19 +525,38 @@ class Patch:
                 return design.inst[cell].pins["Y"]
         return None
 
+    # The operand bits take kit flops nearest the adder, the low bits and the
+    # bits with the tightest entries first, and the range flag last. A flop's
+    # QN carries the operand where most of its entry pins want it so.
     def reserve_registers(self):
         design = self.design
         change = self.change
         self.adder = self.center([design.driver[net][0] for net in change.lost_d])
         free = sorted(name for name, row in design.spares.items() if base_cell(row["master"]) == "SDFHx1")
+        order = [0, 1, 2, 3, 6, 10, 5, 7, 9, 8, 4, 12, 11]
+        # The low bits' registers split the figure's path from the reduction:
+        # their data must arrive within the S5 cycle, their outputs ahead of
+        # the adder's carry chain.
+        west = (self.adder[0] - LOW_OPERAND_WEST, self.adder[1])
         taken = {}
-        for label in ["range_slot", "operand0", "operand1", "operand2", "operand3"]:
-            best = min(free, key=lambda name: (abs(float(design.spares[name]["x_um"]) - self.adder[0])
-                                               + abs(float(design.spares[name]["y_um"]) - self.adder[1]), name))
+        for label in [f"operand{i}" for i in order] + ["range_slot"]:
+            anchor = west if label in ("operand0", "operand1", "operand2", "operand3") else self.adder
+            best = min(free, key=lambda name: (abs(float(design.spares[name]["x_um"]) - anchor[0])
+                                               + abs(float(design.spares[name]["y_um"]) - anchor[1]), name))
             free.remove(best)
             taken[label] = best
         self.registers = taken
         return taken
+
+    def choose_polarity(self, entries):
+        polarity = {}
+        for i in range(13):
+            pins = {"+": 0, "-": 0}
+            for entry in entries:
+                if entry["kind"] == "operand" and entry["bit"] == i:
+                    pins[entry["polarity"]] += len(self.change.boundary[entry["net"]])
+            polarity[i] = "+" if pins["+"] >= pins["-"] else "-"
+        return polarity
 
     def register(self, label, data):
         name = self.registers[label]
@@ -518,30 +574,79 @@ class Patch:
         change = self.change
         self.fixed = []
         adder = self.adder
+        west = (adder[0] - LOW_OPERAND_WEST, adder[1])
         early = self.center([change.flops["early_sample"], change.flops["early_segment"]] + change.flops["early_info"])
         joins = self.center([cell for pins in change.round_pins for cell, _ in pins])
 
-        # Range flag one stage ahead, from the S5 sample and segment flags
-        early_slot = self.gate("early_range_slot", "NOR2", [change.qn(change.flops["early_sample"]),
+        # Range flag and operand one stage ahead, from the S5 flags and info
+        # field and from the reduction's next figure
+        early_flag = self.gate("early_range_flag", "NOR2", [change.qn(change.flops["early_sample"]),
                                                              change.qn(change.flops["early_segment"])], early)
-        early_slot_n = self.gate("early_range_slot_n", "INV", [early_slot], early)
+        early_slot = self.gate("early_range_slot", "BUF", [early_flag], early)
+        early_flag_n = self.gate("early_range_flag_n", "INV", [early_flag], early)
+        early_slot_n = self.gate("early_range_slot_n", "BUF", [early_flag_n], early)
         not_slot_register = self.register("range_slot", early_slot)
         not_slot = self.gate("range_slot_n", "BUF", [not_slot_register], adder)
         slot = self.gate("range_slot", "INV", [not_slot_register], adder)
 
-        # Next figure from the reduction, to the operand registers
-        low = []
-        for i, name in enumerate(change.flops["figure"]):
-            start = design.place[name]
+        self.outputs = {}
+        for i in range(13):
             end = design.place[self.registers[f"operand{i}"]]
-            middle = ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
-            tap = self.gate(f"figure{i}_tap", "BUF", [change.figure_next[i]], start)
-            figure = self.gate(f"figure{i}", "BUF", [tap], middle)
-            info = self.complement(change.qn(change.flops["early_info"][i]))
-            if info is None:
-                fail(f"S5 info bit {i} has no true net")
-            data = self.gate(f"operand{i}_next_n", "AOI22", [early_slot, figure, early_slot_n, info], end)
-            low.append(self.register(f"operand{i}", data))
+            info_n = change.qn(change.flops["early_info"][i])
+            info = self.complement(info_n)
+            if i < 4:
+                name = change.flops["figure"][i]
+                start = design.place[name]
+                middle = ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
+                # Two inverting stages carry the figure true, one its complement.
+                tap = self.gate(f"figure{i}_tap", "INV", [change.figure_next[i]], start)
+                if change.polarity[i] == "+":
+                    if info is None:
+                        fail(f"S5 info bit {i} has no true net")
+                    figure = self.gate(f"figure{i}", "INV", [tap], middle)
+                    data = self.gate(f"operand{i}_next_n", "OAI22", [early_slot, info, early_slot_n, figure], end)
+                else:
+                    figure = self.gate(f"figure{i}_n", "BUF", [tap], middle)
+                    data = self.gate(f"operand{i}_next", "AOI22", [early_slot, figure, early_slot_n, info_n], end)
+            elif change.polarity[i] == "+":
+                if info is None:
+                    fail(f"S5 info bit {i} has no true net")
+                data = self.gate(f"operand{i}_next_n", "NAND2", [early_slot_n, info], end)
+            else:
+                data = self.gate(f"operand{i}_next", "NOR2", [early_slot, info_n], end)
+            self.outputs[i] = self.register(f"operand{i}", data)
+
+        def operand_true(i, anchor):
+            if change.polarity[i] == "+":
+                return self.outputs[i]
+            if ("inverse", i) not in self.outputs:
+                self.outputs[("inverse", i)] = self.gate(f"operand{i}_inverse", "INV", [self.outputs[i]], anchor)
+            return self.outputs[("inverse", i)]
+
+        def operand_false(i, anchor):
+            if change.polarity[i] == "-":
+                return self.outputs[i]
+            if ("inverse", i) not in self.outputs:
+                self.outputs[("inverse", i)] = self.gate(f"operand{i}_inverse", "INV", [self.outputs[i]], anchor)
+            return self.outputs[("inverse", i)]
+
+
+        # The carry chain starts at the bypassed lost bits 0 and 1, whose
+        # select comes through a buffer tree of 46 loads. Each takes a copy
+        # of its bypass select fed from the bypass register directly.
+        fast_false = change.qn(change.flops["bypass"])
+        fast_true = self.complement(fast_false)
+        for i in BYPASS_COPIES:
+            net = change.state_lost_net[i]
+            held = self.complement(change.qn(f"{ARITH}.s7_word[{66 + i}]$_DFF_P_"))
+            read = self.complement(change.qn(f"{ARITH}.s6_read_word[{66 + i}]$_DFF_P_"))
+            if None in (fast_true, held, read):
+                fail(f"the bypass select of lost bit {i} has no true input nets")
+            inputs = [fast_true, held, fast_false, read]
+            loads = [(cell, key) for cell, key in design.loads.get(net, []) if cell in change.lost_cone]
+            copy = self.gate(f"bypass{i}", "AO22", inputs, self.center([cell for cell, _ in loads]))
+            for cell, key in loads:
+                self.move(cell, key, copy)
 
         # Adder entries
         self.operand_net = {}
@@ -559,61 +664,81 @@ class Patch:
                     new = self.gate(label, "INV", [inverted], anchor)
             else:
                 bit = entry["bit"]
-                label = f"operand{bit}_{'p' if entry['polarity'] == '+' else 'n'}"
-                complement = self.complement(net)
-                if bit < 4:
-                    if entry["polarity"] == "+":
-                        new = low[bit]
-                    else:
-                        new = self.gate(label, "INV", [low[bit]], anchor)
-                elif entry["polarity"] == "+":
-                    if remaining and complement is not None:
-                        new = self.gate(label, "NOR2", [complement, slot], anchor)
-                    else:
-                        inverted = self.gate(label + "_n", "NAND2", [net, not_slot], anchor)
-                        new = self.gate(label, "INV", [inverted], anchor)
-                    self.operand_net[bit] = new
+                if entry["polarity"] == "+":
+                    new = operand_true(bit, anchor)
                 else:
-                    if not remaining or complement is None:
-                        complement = self.gate(label + "_p", "INV", [net], anchor)
-                    new = self.gate(label, "NAND2", [complement, not_slot], anchor)
+                    new = operand_false(bit, anchor)
             for cell, pin in loads:
                 self.move(cell, pin, new)
 
-        # Loss-in-round flag, set by a nonzero figure on a range slot
-        flag_anchor = self.center([cell for cell, _ in change.flag_pins])
-        zero_low = self.gate("figure_low_zero", "NOR2", [low[0], low[1]], flag_anchor)
-        zero_high = self.gate("figure_high_zero", "NOR2", [low[2], low[3]], flag_anchor)
-        nonzero = self.gate("figure_nonzero", "NAND2", [zero_low, zero_high], flag_anchor)
-        flag = self.gate("loss_in_round", "AO22", [slot, nonzero, change.state_flag_net, change.state_flag_net],
-                         flag_anchor)
+        # Loss-in-round flag, set by a range slot with a nonzero figure. The
+        # figure is tested beside its registers, and the flag's loads lie
+        # 35 um apart, so each group takes an OR of its own.
+        low = [operand_true(i, west) for i in range(4)]
+        zero_low = self.gate("figure_low_zero", "NOR2", low[0:2], west)
+        zero_high = self.gate("figure_high_zero", "NOR2", low[2:4], west)
+        nonzero = self.gate("figure_nonzero", "NAND2", [zero_low, zero_high], west)
+        groups = {}
         for cell, pin in change.flag_pins:
-            self.move(cell, pin, flag)
+            x, y = design.place[cell]
+            groups.setdefault(round(y / 30.0), []).append((cell, pin))
+        for key in sorted(groups):
+            anchor = self.center([cell for cell, _ in groups[key]])
+            flag = self.gate(f"loss_in_round{key}", "AO22", [slot, nonzero, change.state_flag_net,
+                                                            change.state_flag_net], anchor)
+            for cell, pin in groups[key]:
+                self.move(cell, pin, flag)
 
-        # Round-lost join at the adder's sum where it has a net of its own.
-        # Bit 0 is formed from its operands, and bits without a sum net from
-        # the sum of their operands and the carry, taken behind an inverter
-        # where one stands so that the carry chain keeps its load.
+        # Round-lost join at the adder's sum where it has a net of its own,
+        # else at the lost select's output, ahead of any buffer to the
+        # register and the macros
+        self.from_select = []
         for i in range(13):
             anchor = self.center([cell for cell, _ in change.round_pins[i]])
-            if change.sum_net[i] is not None:
-                source = change.sum_net[i]
-            elif i == 0:
-                source = self.gate("round_lost0", "XOR2", [change.state_lost_net[0], low[0]], anchor)
-            else:
-                operand = self.operand_net.get(i)
-                if operand is None:
-                    fail(f"lost bit {i} has no operand net of the patch")
+            source = change.sum_net[i]
+            if i in FAST_SUMS:
+                # sum = carry ? !half : half, as one inverting gate on the late carry
+                true_carry = change.carry_nets[i].get("+")
+                false_carry = change.carry_nets[i].get("-")
+                if true_carry is None:
+                    true_carry = self.gate(f"round_lost{i}_carry", "INV", [false_carry], anchor)
+                if false_carry is None:
+                    false_carry = self.gate(f"round_lost{i}_carry_n", "INV", [true_carry], anchor)
+                operand = operand_true(i, anchor)
                 half = self.gate(f"round_lost{i}_half", "XOR2", [change.state_lost_net[i], operand], anchor)
-                carry, polarity = change.carry_net[i]
-                function = "XOR2" if polarity == "+" else "XNOR2"
-                source = self.gate(f"round_lost{i}", function, [half, carry], anchor)
+                half_n = self.gate(f"round_lost{i}_half_n", "XNOR2", [change.state_lost_net[i], operand], anchor)
+                source = self.gate(f"round_lost{i}", "AOI22", [true_carry, half, false_carry, half_n], anchor)
+            elif source is None:
+                source = change.lost_d[i]
+                while base_cell(design.inst[design.driver[source][0]].cell).startswith("BUF"):
+                    source = design.inst[design.driver[source][0]].pins["A"]
+                self.from_select.append(i)
             for cell, pin in change.round_pins[i]:
                 self.move(cell, pin, source)
 
+    # Behind the round-lost select of the latest bits, a buffer feeds both
+    # macro pins or their hold buffers. The select drives those directly, and
+    # the buffer is left dead: that gives back its delay, and the macro pins'
+    # hold keeps the margin at FF.
+    def drop_pin_buffers(self):
+        design = self.design
+        for i in PIN_BUFFERS_DROPPED:
+            net = self.change.round_d[i]
+            buffers = [cell for cell, pin in design.loads.get(net, [])
+                       if base_cell(design.inst[cell].cell).startswith("BUF")]
+            if len(buffers) != 1:
+                fail(f"round-lost bit {i} has {len(buffers)} buffers at its select")
+            output = design.inst[buffers[0]].pins["Y"]
+            loads = design.loads.get(output, [])
+            if not loads or any(not (base_cell(design.inst[cell].cell).startswith("HB")
+                                     or design.inst[cell].cell.startswith("fakeram")) for cell, _ in loads):
+                fail(f"the buffer {buffers[0]} of round-lost bit {i} drives more than the macro pins")
+            for cell, pin in loads:
+                self.move(cell, pin, net)
+
     def priority(self, gate):
-        exact = ["range_slot", "round_lost10", "round_lost6", "round_lost12", "round_lost11", "round_lost7",
-                 "round_lost9", "operand1_n", "operand3_n"]
+        exact = ["round_lost10", "round_lost6", "round_lost6_carry", "loss_in_round2", "round_lost10_carry", "round_lost6", "round_lost6_carry",
+                 "round_lost12", "round_lost12_carry", "range_slot"]
         if gate.label in exact:
             return exact.index(gate.label)
         for rank, prefix in enumerate(["select_", "operand", "figure", "early", "round_lost"]):
@@ -623,37 +748,64 @@ class Patch:
 
     def assign(self):
         design = self.design
-        free = {}
+        self.free = {}
         for name, row in design.spares.items():
             master = base_cell(row["master"])
-            free.setdefault(row["cluster"], {}).setdefault(master, []).append(name)
-        for cluster in free.values():
+            self.free.setdefault(row["cluster"], {}).setdefault(master, []).append(name)
+        for cluster in self.free.values():
             for names in cluster.values():
                 names.sort()
         for gate in sorted(self.gates, key=self.priority):
-            best = None
-            for cluster, (x, y) in design.cluster_place.items():
-                distance = abs(x - gate.anchor[0]) + abs(y - gate.anchor[1])
-                for rank, option in enumerate(IMPLEMENTATIONS[gate.function]):
-                    if free[cluster].get(option[0]):
-                        key = (distance + 6.0 * rank, cluster, rank)
-                        if best is None or key < best[0]:
-                            best = (key, cluster, option)
-                        break
-            if best is None:
-                fail(f"no kit cell left for {gate.label}")
-            _, cluster, option = best
-            master = option[0]
-            gate.spare = free[cluster][master].pop(0)
-            gate.master = design.spares[gate.spare]["master"]
-            gate.cluster = cluster
-            pins = {}
-            for pin, net in zip(option[1], gate.inputs):
-                pins[pin] = net
-            for pin, same in (option[2] if len(option) > 2 else {}).items():
-                pins[pin] = pins[same]
-            pins["Y"] = gate.output
-            gate.pins = pins
+            self.assign_gate(gate)
+
+    def assign_gate(self, gate):
+        design = self.design
+        best = None
+        for cluster, (x, y) in sorted(design.cluster_place.items()):
+            distance = abs(x - gate.anchor[0]) + abs(y - gate.anchor[1])
+            for rank, option in enumerate(IMPLEMENTATIONS[gate.function]):
+                if self.free[cluster].get(option[0]):
+                    key = (distance + 6.0 * rank, cluster, rank)
+                    if best is None or key < best[0]:
+                        best = (key, cluster, option)
+                    break
+        if best is None:
+            fail(f"no kit cell left for {gate.label}")
+        _, cluster, option = best
+        master = option[0]
+        gate.spare = self.free[cluster][master].pop(0)
+        gate.master = design.spares[gate.spare]["master"]
+        gate.cluster = cluster
+        pins = {}
+        for pin, net in zip(option[1], gate.inputs):
+            pins[pin] = net
+        for pin, same in (option[2] if len(option) > 2 else {}).items():
+            pins[pin] = pins[same]
+        pins["Y"] = gate.output
+        gate.pins = pins
+
+    # The S5 range flags reach the data gates of every operand register, which
+    # lie in a dozen clusters, so each cluster takes them through a buffer of
+    # its own.
+    def localize(self, net):
+        design = self.design
+        groups = {}
+        for gate in self.gates + self.fixed:
+            if gate.output == net:
+                home = gate.cluster
+        for gate in self.gates + self.fixed:
+            for pin, value in gate.pins.items():
+                if value == net and pin not in ("Y", "QN"):
+                    groups.setdefault(gate.cluster, []).append((gate, pin))
+        for cluster in sorted(groups):
+            if cluster == home:
+                continue
+            buffer = Gate(f"{net[len('eco2_'):]}_{cluster}", "BUF", [net], f"{net}_{cluster}",
+                          design.cluster_place[cluster])
+            self.assign_gate(buffer)
+            self.gates.append(buffer)
+            for gate, pin in groups[cluster]:
+                gate.pins[pin] = buffer.output
 
     # ==========================================================================
     # Check against the rule
@@ -676,8 +828,8 @@ class Patch:
         mask = change.mask
         failures = []
 
-        # Release 1.5 terms with the low operand bits taken from the registers
-        forced = {change.qn(change.flops["info"][i]): ~change.low[i] & mask for i in range(4)}
+        # Release 1.5 terms with the operand taken from the registers
+        forced = {change.qn(change.flops["info"][i]): ~change.operand[i] & mask for i in range(13)}
         low_base = Evaluator(design, change.leaves, forced=forced)
         for i in range(13):
             got = patched.net(change.lost_d[i])
@@ -686,8 +838,11 @@ class Patch:
                 failures.append(f"lost bit {i}")
         for i in range(13):
             got = patched.net(change.round_d[i])
-            want = Evaluator(design, change.leaves, forced={change.state_lost_net[i]: change.round_source[i]}).net(
-                change.round_d[i])
+            if i in self.from_select:
+                source = (change.range_slot & change.lost_sum[i]) | (~change.range_slot & mask & low_base.net(change.lost_d[i]))
+            else:
+                source = change.lost_sum[i]
+            want = Evaluator(design, change.leaves, forced={change.state_lost_net[i]: source}).net(change.round_d[i])
             if got != want:
                 failures.append(f"round-lost bit {i}")
         for flop, net, label in ((change.flag_flop, change.flag_d, "loss-in-round flag"),
@@ -703,9 +858,10 @@ class Patch:
             if gate.label == "range_slot_register":
                 want = change.early_slot
             else:
-                i = int(gate.label[len("operand")])
-                value = (change.early_slot & change.figure_value[i]) | (~change.early_slot & mask & change.early_info[i])
-                want = ~value & mask
+                i = int(gate.label[len("operand"):-len("_register")])
+                figure = change.figure_value[i] if i < 4 else 0
+                value = (change.early_slot & figure) | (~change.early_slot & mask & change.early_info[i])
+                want = ~value & mask if change.polarity[i] == "+" else value
             if got != want:
                 failures.append(gate.label)
         return failures
@@ -724,6 +880,23 @@ class Patch:
                 dead.append(net)
         return dead
 
+    # A base gate left without loads keeps its place: its output is opened
+    # and its inputs go to the tie net of the nearest kit cluster.
+    def dead_gates(self, nets):
+        design = self.design
+        gates = []
+        for net in nets:
+            name, pin = design.driver[net]
+            x, y = design.place[name]
+            cluster = min(design.cluster_place, key=lambda key: (abs(design.cluster_place[key][0] - x)
+                                                                 + abs(design.cluster_place[key][1] - y), key))
+            tie = [cell for cell in design.cluster_cells[cluster] if base_cell(design.spares[cell]["master"]) == "TIELOx1"]
+            if len(tie) != 1:
+                fail(f"cluster {cluster} has {len(tie)} tie cells")
+            inputs = {key: value for key, value in design.inst[name].pins.items() if key != pin}
+            gates.append((name, pin, net, inputs, design.inst[tie[0]].pins["L"]))
+        return gates
+
     def write(self, path, sources):
         with open(path, "w") as out:
             out.write("# ==============================================================================\n")
@@ -732,13 +905,37 @@ class Patch:
             out.write("# ==============================================================================\n")
             out.write(f"# Generated by flow/eco2_patch.py from {', '.join(sources)}.\n")
             out.write("# gate: kit cell, master, label, pins (new nets start with eco2_)\n")
-            out.write("# move: base pin, the net it leaves, the net it joins\n\n")
+            out.write("# move: base pin, the net it leaves, the net it joins\n")
+            out.write("# dead: base gate left without loads, its output net, and the tie net for its inputs\n\n")
             for gate in self.fixed + self.gates:
                 pins = " ".join(f"{pin}={net}" for pin, net in sorted(gate.pins.items()))
                 out.write(f"gate {gate.spare} {gate.master} {gate.label} {pins}\n")
             out.write("\n")
             for cell, pin, old, new in self.moves:
                 out.write(f"move {cell}/{pin} {old} {new}\n")
+            if self.dead:
+                out.write("\n")
+            for name, pin, net, inputs, tie in self.dead:
+                out.write(f"dead {name} {pin}={net} {tie}\n")
+
+
+# The rule check must fail on a patch that leaves one operand entry on the
+# info field, and on one that leaves the loss flag's pins where they were.
+def self_test(patch):
+    moves = list(patch.moves)
+    cases = [
+        ("an operand entry left on the info field",
+         next(move for move in moves if move[3].startswith("eco2_operand") or move[3] in patch.outputs.values())),
+        ("the loss flag left without the range's figure",
+         next(move for move in moves if move[3].startswith("eco2_loss_in_round"))),
+    ]
+    for label, undone in cases:
+        patch.moves = [move for move in moves if move is not undone]
+        failures = patch.check()
+        patch.moves = moves
+        if not failures:
+            fail(f"self-test: the check passes with {label}")
+        print(f"eco2 patch self-test: {label} fails the check at {', '.join(failures[:3])}")
 
 
 def main():
@@ -749,17 +946,28 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--self-test", action="store_true",
+                        help="also check that the rule check fails on two broken copies of the patch")
     args = parser.parse_args()
 
     design = Design(args.netlist, args.def_path, args.spares, args.liberty)
     change = Change(design)
     patch = Patch(design, change)
-    change.take_registers(patch.reserve_registers())
+    change.leaf_values()
+    change.analyse()
+    registers = patch.reserve_registers()
+    change.take_registers(registers, patch.choose_polarity(change.entries))
     change.analyse()
     patch.build()
+    patch.drop_pin_buffers()
     patch.assign()
+    patch.localize("eco2_early_range_slot")
+    patch.localize("eco2_early_range_slot_n")
     failures = patch.check()
+    if args.self_test:
+        self_test(patch)
     dead = patch.dead_drivers()
+    patch.dead = patch.dead_gates(dead)
 
     with open(args.report, "w") as report:
         report.write(f"entries of the adder and select: {len(change.entries)}\n")
@@ -779,8 +987,7 @@ def main():
                      f"{'pass' if not failures else 'FAIL ' + ', '.join(failures)}\n")
     if failures:
         fail(f"the patch differs from the rule at {', '.join(failures)}")
-    if dead:
-        fail(f"the patch leaves base drivers dead on {', '.join(dead)}")
+
     patch.write(args.output, [os.path.basename(args.netlist), os.path.basename(args.def_path),
                               os.path.basename(args.spares)])
     print(f"eco2 patch: {len(patch.gates) + len(patch.fixed)} kit cells, {len(patch.moves)} moved pins, "

@@ -17,6 +17,7 @@ file mkdir $eco_dir
 
 set gates {}
 set moves {}
+set dead {}
 set source [open $::env(ECO_PATCH)]
 set line_number 0
 while {[gets $source line] >= 0} {
@@ -41,10 +42,16 @@ while {[gets $source line] >= 0} {
             lappend gates [list [lindex $fields 1] [lindex $fields 2] [lindex $fields 3] $pins]
         }
         move {
-            if {[llength $fields] != 4 || ![regexp {^(.+)/(\w+)$} [lindex $fields 1] -> inst pin]} {
+            if {[llength $fields] != 4 || ![regexp {^(.+)/([^/]+)$} [lindex $fields 1] -> inst pin]} {
                 error "eco patch line $line_number: a move needs a pin, its net and the new net"
             }
             lappend moves [list $inst $pin [lindex $fields 2] [lindex $fields 3]]
+        }
+        dead {
+            if {[llength $fields] != 4 || ![regexp {^(\w+)=(\S+)$} [lindex $fields 2] -> pin net]} {
+                error "eco patch line $line_number: a dead gate needs a cell, its output and a tie net"
+            }
+            lappend dead [list [lindex $fields 1] $pin $net [lindex $fields 3]]
         }
         default {
             error "eco patch line $line_number: cannot read '$line'"
@@ -52,7 +59,7 @@ while {[gets $source line] >= 0} {
     }
 }
 close $source
-puts "eco: [llength $gates] kit cells and [llength $moves] moved pins in $::env(ECO_PATCH)"
+puts "eco: [llength $gates] kit cells, [llength $moves] moved pins and [llength $dead] dead gates in $::env(ECO_PATCH)"
 
 # ------------------------------------------------------------------------------
 # Match against the database
@@ -126,6 +133,17 @@ foreach move $moves {
     }
     net_of $new
 }
+foreach gate $dead {
+    lassign $gate inst_name pin net_name tie_name
+    set net [[find_iterm $inst_name $pin] getNet]
+    if {$net eq "NULL" || [$net getName] ne $net_name} {
+        error "eco: $inst_name/$pin is not on $net_name"
+    }
+    set tie [net_of $tie_name]
+    if {![tie_driven $tie]} {
+        error "eco: $tie_name is not a tie net"
+    }
+}
 puts "eco: the patch matches the database"
 if {[info exists ::env(ECO_CHECK_ONLY)]} {
     exit 0
@@ -140,6 +158,12 @@ foreach net [$block getNets] {
     dict set start_nets [$net getName] 1
 }
 
+# The router keeps to M2 to M7, as the base did. M2 and M3 hold back more
+# than in the base, so that the new wires rise above the adder's own.
+set_routing_layers -signal M2-M7 -clock M5-M7
+foreach {layer share} {M2 0.60 M3 0.50 M4 0.10 M5 0.10 M6 0.00 M7 0.10} {
+    set_global_routing_layer_adjustment $layer $share
+}
 global_route -start_incremental
 
 set new_nets {}
@@ -192,6 +216,28 @@ foreach move $moves {
     dict set touched $old lost
     $iterm connect [patch_net $new]
 }
+# A gate that the change leaves without loads keeps its place: its output is
+# opened and its inputs are tied low, as the kit's are.
+foreach gate $dead {
+    lassign $gate inst_name pin net_name tie_name
+    set output [find_iterm $inst_name $pin]
+    set net [$output getNet]
+    if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] != 0} {
+        error "eco: $net_name still has loads, so $inst_name is not dead"
+    }
+    $output disconnect
+    odb::dbNet_destroy $net
+    dict unset touched $net_name
+    foreach iterm [[$block findInst $inst_name] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            dict set touched [[$iterm getNet] getName] lost
+            $iterm disconnect
+            $iterm connect [$block findNet $tie_name]
+            dict set touched $tie_name gained
+        }
+    }
+    puts "eco: $inst_name left without loads, output opened and inputs tied to $tie_name"
+}
 foreach gate $gates {
     [$block findInst [lindex $gate 0]] setDoNotTouch 1
 }
@@ -216,6 +262,23 @@ foreach name [lsort [dict keys $touched]] {
 }
 close $out
 puts "eco: [dict size $new_nets] new nets and [dict size $touched] touched nets to route"
+
+set out [open $eco_dir/cells.tsv w]
+puts $out "cell\trole"
+foreach gate $gates {
+    puts $out "[lindex $gate 0]\tspare"
+}
+set rewired {}
+foreach move $moves {
+    dict set rewired [lindex $move 0] 1
+}
+foreach name [lsort [dict keys $rewired]] {
+    puts $out "$name\trewired"
+}
+foreach gate $dead {
+    puts $out "[lindex $gate 0]\tdead"
+}
+close $out
 
 global_route -end_incremental
 detailed_route -output_drc $eco_dir/drc_route.rpt -bottom_routing_layer M2 \

@@ -63,7 +63,7 @@
    input  logic              range_any,
    input  logic [113:0]      range_newest,
  
-@@ -207,8 +208,35 @@
+@@ -207,8 +208,55 @@
  
    assign loss_count = s6_info[INFO_LOST +: 13];
  
@@ -73,11 +73,11 @@
 +  // loss adder serves both. On a range's last walk cycle its operand is the
 +  // figure, in place of the info field, which holds the dropped-item count
 +  // there. The figure comes from the reduction 150 um west of the adder, so
-+  // the operand's low bits and the range flag are registered one stage ahead,
-+  // from the count that the reduction's output register takes at the same
-+  // edge. The terms follow the gates of the metal-only change.
++  // the operand and the range flag are registered one stage ahead, from the
++  // count that the reduction's output register takes at the same edge. The
++  // terms follow the gates of the metal-only change.
 +  logic        s6_range_slot;
-+  logic [3:0]  s6_range_operand;
++  logic [12:0] s6_range_operand;
 +  logic        range_loss;
 +  logic        loss_in_round;
 +  logic [12:0] loss_operand;
@@ -85,13 +85,33 @@
 +
 +  always_ff @(posedge clk) begin
 +    s6_range_slot    <= s5_sample && s5_segment_valid;
-+    s6_range_operand <= (s5_sample && s5_segment_valid) ? range_uncorrectable_next : s5_info[INFO_LOST +: 4];
++    s6_range_operand <= (s5_sample && s5_segment_valid) ? {9'd0, range_uncorrectable_next} : s5_info[INFO_LOST +: 13];
 +  end
 +
-+  assign range_loss    = s6_range_slot && (s6_range_operand != 4'd0);
++  assign range_loss    = s6_range_slot && (s6_range_operand[3:0] != 4'd0);
 +  assign loss_in_round = state_loss_in_round || range_loss;
-+  assign loss_operand  = {s6_range_slot ? 9'd0 : loss_count[12:4], s6_range_operand};
++  assign loss_operand  = s6_range_operand;
 +  assign lost_sum      = state_lost + loss_operand;
++
++  // A round that starts with the range takes the new lost as round_lost.
++  // There lost_sum and the new lost word agree, and the gates take each bit
++  // from the adder's sums, or for bits 0, 10 and 12, which have no sum net
++  // of their own, from the lost select.
++  localparam logic [12:0] ROUND_FROM_SELECT = 13'b1010000000001;
++
++  logic [12:0] lost_next;
++  logic [12:0] round_lost_next;
++
++  always_comb begin
++    if (s6_range_slot || (s6_kind == KIND_LOSS))
++      lost_next = lost_sum;
++    else if (s6_kind == KIND_OPEN)
++      lost_next = 13'd0;
++    else
++      lost_next = state_lost;
++  end
++
++  assign round_lost_next = (lost_sum & ~ROUND_FROM_SELECT) | (lost_next & ROUND_FROM_SELECT);
 +
    always_comb begin
      state_next = state;
@@ -99,16 +119,16 @@
      case (s6_kind)
        KIND_RANGE: begin
          if (range_update) begin
-@@ -219,7 +247,7 @@
+@@ -219,7 +267,7 @@
          if (round_start) begin
            state_next[CS_NEXT_ROUND +: 26]     = delivered_sum;
            state_next[CS_ROUND_COUNT +: 8]     = state_round_count + 8'd1;
 -          state_next[CS_ROUND_LOST +: 13]     = state_lost;
-+          state_next[CS_ROUND_LOST +: 13]     = lost_sum;
++          state_next[CS_ROUND_LOST +: 13]     = round_lost_next;
            state_next[CS_LOSS_IN_ROUND]        = 1'b0;
          end
        end
-@@ -230,8 +258,8 @@
+@@ -230,8 +278,8 @@
          end
        end
        KIND_LOSS: begin
@@ -119,7 +139,7 @@
        end
        KIND_OPEN: begin
          state_next                            = '0;
-@@ -243,9 +271,10 @@
+@@ -243,9 +291,10 @@
          state_next[CS_OPEN]                   = 1'b0;
        end
        default: begin
@@ -131,7 +151,7 @@
    end
  
    assign state_write = s6_valid && s6_write;
-@@ -299,7 +328,7 @@
+@@ -299,7 +348,7 @@
      s7_segment_valid  <= s6_segment_valid;
      s7_retire         <= range_update;
      s7_round_start    <= round_start;
