@@ -466,34 +466,43 @@ or write enable changes.
 
 The loss-report adder serves both kinds of slot. On a range slot its operand
 carries the info field's dropped-item count, which must not reach ``lost``,
-so the operand is replaced there rather than widened. The range slot is
-decoded from the S6 sample flag and segment valid flag alone. The changed
-terms are listed below.
+so the operand is replaced there rather than widened. ``U`` leaves the
+reduction about 150 um west of the adder, later than the bypassed word's
+first bits, so the operand and the range flag are registered one stage
+ahead, at the S5/S6 edge, from the count that the reduction's output
+register takes at that edge (its input ``next_uncorrectable``). The range
+flag there is the S5 sample flag and segment valid flag. The changed terms
+are listed below.
 
 =======================  ==============================  ==============================
 Term                     Release 1.5                     Release 1.6
 =======================  ==============================  ==============================
-Adder operand            info field, every slot          ``U`` in bits 3:0 and zeros
-                                                         above on a range slot, else
-                                                         the info field
+Adder operand            info field of S6, every slot    register loaded at S5: ``U``
+                                                         in bits 3:0 and zeros above on
+                                                         a range slot, else the info
+                                                         field
+Range flag               none                            register loaded at S5 from the
+                                                         sample and segment valid flags
 ``lost`` of the word     adder output on a loss report   adder output on a loss report
                                                          or a range slot
 ``loss_in_round``        loss report with a count        also a range slot with ``U``
                          other than 0                    other than 0
 S7 loss-round flag       ``loss_in_round`` of the state  also set by a range slot with
                                                          ``U`` other than 0
-``round_lost`` at a      ``lost`` of the state           adder output
+``round_lost`` at a      ``lost`` of the state           new ``lost`` (adder output)
 round start
 =======================  ==============================  ==============================
 
-The changed bits end at the S7 registers (``s7_word`` bits 66 to 78 and
-105 to 118, and ``s7_loss_round``) and, with no register between, at
-``wd_in`` of both connection-state macros. Both bypass levels carry the
-whole word, so a slot one or two behind the range sees the new ``lost``. No
-register, stage or slot is added, so the latency of section 5 and the retire
-rate of section 6 are those of release 1.5. The change is made as ECO 2 in
-the metal layers of the routed release 1.5 layout, and its RTL stands in
-``eco/eco2/rtl.patch``. The sources of release 1.5 are kept as they were.
+The new registers are flops of the spare-cell kit (section 18) on the
+ungated clock, as the S5 and S6 registers are, and add no stage or slot:
+the latency of section 5 and the retire rate of section 6 are those of
+release 1.5. The changed bits end at the S7 registers (``s7_word`` bits 66
+to 78 and 105 to 118, and ``s7_loss_round``) and, with no register between,
+at ``wd_in`` of both connection-state macros. Both bypass levels carry the
+whole word, so a slot one or two behind the range sees the new ``lost``.
+The change is made as ECO 2 in the metal layers of the routed release 1.5
+layout, and its RTL stands in ``eco/eco2/rtl.patch``. The sources of release
+1.5 are kept as they were.
 
 
 5. Latency

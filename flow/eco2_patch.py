@@ -20,14 +20,16 @@ import netlist  # noqa: E402
 # Round-lost bits whose join takes a sum formed at the carry, for speed
 FAST_SUMS = ()
 
-# Bypassed lost bits whose select is copied for the carry chain
-BYPASS_COPIES = ()
+# Bypassed lost bits whose select pins take the bypass register's own nets
+BYPASS_SELECTS = (0, 1)
 
 # Round-lost bits whose select drives the macro pins' hold buffers itself
 PIN_BUFFERS_DROPPED = ()
 
-# How far west of the adder the registers of the operand's low bits stand, um
-LOW_OPERAND_WEST = 25.0
+# How far west of the adder the registers of the operand's low bits stand,
+# bits 0 to 3, um: the later a bit enters the carry chain, the nearer to the
+# reduction its register can be.
+LOW_OPERAND_WEST = (20.0, 25.0, 55.0, 55.0)
 
 SEQUENTIAL = ("SDF", "DFF", "fakeram", "ICG", "TIE", "DLL", "DHL")
 OUTPUTS = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
@@ -537,10 +539,11 @@ class Patch:
         # The low bits' registers split the figure's path from the reduction:
         # their data must arrive within the S5 cycle, their outputs ahead of
         # the adder's carry chain.
-        west = (self.adder[0] - LOW_OPERAND_WEST, self.adder[1])
         taken = {}
         for label in [f"operand{i}" for i in order] + ["range_slot"]:
-            anchor = west if label in ("operand0", "operand1", "operand2", "operand3") else self.adder
+            anchor = self.adder
+            if label in ("operand0", "operand1", "operand2", "operand3"):
+                anchor = (self.adder[0] - LOW_OPERAND_WEST[int(label[-1])], self.adder[1])
             best = min(free, key=lambda name: (abs(float(design.spares[name]["x_um"]) - anchor[0])
                                                + abs(float(design.spares[name]["y_um"]) - anchor[1]), name))
             free.remove(best)
@@ -574,7 +577,7 @@ class Patch:
         change = self.change
         self.fixed = []
         adder = self.adder
-        west = (adder[0] - LOW_OPERAND_WEST, adder[1])
+        west = (adder[0] - LOW_OPERAND_WEST[0], adder[1])
         early = self.center([change.flops["early_sample"], change.flops["early_segment"]] + change.flops["early_info"])
         joins = self.center([cell for pins in change.round_pins for cell, _ in pins])
 
@@ -632,21 +635,23 @@ class Patch:
 
 
         # The carry chain starts at the bypassed lost bits 0 and 1, whose
-        # select comes through a buffer tree of 46 loads. Each takes a copy
-        # of its bypass select fed from the bypass register directly.
+        # select comes through a buffer tree of 46 loads. Their select pins
+        # move to the bypass register's own output and its first inverter,
+        # which carry the same values.
         fast_false = change.qn(change.flops["bypass"])
         fast_true = self.complement(fast_false)
-        for i in BYPASS_COPIES:
-            net = change.state_lost_net[i]
-            held = self.complement(change.qn(f"{ARITH}.s7_word[{66 + i}]$_DFF_P_"))
-            read = self.complement(change.qn(f"{ARITH}.s6_read_word[{66 + i}]$_DFF_P_"))
-            if None in (fast_true, held, read):
-                fail(f"the bypass select of lost bit {i} has no true input nets")
-            inputs = [fast_true, held, fast_false, read]
-            loads = [(cell, key) for cell, key in design.loads.get(net, []) if cell in change.lost_cone]
-            copy = self.gate(f"bypass{i}", "AO22", inputs, self.center([cell for cell, _ in loads]))
-            for cell, key in loads:
-                self.move(cell, key, copy)
+        if fast_true is None:
+            fail("the bypass register has no inverter at its output")
+        for i in BYPASS_SELECTS:
+            name, _ = design.driver[change.state_lost_net[i]]
+            for key, source in sorted(design.inst[name].pins.items()):
+                if key in OUTPUTS or source in (fast_true, fast_false):
+                    continue
+                value = change.base.net(source)
+                if value == change.bypass:
+                    self.move(name, key, fast_true)
+                elif value == ~change.bypass & change.mask:
+                    self.move(name, key, fast_false)
 
         # Adder entries
         self.operand_net = {}
@@ -946,6 +951,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--rtl-patch", required=True,
+                        help="the RTL patch, whose operand register polarity must be the patch's")
     parser.add_argument("--self-test", action="store_true",
                         help="also check that the rule check fails on two broken copies of the patch")
     args = parser.parse_args()
@@ -956,7 +963,14 @@ def main():
     change.leaf_values()
     change.analyse()
     registers = patch.reserve_registers()
-    change.take_registers(registers, patch.choose_polarity(change.entries))
+    polarity = patch.choose_polarity(change.entries)
+    change.take_registers(registers, polarity)
+    inverted = "".join("1" if polarity[i] == "+" else "0" for i in reversed(range(13)))
+    with open(args.rtl_patch) as source:
+        found = re.search(r"OPERAND_HELD_INVERTED = 13'b([01]{13})", source.read())
+    if not found or found.group(1) != inverted:
+        fail(f"the RTL patch must hold the operand inverted at 13'b{inverted}, "
+             f"not {found.group(1) if found else 'nowhere'}")
     change.analyse()
     patch.build()
     patch.drop_pin_buffers()

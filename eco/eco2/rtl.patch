@@ -34,13 +34,14 @@
    output logic                 out_any,
    output logic [113:0]         out_newest,
    output logic [SIDEBAND-1:0]  out_sideband
-@@ -240,13 +241,17 @@
+@@ -240,13 +241,18 @@
      .gated_clk   (newest_clk)
    );
  
-+  // The count that the output register takes at the next edge of a valid
-+  // pair, for a register ahead of the sample arithmetic
-+  assign next_uncorrectable = uncorrectable_sum[4] ? 4'd15 : uncorrectable_sum[3:0];
++  // The count that the output register holds after the next edge, for a
++  // register ahead of the sample arithmetic
++  assign next_uncorrectable = !pair_valid         ? out_uncorrectable
++                            : uncorrectable_sum[4] ? 4'd15 : uncorrectable_sum[3:0];
 +
    always_ff @(posedge total_clk) begin
      if (pair_valid) begin
@@ -63,7 +64,7 @@
    input  logic              range_any,
    input  logic [113:0]      range_newest,
  
-@@ -207,8 +208,55 @@
+@@ -207,8 +208,62 @@
  
    assign loss_count = s6_info[INFO_LOST +: 13];
  
@@ -78,15 +79,22 @@
 +  // terms follow the gates of the metal-only change.
 +  logic        s6_range_slot;
 +  logic [12:0] s6_range_operand;
++  logic [12:0] s6_range_operand_held;
 +  logic        range_loss;
 +  logic        loss_in_round;
 +  logic [12:0] loss_operand;
 +  logic [12:0] lost_sum;
 +
++  // The kit flops that hold the operand take some bits inverted, as marked.
++  localparam logic [12:0] OPERAND_HELD_INVERTED = 13'b1000011110101;
++
 +  always_ff @(posedge clk) begin
-+    s6_range_slot    <= s5_sample && s5_segment_valid;
-+    s6_range_operand <= (s5_sample && s5_segment_valid) ? {9'd0, range_uncorrectable_next} : s5_info[INFO_LOST +: 13];
++    s6_range_slot         <= s5_sample && s5_segment_valid;
++    s6_range_operand_held <= OPERAND_HELD_INVERTED
++                          ^ ((s5_sample && s5_segment_valid) ? {9'd0, range_uncorrectable_next} : s5_info[INFO_LOST +: 13]);
 +  end
++
++  assign s6_range_operand = s6_range_operand_held ^ OPERAND_HELD_INVERTED;
 +
 +  assign range_loss    = s6_range_slot && (s6_range_operand[3:0] != 4'd0);
 +  assign loss_in_round = state_loss_in_round || range_loss;
@@ -119,7 +127,7 @@
      case (s6_kind)
        KIND_RANGE: begin
          if (range_update) begin
-@@ -219,7 +267,7 @@
+@@ -219,7 +274,7 @@
          if (round_start) begin
            state_next[CS_NEXT_ROUND +: 26]     = delivered_sum;
            state_next[CS_ROUND_COUNT +: 8]     = state_round_count + 8'd1;
@@ -128,7 +136,7 @@
            state_next[CS_LOSS_IN_ROUND]        = 1'b0;
          end
        end
-@@ -230,8 +278,8 @@
+@@ -230,8 +285,8 @@
          end
        end
        KIND_LOSS: begin
@@ -139,7 +147,7 @@
        end
        KIND_OPEN: begin
          state_next                            = '0;
-@@ -243,9 +291,10 @@
+@@ -243,9 +298,10 @@
          state_next[CS_OPEN]                   = 1'b0;
        end
        default: begin
@@ -151,7 +159,7 @@
    end
  
    assign state_write = s6_valid && s6_write;
-@@ -299,7 +348,7 @@
+@@ -299,7 +355,7 @@
      s7_segment_valid  <= s6_segment_valid;
      s7_retire         <= range_update;
      s7_round_start    <= round_start;
