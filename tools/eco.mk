@@ -60,3 +60,8 @@ run_eco2_match = $(PNR_ENV) $(BACKEND_ENV) ECO_START="$(FINAL_DB)" ECO_PATCH="$(
 run_eco2_endpoints = $(PNR_ENV) $(BACKEND_ENV) ENDPOINT_DB="$(1)" ENDPOINT_SPEF="$(2)" ENDPOINT_LIST="$(3)" \
   ENDPOINT_TSV="$(4)" $(PINNED) $(PNR_TOOL) -no_init -no_splash -exit flow/report_eco_endpoints.tcl \
   > $(4:.tsv=.log) 2>&1
+
+# Latest arrivals at the pins listed in $(3), on a layout $(1) with parasitics $(2), table $(4)
+run_eco2_arrivals = $(PNR_ENV) $(BACKEND_ENV) ARRIVAL_DB="$(1)" ARRIVAL_SPEF="$(2)" ARRIVAL_LIST="$(3)" \
+  ARRIVAL_TSV="$(4)" $(PINNED) $(PNR_TOOL) -no_init -no_splash -exit flow/report_pin_arrivals.tcl \
+  > $(4:.tsv=.log) 2>&1
