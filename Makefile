@@ -343,6 +343,7 @@ eco2-design:
 
 # Cell functions come from the RVT Liberty at SS.
 run_eco2_patch = python3 flow/eco2_patch.py --netlist $(FINAL_V) --def $(FINAL_DEF) --spares $(FLOW)/spare_cells.tsv \
+  --rtl-patch eco/eco2/rtl.patch --self-test \
   $(foreach lib,$(call liberty_ss,R),--liberty $(lib)) --output $(ECO2)/patch/patch.txt --report $(ECO2)/patch/report.txt
 
 .PHONY: eco2-patch eco2-patch-commit
@@ -417,7 +418,7 @@ eco2-handoff-commit: eco2-handoff
 eco2-signoff: eco2-design $(ECO_NETLIST) $(ECO2_GDS) eco2-handoff
 	status=0; \
 	$(PINNED) signoff run signoff/drs_eco2.toml $(SIGNOFF_ARGS) --out build/signoff/drs_eco2 || status=1; \
-	$(MAKE) --no-print-directory eco2-own-checks eco2-endpoints eco2-match-self-test eco2-masks eco2-picture || status=1; \
+	$(MAKE) --no-print-directory eco2-own-checks eco2-endpoints eco2-costs eco2-match-self-test eco2-masks eco2-picture || status=1; \
 	$(MAKE) --no-print-directory lef-compare pin-check $(ECO2_HANDOFF_VARS) BASE_RELEASE=780a64b || status=1; \
 	exit $$status
 
@@ -454,6 +455,24 @@ eco2-picture: $(ECO2_DEF)
 	$(PYTHON_EXE) flow/picture_metal_eco.py --def $(ECO2_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --used $(ECO2)/reports/used.txt --rewired $(ECO2)/reports/rewired.txt --nets $(ECO2)/reports/nets.txt \
 	  --window 180,15,270,115 --output $(ECO2)/reports/eco2_cells_window.png
+
+# Each tap and join on a base net, its distance, the cost that
+# scripts/metal_change_cost.py predicts for it and the delay that the flow's
+# extraction gives on both layouts
+ECO2_COSTS = python3 scripts/eco2_costs.py --patch $(ECO2_PATCH) --netlist $(FINAL_V) --eco-netlist $(ECO2_V) \
+  --def $(FINAL_DEF)
+
+.PHONY: eco2-costs
+eco2-costs: $(ECO2_DEF)
+	@mkdir -p $(ECO2)/reports
+	@$(ECO2_COSTS) --pins $(ECO2)/reports/cost_pins.txt
+	@$(call run_eco2_arrivals,$(FINAL_DB),$(BACKEND)/final/drs.spef,$(ECO2)/reports/cost_pins.txt,$(ECO2)/reports/arrivals_base.tsv)
+	@$(call run_eco2_arrivals,$(ECO2_DB),$(ECO2_OUT)/drs.spef,$(ECO2)/reports/cost_pins.txt,$(ECO2)/reports/arrivals_eco2.tsv)
+	$(ECO2_COSTS) --base $(ECO2)/reports/arrivals_base.tsv --eco $(ECO2)/reports/arrivals_eco2.tsv \
+	  --seq $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	  --simple $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+	  --invbuf $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz > $(ECO2)/reports/costs.txt
+	@tail -n 2 $(ECO2)/reports/costs.txt
 
 # Endpoints of the change on the release 1.5 and 1.6 layouts, from the flow's
 # extraction, beside each other

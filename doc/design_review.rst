@@ -17,7 +17,8 @@ gave R13 to R16, the plan of release 1.3 (the 1.25 GHz grade,
 specification section 9.1) gave R17 to R21, the plan of release 1.4
 (area recovery, specification section 11) gave R22 to R25, and the plan
 of release 1.5 (the base layout for metal-only changes, specification
-section 18) gave R26 to R30. Every fix is in the specification
+section 18) gave R26 to R30, and the plan of release 1.6 (ECO 2 in the
+metal layers, specification section 4.5) gave R31 to R34. Every fix is in the specification
 and the interface document. Each case is covered by a testbench run
 (``+test=NAME``), a flow run or a sign-off check. The status column gives
 the result and the run record (``runs/``) where it came from.
@@ -444,3 +445,44 @@ the result and the run record (``runs/``) where it came from.
        base masks, which is a new base release.
      - metal-change policy in the integration notes, section 13
      - done, integration notes section 13.5
+   * - R31
+     - The change's endpoints were judged from the reach table, which lists
+       registers only. The new state word also goes, unregistered, to
+       ``wd_in`` of both connection-state macros, and the ``round_lost``
+       join puts the loss adder's carry chain ahead of the 80 to 90 ps hold
+       buffers of those pins, which had 33 to 63 ps of setup slack.
+     - medium
+     - The endpoints are the S7 registers and the ``wd_in`` pins of both
+       copies, judged by setup at SS and hold at FF. A routed trial of the
+       join came first, and each join stands above the hold buffers.
+     - ``make eco2-endpoints``, ``drs_eco2`` slack and goals, run r21
+     - open: the join alone left 1.5 ps on ``wd_in[115]`` in the trial,
+       and the best whole change misses by 147 ps (r21, README)
+   * - R32
+     - The bench holds twelve runs, so a separate directed case of ECO 2
+       would never run on the netlists or at a release.
+     - medium
+     - The directed sequences are in ``ecc_eco2``, the release 1.6 ``ecc``
+       case, named by ``+case=`` with the locked testbench unchanged.
+     - ``make eco2-bench``, ``make eco2-copy-check`` (release 1.5 RTL and
+       five copies fail it), ``drs_eco2`` bench and gatesim
+     - passed on the RTL; netlist runs in r21
+   * - R33
+     - ``U`` counts slot reads and saturates at 15, not packets.
+     - low
+     - The rule is written as slot reads, at most 15 a range, in the
+       interface, the model and the integration notes.
+     - ``ecc_eco2`` (a bad row read twice, a late range on a reused slot,
+       20 bad rows)
+     - passed on the RTL
+   * - R34
+     - Widening the loss adder's operand would add the dropped count to
+       ``lost`` on every range, and a separate 13-bit adder would not fit the
+       nearby clusters.
+     - low
+     - The operand is replaced on a range slot (``U`` in bits 3:0, zeros
+       above). Its low bits and the range flag are registered in kit flops
+       one stage ahead, since ``U`` comes from the reduction 150 um west.
+     - ``dropped_operand`` copy fails ``ecc_eco2``; kit report on the ECO
+       layout
+     - done, 49 kit cells (r21)

@@ -82,12 +82,12 @@ def main():
     parser.add_argument("--netlist", required=True, help="release 1.5 netlist")
     parser.add_argument("--eco-netlist", required=True, help="release 1.6 netlist")
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--base", required=True, help="arrivals on the release 1.5 layout")
-    parser.add_argument("--eco", required=True, help="arrivals on the release 1.6 layout")
+    parser.add_argument("--base", help="arrivals on the release 1.5 layout")
+    parser.add_argument("--eco", help="arrivals on the release 1.6 layout")
     parser.add_argument("--pins", help="write the pins to time to this file and stop")
-    parser.add_argument("--seq", required=True)
-    parser.add_argument("--simple", required=True)
-    parser.add_argument("--invbuf", required=True)
+    parser.add_argument("--seq")
+    parser.add_argument("--simple")
+    parser.add_argument("--invbuf")
     args = parser.parse_args()
 
     gates, moves = read_patch(args.patch)
@@ -125,7 +125,11 @@ def main():
             out.write("\n".join(sorted(pins)) + "\n")
         return 0
 
+    if not args.base or not args.eco:
+        fail("--base and --eco are needed unless --pins is given")
     places = read_places(args.def_path)
+    if not (args.seq and args.simple and args.invbuf):
+        fail("--seq, --simple and --invbuf are needed for the predicted costs")
     base_arrival = read_arrivals(args.base)
     eco_arrival = read_arrivals(args.eco)
     flop = model.read_cell(args.seq, "SDFHx1_ASAP7_75t_R")
