@@ -411,7 +411,7 @@ eco2-handoff: $(ECO2_GDS)
 
 eco2-handoff-commit: eco2-handoff
 	mkdir -p handoff/eco2
-	cp $(addprefix $(ECO2)/handoff/,drs_ss.lib drs_tt.lib drs_ff.lib) handoff/eco2/
+	cp $(addprefix $(ECO2)/handoff/,drs_ss.lib drs_tt.lib drs_ff.lib drs.sdc) handoff/eco2/
 
 # Sign-off of release 1.6 with the project's own checks on the ECO layout
 .PHONY: eco2-signoff

@@ -125,7 +125,7 @@ reason = "release 1.6 changes M1 to M7 and V1 to V6 of the release 1.5 layout al
 # Views of release 1.6
 # ------------------------------------------------------------------------------
 
-# The abstract, the pin order and the constraints stay those of release 1.5.
+# The abstract and the pin order stay those of release 1.5.
 [[rebuilt]]
 committed = "handoff/drs.lef"
 built     = "build/eco2/handoff/drs.lef"
@@ -139,7 +139,7 @@ committed = "handoff/pins_summary.txt"
 built     = "build/eco2/handoff/pins_summary.txt"
 
 [[rebuilt]]
-committed = "handoff/drs.sdc"
+committed = "handoff/eco2/drs.sdc"
 built     = "build/eco2/handoff/drs.sdc"
 
 [[rebuilt]]
