@@ -392,12 +392,12 @@ eco2-match-self-test: $(FINAL_DEF)
 	  || { tail -n 3 $(ECO2)/match/patch.log; echo "eco2-match-self-test: the committed patch does not match"; exit 1; }
 	@grep -m 1 'matches the database' $(ECO2)/match/patch.log
 	@awk '/^move / && !done { $$3 = $$3 "_renamed"; done = 1 } { print }' $(ECO2_PATCH) > $(ECO2)/match/bad_move.txt
-	@awk '/^gate / && !done { sub(/ A=[^ ]+/, " A=_no_such_net_"); done = 1 } { print }' $(ECO2_PATCH) > $(ECO2)/match/bad_gate.txt
+	@awk '/^gate .* A=/ && !done { sub(/ A=[^ ]+/, " A=_no_such_net_"); done = 1 } { print }' $(ECO2_PATCH) > $(ECO2)/match/bad_gate.txt
 	@for bad in bad_move bad_gate; do \
 	  if cmp -s $(ECO2)/match/$$bad.txt $(ECO2_PATCH); then echo "eco2-match-self-test: $$bad is not changed"; exit 1; fi; \
 	  if $(call run_eco2_match,$(ECO2)/match/$$bad.txt,$(ECO2)/match/$$bad.log); then \
 	    echo "eco2-match-self-test: $$bad passes, but must stop the stage"; exit 1; fi; \
-	  echo "eco2-match-self-test: $$bad stops the stage: $$(grep -m 1 -o 'eco: .*' $(ECO2)/match/$$bad.log)"; \
+	  echo "eco2-match-self-test: $$bad stops the stage: $$(grep -o 'eco: .*' $(ECO2)/match/$$bad.log | tail -n 1)"; \
 	done
 
 # Views of release 1.6, written from the ECO layout by the release's hand-off
@@ -418,13 +418,29 @@ eco2-handoff-commit: eco2-handoff
 eco2-signoff: eco2-design $(ECO_NETLIST) $(ECO2_GDS) eco2-handoff
 	status=0; \
 	$(PINNED) signoff run signoff/drs_eco2.toml $(SIGNOFF_ARGS) --out build/signoff/drs_eco2 || status=1; \
-	$(MAKE) --no-print-directory eco2-own-checks eco2-endpoints eco2-costs eco2-match-self-test eco2-masks eco2-picture || status=1; \
+	$(MAKE) --no-print-directory -k eco2-own-checks eco2-endpoints eco2-costs eco2-match-self-test eco2-masks eco2-picture \
+	  eco2-spare-report || status=1; \
 	$(MAKE) --no-print-directory lef-compare pin-check $(ECO2_HANDOFF_VARS) BASE_RELEASE=780a64b || status=1; \
 	exit $$status
 
 .PHONY: eco2-own-checks
 eco2-own-checks: $(ECO2_DEF)
 	$(call own_checks,$(ECO2_DEF),$(ECO2_V),$(ECO2_OUT)/clock.tsv,$(ECO2)/checks)
+
+# The kit on the ECO layout: the cells the change used by type and cluster,
+# the tie nets of the others, the capacity left and the reach table on the
+# ECO's own sign-off slack
+.PHONY: eco2-spare-report
+eco2-spare-report: $(ECO2_DEF)
+	@mkdir -p $(ECO2)/reports
+	SLACK_RUN=build/signoff/drs_eco2 SLACK_SDC=constraints/drs_func.sdc SLACK_TSV=$(ECO2)/reports/register_slack.tsv \
+	  $(call run_backend,flow/report_register_slack.tcl,$(ECO2)/reports/register_slack.log)
+	python3 scripts/spare_report.py --def $(ECO2_DEF) --netlist $(ECO2_V) --spares $(FLOW)/spare_cells.tsv \
+	  --plan $(FLOW)/floorplan/plan.json --lef $(CELL_LEFS) --used $(ECO2_OUT)/cells.tsv \
+	  --slack $(ECO2)/reports/register_slack.tsv --tap-cost $$(awk '/^tap_cost_ps/ { print $$2 }' $(METAL_COST)) \
+	  --join-cost $$(awk '/^join_cost_ps/ { print $$2 }' $(METAL_COST)) --reach-tsv $(ECO2)/reports/spare_reach.tsv \
+	  > $(ECO2)/reports/spare_report.txt || { cat $(ECO2)/reports/spare_report.txt; exit 1; }
+	@grep -E '^spare cells used|^  by |^spare_report' $(ECO2)/reports/spare_report.txt
 
 # Masks that the metal revision changes, layer by layer against release 1.5.
 # Only M1 to M7 and V1 to V6 may differ.

@@ -993,3 +993,77 @@ routed database. That stage adds cells and therefore changes the base
 layers, so it applies only before the base is frozen. After the freeze, a
 change beyond the kit needs new base masks, which is a new base release of
 ``drs`` with its own layout and sign-off.
+
+
+14. Release 1.6: Uncorrectable Rows as Losses
+=============================================
+
+Release 1.6 is the first metal revision of the release 1.5 base. It makes
+one functional change, ECO 2, in the metal layers alone, by wiring cells of
+the spare kit: no cell is added, removed, resized or moved, and the base
+layers, V7, M8, V8 and M9 are those of release 1.5. The figures below come
+from run r21.
+
+14.1 Rule
+---------
+
+From release 1.6 on, a range on a valid segment adds its uncorrectable
+figure ``U`` to the connection's ``lost`` and sets ``loss_in_round``, as a
+loss report of ``U`` packets directly ahead of the range would, and a round
+that starts with the range takes the new ``lost`` for its ``round_lost``
+(*drs Delivery-Rate Sampler: Interface*, section 8.2). ``U`` is the figure
+that the sample carries. It counts slot reads and saturates at 15, so the
+losses it reports are not always packets:
+
+* A range longer than its segment reads a bad row twice and adds 2.
+* A late range that reads a reused slot's bad row adds 1, and the row's own
+  range adds 1 again.
+* A range over 20 bad rows adds 15.
+
+An exact count would need the range's own count at S7 and a 12-bit
+subtraction, beyond the kit. A connection that never meets an uncorrectable
+row sees release 1.5's samples, and the latency and throughput are
+unchanged.
+
+14.2 Views
+----------
+
+The LEF and ``pins.csv`` of release 1.6 equal release 1.5's byte for byte
+(``make lef-compare`` against commit ``780a64b``, ``make pin-check``). The
+timing models and the SDC are written from the ECO layout into
+``handoff/eco2/``. Against release 1.5 (``scripts/liberty_diff.py``, 20 ps
+transition, 5 fF load) the ``scan_in[2]`` setup arc moves by 4.4 ps at SS
+and 2.1 ps at FF, every other interface arc by less than 1 ps, and the
+block's minimum period at SS rises from 783.3 ps to 798.9 ps, since the
+change's own paths inside the block now bind.
+
+14.3 Masks
+----------
+
+MASK_TABLE
+
+14.4 Spare cells used and left
+------------------------------
+
+The change uses 71 kit cells in 18 clusters: 14 flops, 22 BUFx4, 14 INVx2,
+7 NAND2, 7 NOR2, 3 AO22, 2 AOI22 and 2 OAI22. Fourteen flops hold the loss
+adder's operand and the range flag one stage ahead, since ``U`` leaves the
+reduction about 150 um west of the adder. Two base buffers that the change
+leaves without loads keep their places with their outputs open and their
+inputs tied low. The capacity left within 40 um of a register is listed
+below in the kit's gates, with the clusters in parentheses
+(``make eco2-spare-report``).
+
+=================================  =========  ============  ============
+Region                             Registers  Least         Median
+=================================  =========  ============  ============
+West strip (bus stage 1)           528        26 (2)        26 (2)
+East strip (bus stage 2)           528        37 (3)        52 (4)
+Middle band                        6,805      86 (8)        152 (12)
+Controller                         2,082      46 (4)        93 (8)
+Output column                      1,940      39 (3)        100 (10)
+Connection-state channel           882        40 (5)        76 (8)
+=================================  =========  ============  ============
+
+The connection-state channel and the controller, where the change stands,
+lost a quarter of their median capacity.

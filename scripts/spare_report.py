@@ -395,6 +395,7 @@ class Inputs:
     join_cost: float = None
     tsv: str = None
     reach_tsv: str = None
+    used: str = None
 
 
 @dataclass
@@ -445,7 +446,10 @@ def run_checks(inputs, out, result):
 
     result.clusters = check_record(record, layout, views, result.failures["record"])
     result.done.add("record")
-    check_ties(result.clusters, views, masters, result.failures)
+    used = read_used(inputs.used, record) if inputs.used else set()
+    if used:
+        show_used(result.clusters, used, show)
+    check_ties(result.clusters, views, masters, result.failures, used)
     result.done |= {"tie", "open"}
     place_clusters(result.clusters, layout, masters, regions, result.failures["reach"])
     show_clusters(result.clusters, layout, show)
@@ -453,7 +457,7 @@ def run_checks(inputs, out, result):
                                    result.failures["reach"], show)
     result.done.add("reach")
     if result.registers:
-        show_capacity(result.clusters, result.registers, show)
+        show_capacity(result.clusters, result.registers, show, used)
     check_flops(record, design, connectivity, layout, masters, result.failures, show)
     result.done |= {"clock", "scan"}
     if inputs.slack:
@@ -509,7 +513,37 @@ def check_record(record, layout, views, failures):
     return clusters
 
 
-def check_ties(clusters, views, masters, failures):
+# Spare cells that a metal-only change wired: the first column of the rows
+# whose second column is "spare", as the change's stage lists them
+def read_used(path, record):
+    with open(path) as source:
+        rows = [line.split("\t") for line in source.read().splitlines()[1:] if line.strip()]
+    used = {row[0] for row in rows if len(row) > 1 and row[1] == "spare"}
+    if not used:
+        raise InputError(f"{path} lists no spare cell")
+    known = {spare.instance for spare in record}
+    unknown = sorted(used - known)
+    if unknown:
+        raise InputError(f"{path} names cells outside the kit: {', '.join(unknown[:3])}")
+    return used
+
+
+def show_used(clusters, used, show):
+    by_master = collections.Counter()
+    by_cluster = collections.Counter()
+    for cluster in clusters.values():
+        for spare in cluster.cells:
+            if spare.instance in used:
+                by_master[re.sub(r"_ASAP7_75t_\w+$", "", spare.master)] += 1
+                by_cluster[cluster.number] += 1
+    show(f"spare cells used by the change: {len(used)} in {len(by_cluster)} clusters")
+    show("  by type: " + ", ".join(f"{master} {count}" for master, count in sorted(by_master.items())))
+    show("  by cluster: " + ", ".join(f"{number} {count}" for number, count in sorted(by_cluster.items(),
+                                                                                    key=lambda item: int(item[0]))))
+    show()
+
+
+def check_ties(clusters, views, masters, failures, used=frozenset()):
     for view in views:
         for cluster in clusters.values():
             present = [spare for spare in cluster.cells if spare.instance in view.cells]
@@ -530,7 +564,7 @@ def check_ties(clusters, views, masters, failures):
                 continue
 
             for spare in present:
-                if spare.instance == tie:
+                if spare.instance == tie or spare.instance in used:
                     continue
                 master = masters.get(view.cells[spare.instance])
                 if master is None:
@@ -648,9 +682,10 @@ def check_reach(clusters, layout, masters, regions, reach, failures, show):
 
 # A change is counted in the kit's own gates: every spare cell but the flop and
 # the tie, in the clusters that stand within CAPACITY_REACH of a register.
-def show_capacity(clusters, registers, show):
+def show_capacity(clusters, registers, show, used=frozenset()):
     placed = [cluster for cluster in clusters.values() if cluster.x is not None]
-    gates = {cluster.number: sum(1 for spare in cluster.cells if not re.match(r"^(SDFH|TIE)", spare.master))
+    gates = {cluster.number: sum(1 for spare in cluster.cells
+                                 if not re.match(r"^(SDFH|TIE)", spare.master) and spare.instance not in used)
              for cluster in placed}
     show(f"capacity within {CAPACITY_REACH:g} um of a register, in kit gates (flops)")
     show(f"{'region':18s} {'registers':>9s} {'least':>11s} {'median':>11s}")
@@ -1097,6 +1132,7 @@ def main():
     parser.add_argument("--join-cost", type=float, help="ps")
     parser.add_argument("--tsv", help="table of the clusters")
     parser.add_argument("--reach-tsv", help="table of the slack-limited registers")
+    parser.add_argument("--used", help="cells of a metal-only change (cell and role columns)")
     parser.add_argument("--self-test", action="store_true")
     args = parser.parse_args()
 
@@ -1110,7 +1146,7 @@ def main():
     inputs = None
     if all(given):
         inputs = Inputs(args.def_file, args.netlist, args.spares, args.plan, args.lef, args.reach, args.slack,
-                        args.tap_cost, args.join_cost, args.tsv, args.reach_tsv)
+                        args.tap_cost, args.join_cost, args.tsv, args.reach_tsv, args.used)
 
     if args.self_test:
         return 0 if self_test(inputs) else 1
