@@ -1040,7 +1040,32 @@ change's own paths inside the block now bind.
 14.3 Masks
 ----------
 
-MASK_TABLE
+``make eco2-masks`` compares the release 1.5 and 1.6 GDS layer by layer,
+flat (``scripts/gds_mask_compare.py``, which fails on a file or layer that
+it cannot read and on a change outside M1 to M7 and V1 to V6). Twelve masks
+change, all of them within the allowed layers, and M1, every base layer,
+V7, M8, V8 and M9 are those of release 1.5. The changed masks are listed
+below with the area of their difference.
+
+=======  ==============  ===========================
+Mask     XOR, um2        Extent, um
+=======  ==============  ===========================
+M2       4.10            84.6 to 267.6, 25.6 to 109.3
+V1       0.21            84.7 to 264.8, 26.5 to 109.0
+V2       0.27            84.6 to 267.6, 25.6 to 109.3
+M3       10.20           84.6 to 267.6, 22.2 to 110.6
+V3       0.18            84.6 to 267.6, 22.2 to 110.6
+M4       10.65           84.6 to 267.6, 22.2 to 133.3
+V4       0.21            84.6 to 266.1, 22.2 to 133.3
+M5       23.54           84.6 to 266.1, 22.2 to 133.3
+V5       0.18            84.9 to 266.1, 24.1 to 133.2
+M6       32.82           84.9 to 266.1, 24.1 to 133.2
+V6       0.19            84.9 to 260.6, 26.7 to 133.2
+M7       18.33           84.9 to 260.6, 26.7 to 133.2
+=======  ==============  ===========================
+
+A later metal revision starts from these masks, with the kit cells of
+section 14.4 taken.
 
 14.4 Spare cells used and left
 ------------------------------
