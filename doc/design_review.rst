@@ -456,8 +456,9 @@ the result and the run record (``runs/``) where it came from.
        copies, judged by setup at SS and hold at FF. A routed trial of the
        join came first, and each join stands above the hold buffers.
      - ``make eco2-endpoints``, ``drs_eco2`` slack and goals, run r21
-     - open: the join alone left 1.5 ps on ``wd_in[115]`` in the trial,
-       and the best whole change misses by 147 ps (r21, README)
+     - open: the join alone left 1.5 ps on ``wd_in[115]`` in the trial;
+       the release layout has +9.0 ps at sign-off against the 15 ps goal
+       (r21, ``signoff/pending``)
    * - R32
      - The bench holds twelve runs, so a separate directed case of ECO 2
        would never run on the netlists or at a release.
@@ -466,7 +467,7 @@ the result and the run record (``runs/``) where it came from.
        case, named by ``+case=`` with the locked testbench unchanged.
      - ``make eco2-bench``, ``make eco2-copy-check`` (release 1.5 RTL and
        five copies fail it), ``drs_eco2`` bench and gatesim
-     - passed on the RTL; netlist runs in r21
+     - passed: bench 12 of 12 and gatesim 24 of 24 in r21
    * - R33
      - ``U`` counts slot reads and saturates at 15, not packets.
      - low
@@ -481,8 +482,9 @@ the result and the run record (``runs/``) where it came from.
        nearby clusters.
      - low
      - The operand is replaced on a range slot (``U`` in bits 3:0, zeros
-       above). Its low bits and the range flag are registered in kit flops
+       above). The operand and the range flag are registered in kit flops
        one stage ahead, since ``U`` comes from the reduction 150 um west.
      - ``dropped_operand`` copy fails ``ecc_eco2``; kit report on the ECO
        layout
-     - done, 49 kit cells (r21)
+     - done: 71 kit cells, of them 14 flops for the operand registered
+       one stage ahead (r21)

@@ -13,7 +13,8 @@ and r10 also rebuilt and signed off release 1.0 with the figures of r08.
 From r11 on they are those of release 1.2, and from r13 on those of
 release 1.3 at 800 ps, from r15 on those of release 1.4 in the smaller
 outline, whose area column is sign-off's cell area with the macros, and
-from r18 on those of release 1.5 with the spare-cell kit. The first rows of r13 are placed timing of the
+from r18 on those of release 1.5 with the spare-cell kit, and from r21 on
+those of release 1.6, the ECO's layout (``drs_eco2``). The first rows of r13 are placed timing of the
 release 1.2 RTL at 800 ps and of the measures, and r13a is the first
 layout, whose routed repair had the flow's old margin.
 Slack figures before the clock tree use ideal clocks.
@@ -44,4 +45,5 @@ r17     ee60210         sign-off PASS, 1.4  +16.6     0           +7.8      0   
 r18     55352c3         sign-off FAIL (ir)  +10.2     0           +10.3     0         0      22,874        r18_eco_ready_base.rst (first trial)
 r19     e89bbc6         sign-off PASS       +19.8     0           +13.7     0         0      22,811        r18_eco_ready_base.rst (release layout)
 r20     780a64b         sign-off PASS, 1.5  +19.8     0           +13.7     0         0      22,811        r20_release_1_5.rst
+r21     fdf87ef         ECO 2, sign-off     +9.0      0           +13.7     0         0      22,811        r21_eco2.rst (setup goal open)
 ======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================
