@@ -73,8 +73,11 @@ chain by up to 50 ps, -151.7 and -70.2), the bypass muxes of bits 0 and 1
 copied into kit AO22 cells (the RVT copy took 77 ps where the base cell
 took 42, -58.3), the buffers behind the round-lost selects of bits 6, 10
 and 12 left dead so that the selects drive the hold buffers (the select
-cells were slower on the long wire, -41.7), and a third repeater on the
-figure's way east (-20 ps).
+cells were slower on the long wire, -41.7), a third repeater on the
+figure's way east (-20 ps), and, after C2, a kit buffer beside the register
+of operand bit 0 to drive its 25 um wire to the adder, together with the
+carry moved to the fastest pin of the lost select of bits 10 and 12 (the
+RVT buffer added 79 ps where the wire had cost 40, -17.4).
 
 Sign-off's extraction read the layouts B5b and C2 at -5.95 ps and +9.03 ps
 (``signoff run --only slack``). C2 is the release layout.
