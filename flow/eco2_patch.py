@@ -31,6 +31,24 @@ PIN_BUFFERS_DROPPED = ()
 # reduction its register can be.
 LOW_OPERAND_WEST = (20.0, 25.0, 55.0, 55.0)
 
+# Round-lost bits whose macro pins take one kit buffer in place of their
+# hold buffers: the pins keep over 35 ps of hold at FF, and the kit buffer is
+# about 20 ps faster at SS.
+PIN_HOLD_BUFFERS_SWAPPED = (10,)
+
+# Figure bits whose late rising edge takes A1, the OAI22's fastest input
+FIGURE_ON_FAST_PIN = (0,)
+
+# Figure bits that leave the reduction through a base inverter: one kit
+# inverter on that inverter's input carries the figure the whole way, in
+# place of two kit stages behind the base inverter.
+FIGURE_ONE_STAGE = (2,)
+
+# Operand registers whose scan output to the next flop of the chain goes
+# through a kit cell beside the register, so that the carry chain's first
+# register does not drive the chain's wire
+SCAN_LOADS_BUFFERED = (0,)
+
 SEQUENTIAL = ("SDF", "DFF", "fakeram", "ICG", "TIE", "DLL", "DHL")
 OUTPUTS = {"Y", "QN", "Q", "CON", "SN", "GCLK"}
 ARITH = "u_sample_arith"
@@ -602,13 +620,25 @@ class Patch:
                 start = design.place[name]
                 middle = ((start[0] + end[0]) / 2, (start[1] + end[1]) / 2)
                 # Two inverting stages carry the figure true, one its complement.
-                tap = self.gate(f"figure{i}_tap", "INV", [change.figure_next[i]], start)
                 if change.polarity[i] == "+":
                     if info is None:
                         fail(f"S5 info bit {i} has no true net")
-                    figure = self.gate(f"figure{i}", "INV", [tap], middle)
-                    data = self.gate(f"operand{i}_next_n", "OAI22", [early_slot, info, early_slot_n, figure], end)
+                    if i in FIGURE_ONE_STAGE:
+                        driver, _ = design.driver[change.figure_next[i]]
+                        if not base_cell(design.inst[driver].cell).startswith("INV"):
+                            fail(f"figure bit {i} is not driven by an inverter")
+                        figure = self.gate(f"figure{i}", "INV", [design.inst[driver].pins["A"]],
+                                           design.place[driver])
+                    else:
+                        tap = self.gate(f"figure{i}_tap", "INV", [change.figure_next[i]], start)
+                        figure = self.gate(f"figure{i}", "INV", [tap], middle)
+                    if i in FIGURE_ON_FAST_PIN:
+                        inputs = [figure, early_slot_n, early_slot, info]
+                    else:
+                        inputs = [early_slot, info, early_slot_n, figure]
+                    data = self.gate(f"operand{i}_next_n", "OAI22", inputs, end)
                 else:
+                    tap = self.gate(f"figure{i}_tap", "INV", [change.figure_next[i]], start)
                     figure = self.gate(f"figure{i}_n", "BUF", [tap], middle)
                     data = self.gate(f"operand{i}_next", "AOI22", [early_slot, figure, early_slot_n, info_n], end)
             elif change.polarity[i] == "+":
@@ -788,6 +818,46 @@ class Patch:
             pins[pin] = pins[same]
         pins["Y"] = gate.output
         gate.pins = pins
+
+    # The scan loads of the listed operand registers move to a kit buffer of
+    # the register's own cluster, ahead of the clusters' slot buffers.
+    def buffer_scan_outputs(self):
+        design = self.design
+        for i in SCAN_LOADS_BUFFERED:
+            name = self.registers[f"operand{i}"]
+            output = self.outputs[i]
+            scan_loads = [(cell, pin) for cell, pin in design.loads.get(output, []) if pin == "SI"]
+            if not scan_loads:
+                fail(f"operand register {i} drives no scan input")
+            gate = Gate(f"scan_out_operand{i}", "BUF", [output], f"eco2_scan_out_operand{i}", design.place[name])
+            self.assign_gate(gate)
+            self.gates.append(gate)
+            for cell, pin in scan_loads:
+                self.move(cell, pin, gate.output)
+
+    def swap_pin_hold_buffers(self):
+        design = self.design
+        for i in PIN_HOLD_BUFFERS_SWAPPED:
+            net = self.change.round_d[i]
+            buffers = [cell for cell, pin in design.loads.get(net, [])
+                       if base_cell(design.inst[cell].cell).startswith("BUF")]
+            if len(buffers) != 1:
+                fail(f"round-lost bit {i} has {len(buffers)} buffers at its select")
+            source = design.inst[buffers[0]].pins["Y"]
+            holds = [cell for cell, _ in design.loads.get(source, [])]
+            if not holds or any(not base_cell(design.inst[cell].cell).startswith("HB") for cell in holds):
+                fail(f"the buffer {buffers[0]} of round-lost bit {i} drives more than hold buffers")
+            pins = []
+            for cell in holds:
+                loads = design.loads.get(design.inst[cell].pins["Y"], [])
+                if len(loads) != 1 or not design.inst[loads[0][0]].cell.startswith("fakeram"):
+                    fail(f"the hold buffer {cell} of round-lost bit {i} drives more than one macro pin")
+                pins.extend(loads)
+            gate = Gate(f"round_lost{i}_pins", "BUF", [source], f"eco2_round_lost{i}_pins", self.center(holds))
+            self.assign_gate(gate)
+            self.gates.append(gate)
+            for cell, pin in pins:
+                self.move(cell, pin, gate.output)
 
     # The S5 range flags reach the data gates of every operand register, which
     # lie in a dozen clusters, so each cluster takes them through a buffer of
@@ -975,8 +1045,10 @@ def main():
     patch.build()
     patch.drop_pin_buffers()
     patch.assign()
+    patch.buffer_scan_outputs()
     patch.localize("eco2_early_range_slot")
     patch.localize("eco2_early_range_slot_n")
+    patch.swap_pin_hold_buffers()
     failures = patch.check()
     if args.self_test:
         self_test(patch)
