@@ -283,7 +283,8 @@ def main():
     rewired = without_header(read_list(args.rewired), placed, args.rewired)
     problems = [f"{name} is not placed" for name in used + rewired if name not in placed]
     problems += [f"{name} is listed as used but is no spare cell" for name in used if not name.startswith("spare_")]
-    problems += [f"{name} is listed as rewired but is a spare cell" for name in rewired if name.startswith("spare_")]
+    problems += [f"{name} is listed as rewired but is a spare cell other than a flop" for name in rewired
+                 if name.startswith("spare_") and "_flop_" not in name]
     problems += [f"{name} has no size in the LEFs" for name in used + rewired
                  if name in placed and placed[name][0] not in sizes]
     if problems:
