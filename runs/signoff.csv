@@ -24,8 +24,8 @@ drs_eco2,excepted_endpoints,0
 drs_eco2,exceptions,2
 drs_eco2,hold_slack_ns,0.01375
 drs_eco2,period_ns,0.8
-drs_eco2,power_mw,86.5545
-drs_eco2,setup_slack_ns,0.009029
+drs_eco2,power_mw,86.5552
+drs_eco2,setup_slack_ns,0.020501
 drs_eco2,synth_cells,42645
 drs_eco2,timed_endpoints,55736
-drs_eco2,wire_length_um,760484
+drs_eco2,wire_length_um,760533
