@@ -456,9 +456,10 @@ the result and the run record (``runs/``) where it came from.
        copies, judged by setup at SS and hold at FF. A routed trial of the
        join came first, and each join stands above the hold buffers.
      - ``make eco2-endpoints``, ``drs_eco2`` slack and goals, run r21
-     - open: the join alone left 1.5 ps on ``wd_in[115]`` in the trial;
-       the release layout has +9.0 ps at sign-off against the 15 ps goal
-       (r21, ``signoff/pending``)
+     - passed: the join alone left 1.5 ps on ``wd_in[115]`` in the trial
+       and three layouts +9.0 ps or less at sign-off (r21); the fourth has
+       +20.5 ps at SS and +13.7 ps at FF, with every changed endpoint above
+       +22 ps in the flow (r23)
    * - R32
      - The bench holds twelve runs, so a separate directed case of ECO 2
        would never run on the netlists or at a release.
@@ -467,7 +468,7 @@ the result and the run record (``runs/``) where it came from.
        case, named by ``+case=`` with the locked testbench unchanged.
      - ``make eco2-bench``, ``make eco2-copy-check`` (release 1.5 RTL and
        five copies fail it), ``drs_eco2`` bench and gatesim
-     - passed: bench 12 of 12 and gatesim 24 of 24 in r21
+     - passed: bench 12 of 12 and gatesim 24 of 24 in r21 and r23
    * - R33
      - ``U`` counts slot reads and saturates at 15, not packets.
      - low
@@ -486,5 +487,5 @@ the result and the run record (``runs/``) where it came from.
        one stage ahead, since ``U`` comes from the reduction 150 um west.
      - ``dropped_operand`` copy fails ``ecc_eco2``; kit report on the ECO
        layout
-     - done: 71 kit cells, of them 14 flops for the operand registered
-       one stage ahead (r21)
+     - done: 72 kit cells, of them 14 flops for the operand registered
+       one stage ahead (r23)

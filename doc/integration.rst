@@ -1002,7 +1002,7 @@ Release 1.6 is the first metal revision of the release 1.5 base. It makes
 one functional change, ECO 2, in the metal layers alone, by wiring cells of
 the spare kit: no cell is added, removed, resized or moved, and the base
 layers, V7, M8, V8 and M9 are those of release 1.5. The figures below come
-from run r21.
+from run r23, the release layout.
 
 14.1 Rule
 ---------
@@ -1032,10 +1032,11 @@ The LEF and ``pins.csv`` of release 1.6 equal release 1.5's byte for byte
 (``make lef-compare`` against commit ``780a64b``, ``make pin-check``). The
 timing models and the SDC are written from the ECO layout into
 ``handoff/eco2/``. Against release 1.5 (``scripts/liberty_diff.py``, 20 ps
-transition, 5 fF load) the ``scan_in[2]`` setup arc moves by 4.4 ps at SS
-and 2.1 ps at FF, every other interface arc by less than 1 ps, and the
-block's minimum period at SS rises from 783.3 ps to 798.9 ps, since the
-change's own paths inside the block now bind.
+transition, 5 fF load) the ``scan_in[2]`` setup arc moves by 3.0 ps at SS
+and 1.4 ps at FF, the ``txbus_out[219]`` clock-to-output arc by 1.8 ps at
+SS and 0.9 ps at FF, and every other interface arc by less than 1 ps. The
+block's minimum period at SS stays at 783.3 ps, since the change's own
+paths inside the block do not bind.
 
 14.3 Masks
 ----------
@@ -1050,18 +1051,18 @@ below with the area of their difference.
 =======  ==============  ===========================
 Mask     XOR, um2        Extent, um
 =======  ==============  ===========================
-M2       4.10            84.6 to 267.6, 25.6 to 109.3
-V1       0.21            84.7 to 264.8, 26.5 to 109.0
+M2       4.04            84.6 to 267.6, 25.6 to 109.3
+V1       0.21            84.7 to 264.8, 26.5 to 109.2
 V2       0.27            84.6 to 267.6, 25.6 to 109.3
-M3       10.20           84.6 to 267.6, 22.2 to 110.6
-V3       0.18            84.6 to 267.6, 22.2 to 110.6
-M4       10.65           84.6 to 267.6, 22.2 to 133.3
-V4       0.21            84.6 to 266.1, 22.2 to 133.3
-M5       23.54           84.6 to 266.1, 22.2 to 133.3
-V5       0.18            84.9 to 266.1, 24.1 to 133.2
-M6       32.82           84.9 to 266.1, 24.1 to 133.2
-V6       0.19            84.9 to 260.6, 26.7 to 133.2
-M7       18.33           84.9 to 260.6, 26.7 to 133.2
+M3       10.28           84.6 to 267.6, 23.9 to 110.6
+V3       0.20            84.6 to 267.6, 24.0 to 110.6
+M4       12.27           84.6 to 267.6, 24.0 to 133.3
+V4       0.23            84.6 to 263.6, 24.0 to 133.3
+M5       24.33           84.6 to 263.6, 24.0 to 133.3
+V5       0.19            84.9 to 263.6, 24.3 to 133.2
+M6       31.27           84.9 to 263.7, 24.3 to 133.2
+V6       0.17            84.9 to 242.7, 26.6 to 133.2
+M7       16.72           84.9 to 242.7, 26.6 to 133.2
 =======  ==============  ===========================
 
 A later metal revision starts from these masks, with the kit cells of
@@ -1070,12 +1071,15 @@ section 14.4 taken.
 14.4 Spare cells used and left
 ------------------------------
 
-The change uses 71 kit cells in 18 clusters: 14 flops, 22 BUFx4, 14 INVx2,
+The change uses 72 kit cells in 18 clusters: 14 flops, 24 BUFx4, 13 INVx2,
 7 NAND2, 7 NOR2, 3 AO22, 2 AOI22 and 2 OAI22. Fourteen flops hold the loss
 adder's operand and the range flag one stage ahead, since ``U`` leaves the
-reduction about 150 um west of the adder. Two base buffers that the change
-leaves without loads keep their places with their outputs open and their
-inputs tied low. The capacity left within 40 um of a register is listed
+reduction about 150 um west of the adder. Four base cells that the change
+leaves without loads, two buffers of the bypass select and the two hold
+buffers of round-lost bit 10's macro pins, keep their places with their
+outputs open and their inputs tied low. One kit buffer drives those two
+pins instead, and another parts operand register 0 from the scan wire to
+the next flop of its chain. The capacity left within 40 um of a register is listed
 below in the kit's gates, with the clusters in parentheses
 (``make eco2-spare-report``).
 
@@ -1084,10 +1088,10 @@ Region                             Registers  Least         Median
 =================================  =========  ============  ============
 West strip (bus stage 1)           528        26 (2)        26 (2)
 East strip (bus stage 2)           528        37 (3)        52 (4)
-Middle band                        6,805      86 (8)        152 (12)
+Middle band                        6,805      85 (8)        152 (12)
 Controller                         2,082      46 (4)        93 (8)
-Output column                      1,940      39 (3)        100 (10)
-Connection-state channel           882        40 (5)        76 (8)
+Output column                      1,940      39 (3)        99 (8)
+Connection-state channel           882        40 (5)        75 (7)
 =================================  =========  ============  ============
 
 The connection-state channel and the controller, where the change stands,

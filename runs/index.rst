@@ -46,4 +46,6 @@ r18     55352c3         sign-off FAIL (ir)  +10.2     0           +10.3     0   
 r19     e89bbc6         sign-off PASS       +19.8     0           +13.7     0         0      22,811        r18_eco_ready_base.rst (release layout)
 r20     780a64b         sign-off PASS, 1.5  +19.8     0           +13.7     0         0      22,811        r20_release_1_5.rst
 r21     fdf87ef         ECO 2, sign-off     +9.0      0           +13.7     0         0      22,811        r21_eco2.rst (setup goal open)
+r22     67ed87d         release FAIL, goal  +9.0      0           +13.7     0         0      22,811        r22_release_1_6_trial.rst
+r23     119ce0c         sign-off PASS       +20.5     0           +13.7     0         0      22,811        r23_eco2_setup.rst
 ======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================

@@ -80,7 +80,8 @@ carry moved to the fastest pin of the lost select of bits 10 and 12 (the
 RVT buffer added 79 ps where the wire had cost 40, -17.4).
 
 Sign-off's extraction read the layouts B5b and C2 at -5.95 ps and +9.03 ps
-(``signoff run --only slack``). C2 is the release layout.
+(``signoff run --only slack``). C2 was signed off in this run. Run r23
+records a fourth layout, which meets the setup goal and replaced C2.
 
 3. Sign-off
 -----------
