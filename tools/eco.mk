@@ -61,6 +61,12 @@ run_eco2_endpoints = $(PNR_ENV) $(BACKEND_ENV) ENDPOINT_DB="$(1)" ENDPOINT_SPEF=
   ENDPOINT_TSV="$(4)" $(PINNED) $(PNR_TOOL) -no_init -no_splash -exit flow/report_eco_endpoints.tcl \
   > $(4:.tsv=.log) 2>&1
 
+# Slack and place of the endpoints $(2) on the layout and parasitics of the
+# sign-off run in folder $(1), table $(3)
+run_eco2_signoff_endpoints = $(PNR_ENV) $(BACKEND_ENV) ENDPOINT_RUN="$(1)" ENDPOINT_LIST="$(2)" \
+  ENDPOINT_SDC="constraints/drs_func.sdc" ENDPOINT_TSV="$(3)" $(PINNED) $(PNR_TOOL) -no_init -no_splash -exit \
+  flow/report_signoff_endpoints.tcl > $(3:.tsv=.log) 2>&1
+
 # Latest arrivals at the pins listed in $(3), on a layout $(1) with parasitics $(2), table $(4)
 run_eco2_arrivals = $(PNR_ENV) $(BACKEND_ENV) ARRIVAL_DB="$(1)" ARRIVAL_SPEF="$(2)" ARRIVAL_LIST="$(3)" \
   ARRIVAL_TSV="$(4)" $(PINNED) $(PNR_TOOL) -no_init -no_splash -exit flow/report_pin_arrivals.tcl \
