@@ -418,8 +418,8 @@ eco2-handoff-commit: eco2-handoff
 eco2-signoff: eco2-design $(ECO_NETLIST) $(ECO2_GDS) eco2-handoff
 	status=0; \
 	$(PINNED) signoff run signoff/drs_eco2.toml $(SIGNOFF_ARGS) --out build/signoff/drs_eco2 || status=1; \
-	$(MAKE) --no-print-directory -k eco2-own-checks eco2-endpoints eco2-costs eco2-match-self-test eco2-masks eco2-picture \
-	  eco2-spare-report || status=1; \
+	$(MAKE) --no-print-directory -k eco2-own-checks eco2-endpoints eco2-endpoint-costs eco2-costs eco2-match-self-test \
+	  eco2-masks eco2-picture eco2-spare-report || status=1; \
 	$(MAKE) --no-print-directory lef-compare pin-check $(ECO2_HANDOFF_VARS) BASE_RELEASE=780a64b || status=1; \
 	exit $$status
 
@@ -502,6 +502,23 @@ eco2-endpoints: $(ECO2_DEF)
 	    $$1 != $$4 { print "row mismatch"; exit 1 } { print $$1 "\t" $$2 "\t" $$3 "\t" $$5 "\t" $$6 }' \
 	  > $(ECO2)/reports/endpoints.tsv
 	@sort -t '	' -k4 -n $(ECO2)/reports/endpoints.tsv | head -n 12
+
+# Release 1.5's sign-off slack at each endpoint of the change, with the
+# nearest clusters and the cost of a tap and a join at the nearest one's
+# distance. It reads the sign-off run of drs.
+.PHONY: eco2-endpoint-costs
+eco2-endpoint-costs:
+	@mkdir -p $(ECO2)/reports
+	@test -f build/signoff/drs/parasitics/FF.spef -a -f build/signoff/drs/layout/final.def \
+	  || { echo "eco2-endpoint-costs: no sign-off run of drs in build/signoff/drs"; exit 1; }
+	@$(call run_eco2_signoff_endpoints,build/signoff/drs,$(ECO2_ENDPOINTS),$(ECO2)/reports/signoff_endpoints_base.tsv) \
+	  || { tail -n 3 $(ECO2)/reports/signoff_endpoints_base.log; exit 1; }
+	python3 scripts/eco2_endpoint_costs.py --slack $(ECO2)/reports/signoff_endpoints_base.tsv \
+	  --spares $(FLOW)/spare_cells.tsv --seq $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	  --simple $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+	  --invbuf $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz > $(ECO2)/reports/endpoint_costs.txt
+	@sed -n 4,9p $(ECO2)/reports/endpoint_costs.txt
+	@tail -n 1 $(ECO2)/reports/endpoint_costs.txt
 
 # ==============================================================================
 # Tests

@@ -73,6 +73,39 @@ def worst_slew(block, pin, related, slew, load):
                for kind in ("rise_transition", "fall_transition"))
 
 
+def read_kit(seq, simple, invbuf):
+    flop = read_cell(seq, "SDFHx1_ASAP7_75t_R")
+    nand = read_cell(simple, "NAND2x1_ASAP7_75t_R")
+    buffer = read_cell(invbuf, "BUFx4_ASAP7_75t_R")
+    return flop, nand, buffer
+
+
+def costs(kit, reach, clock_slew=50.0, data_slew=40.0, register_load=2.0):
+    flop, nand, buffer = kit
+    buffer_pin = float(re.search(r"pin \(A\).*?capacitance : ([\d.]+);", buffer, re.S).group(1))
+    nand_pin = float(re.search(r"pin \(A\).*?capacitance : ([\d.]+);", nand, re.S).group(1))
+
+    # tap: a wire to the cluster and a buffer input on the register output
+    tap_load = reach * WIRE_CAP_FF + buffer_pin
+    before = worst(flop, "QN", "CLK", clock_slew, register_load)
+    after = worst(flop, "QN", "CLK", clock_slew, register_load + tap_load)
+    slew_before = worst_slew(flop, "QN", "CLK", clock_slew, register_load)
+    slew_after = worst_slew(flop, "QN", "CLK", clock_slew, register_load + tap_load)
+
+    # join: the data net runs to the cluster and back, and its driver (an
+    # x1 gate, as most of the logic has) takes the wire and a kit input
+    length = 2 * reach
+    wire_cap = length * WIRE_CAP_FF
+    gate_before = worst(nand, "Y", "A", data_slew, register_load)
+    gate = worst(nand, "Y", "A", data_slew, register_load + wire_cap + nand_pin)
+    wire = 0.5 * length * WIRE_RES_KOHM * wire_cap + length * WIRE_RES_KOHM * nand_pin
+    return {
+        "tap_load": tap_load, "before": before, "after": after, "slew_before": slew_before,
+        "slew_after": slew_after, "tap": after - before, "join_load": wire_cap + nand_pin,
+        "gate_before": gate_before, "gate": gate, "wire": wire, "join": gate - gate_before + wire,
+    }
+
+
 def main():
     parser = argparse.ArgumentParser(description="Delay cost of a spare-cell tap and join at SS.")
     parser.add_argument("--seq", required=True, help="SS Liberty with SDFHx1")
@@ -85,37 +118,18 @@ def main():
     args = parser.parse_args()
 
     try:
-        flop = read_cell(args.seq, "SDFHx1_ASAP7_75t_R")
-        nand = read_cell(args.simple, "NAND2x1_ASAP7_75t_R")
-        buffer = read_cell(args.invbuf, "BUFx4_ASAP7_75t_R")
-        buffer_pin = float(re.search(r"pin \(A\).*?capacitance : ([\d.]+);", buffer, re.S).group(1))
-        nand_pin = float(re.search(r"pin \(A\).*?capacitance : ([\d.]+);", nand, re.S).group(1))
-
-        # tap: a wire to the cluster and a buffer input on the register output
-        tap_load = args.reach * WIRE_CAP_FF + buffer_pin
-        before = worst(flop, "QN", "CLK", args.clock_slew, args.register_load)
-        after = worst(flop, "QN", "CLK", args.clock_slew, args.register_load + tap_load)
-        slew_before = worst_slew(flop, "QN", "CLK", args.clock_slew, args.register_load)
-        slew_after = worst_slew(flop, "QN", "CLK", args.clock_slew, args.register_load + tap_load)
-
-        # join: the data net runs to the cluster and back, and its driver (an
-        # x1 gate, as most of the logic has) takes the wire and a kit input
-        length = 2 * args.reach
-        wire_cap = length * WIRE_CAP_FF
-        gate_before = worst(nand, "Y", "A", args.data_slew, args.register_load)
-        gate = worst(nand, "Y", "A", args.data_slew, args.register_load + wire_cap + nand_pin)
-        wire = 0.5 * length * WIRE_RES_KOHM * wire_cap + length * WIRE_RES_KOHM * nand_pin
+        kit = read_kit(args.seq, args.simple, args.invbuf)
+        cost = costs(kit, args.reach, args.clock_slew, args.data_slew, args.register_load)
     except (OSError, ValueError, AttributeError) as error:
         print(f"metal_change_cost: FAIL, {error}")
         return 1
 
-    print(f"tap of {args.reach:.0f} um: {tap_load:.2f} fF on SDFHx1 QN, delay {before:.1f} -> {after:.1f} ps "
-          f"(+{after - before:.1f}), slew {slew_before:.1f} -> {slew_after:.1f} ps")
-    join = gate - gate_before + wire
-    print(f"join at {args.reach:.0f} um: {wire_cap + nand_pin:.2f} fF more on an x1 driver, "
-          f"delay {gate_before:.1f} -> {gate:.1f} ps, wire {wire:.1f} ps, +{join:.1f} ps")
-    print(f"tap_cost_ps {after - before:.1f}")
-    print(f"join_cost_ps {join:.1f}")
+    print(f"tap of {args.reach:.0f} um: {cost['tap_load']:.2f} fF on SDFHx1 QN, delay {cost['before']:.1f} -> "
+          f"{cost['after']:.1f} ps (+{cost['tap']:.1f}), slew {cost['slew_before']:.1f} -> {cost['slew_after']:.1f} ps")
+    print(f"join at {args.reach:.0f} um: {cost['join_load']:.2f} fF more on an x1 driver, "
+          f"delay {cost['gate_before']:.1f} -> {cost['gate']:.1f} ps, wire {cost['wire']:.1f} ps, +{cost['join']:.1f} ps")
+    print(f"tap_cost_ps {cost['tap']:.1f}")
+    print(f"join_cost_ps {cost['join']:.1f}")
     return 0
 
 
