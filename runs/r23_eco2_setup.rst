@@ -139,6 +139,18 @@ lighter load of operand register 0 shortens its earliest path as well.
 Operand register 0's ``QN`` now drives 7.7 fF in 134.9 ps, and the adder's
 first gate behind it is 7.4 ps faster on the sharper edge.
 
+The endpoints as release 1.5 had them at sign-off are listed in
+``runs/r23_eco2_endpoint_costs.txt``, written by ``make
+eco2-endpoint-costs`` from the sign-off run of ``drs`` in this build: the
+setup slack at SS and hold slack at FF on sign-off's layout and
+parasitics, the two nearest kit clusters, and the cost of a tap and a join
+that ``scripts/metal_change_cost.py`` predicts at the nearest one's
+distance. The least setup slack was 33.4 ps (``wd_in[112]`` of copy 0,
+11.1 um from cluster 62, tap 18.3 ps, join 33.1 ps), and no endpoint had
+less setup slack than a tap or a join at its own distance would cost. The
+join of ``round_lost`` cost more than that, since it also put the carry
+chain on the path.
+
 5. Taps, Joins and Routing
 --------------------------
 
