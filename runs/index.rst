@@ -48,4 +48,5 @@ r20     780a64b         sign-off PASS, 1.5  +19.8     0           +13.7     0   
 r21     fdf87ef         ECO 2, sign-off     +9.0      0           +13.7     0         0      22,811        r21_eco2.rst (setup goal open)
 r22     67ed87d         release FAIL, goal  +9.0      0           +13.7     0         0      22,811        r22_release_1_6_trial.rst
 r23     119ce0c         sign-off PASS       +20.5     0           +13.7     0         0      22,811        r23_eco2_setup.rst
+r24     32b1b1b         sign-off PASS, 1.6  +20.5     0           +13.7     0         0      22,811        r24_release_1_6.rst
 ======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================
