@@ -21,7 +21,7 @@ FINAL_V   := $(BACKEND)/final/drs.v
 FINAL_GDS := $(BACKEND)/final/drs.gds
 FINAL_PNG := $(BACKEND)/final/drs.png
 
-BACKEND_COMMON := flow/corners.tcl flow/common.tcl flow/settings.tcl
+BACKEND_COMMON := flow/corners.tcl flow/common.tcl flow/settings.tcl $(LEVEL_SETTINGS)
 
 # ------------------------------------------------------------------------------
 # Layout stages

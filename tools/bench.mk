@@ -150,23 +150,25 @@ gating-check:
 # Directed cases of the extra bench and RTL copies that must fail them
 # ==============================================================================
 
-# case-check runs every run of the extra bench in signoff/drs.toml in the
-# simulator on the RTL, and each must end in BENCH PASS. copy-check reads
-# tests/rtl_copies.txt, one row a copy (name, case, sed expression, file):
-# it copies rtl/ into build/rtl-copies/NAME, applies the expression to the
-# file and runs the case on the copy. A row passes when the expression changed
-# the file, the case passes on the RTL, and the bench started on the copy and
-# failed there (BENCH FAIL or a nonzero exit).
+# case-check runs every run of the extra bench in signoff/drs.toml (or in the
+# configuration that BENCH_EXTRA_CONFIG names) in the simulator on the RTL, and
+# each must end in BENCH PASS. copy-check reads tests/rtl_copies.txt, one row
+# a copy (name, case, sed expression, file): it copies rtl/ into
+# build/rtl-copies/NAME, applies the expression to the file and runs the case
+# on the copy. A row passes when the expression changed the file, the case
+# passes on the RTL, and the bench started on the copy and failed there (BENCH
+# FAIL or a nonzero exit).
 
-BENCH_CASES_DIR  ?= $(BENCH_ROOT)/build/case-check
-BENCH_CASES_OUT   = $(abspath $(BENCH_CASES_DIR))
-BENCH_COPIES_DIR ?= $(BENCH_ROOT)/build/rtl-copies
-BENCH_COPIES_OUT  = $(abspath $(BENCH_COPIES_DIR))
-BENCH_COPY_TABLE ?= $(BENCH_ROOT)/tests/rtl_copies.txt
-BENCH_CASE_SIM    = $(SIM_TOOL) sim --top drs_tb --timescale $(BENCH_TIMESCALE)
+BENCH_CASES_DIR    ?= $(BENCH_ROOT)/build/case-check
+BENCH_CASES_OUT     = $(abspath $(BENCH_CASES_DIR))
+BENCH_COPIES_DIR   ?= $(BENCH_ROOT)/build/rtl-copies
+BENCH_COPIES_OUT    = $(abspath $(BENCH_COPIES_DIR))
+BENCH_COPY_TABLE   ?= $(BENCH_ROOT)/tests/rtl_copies.txt
+BENCH_CASE_SIM      = $(SIM_TOOL) sim --top drs_tb --timescale $(BENCH_TIMESCALE)
+BENCH_EXTRA_CONFIG ?= signoff/drs.toml
 
 BENCH_EXTRA_RUNS = cd $(BENCH_ROOT) && python3 -c 'import tomllib; \
-  config = tomllib.load(open("signoff/drs.toml", "rb")); \
+  config = tomllib.load(open("$(BENCH_EXTRA_CONFIG)", "rb")); \
   print("\n".join(run for bench in config.get("extra_bench", []) for run in bench["plusargs"]))'
 
 # One run from the repository root. $(1) log, $(2) file list, $(3) plusargs.
@@ -351,3 +353,88 @@ eco2-copy-check: eco2-design
 eco2-gating-check: eco2-design
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gating-check \
 	  BENCH_DESIGN=$(BENCH_ECO2_DESIGN) BENCH_GATING_DIR=$(BENCH_ECO2_OUT)/gating
+
+# ==============================================================================
+# Release 1.7: derivative with 256 x 128 record banks
+# ==============================================================================
+
+# The derivative runs the locked testbench on the sources of wide/design.json,
+# in which its own copies of the top, bank arbiter, reduction and sample
+# arithmetic replace the base's files, and on the release 1.6 cases that it
+# names by +case=. Its gating checker names one macro a bank, so the gating
+# targets run with wide/tb/drs_gating_check.sv in place of the base's. The
+# case check runs the extra bench of signoff/drs_wide.toml.
+#
+# wide-copy-check reads wide/copies.txt, in the format of eco/eco2/copies.txt
+# with files under wide/rtl/. The run of a row is the first bench run of
+# wide/design.json with that test. A row passes when the run passes on the
+# derivative's RTL, the expression changed the file in a copy of wide/rtl/, and
+# the run started on the copy and failed there.
+
+BENCH_WIDE_DESIGN  := wide/design.json
+BENCH_WIDE_CHECKER := wide/tb/drs_gating_check.sv
+BENCH_WIDE_CONFIG  := signoff/drs_wide.toml
+BENCH_WIDE_SOURCE  := wide/rtl
+BENCH_WIDE_DIR     ?= $(BENCH_ROOT)/build/wide-verif
+BENCH_WIDE_OUT      = $(abspath $(BENCH_WIDE_DIR))
+BENCH_WIDE_TABLE   ?= $(BENCH_ROOT)/wide/copies.txt
+
+# $(1) target of the base, $(2) its output folder setting
+bench_wide = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) \
+  BENCH_DESIGN=$(BENCH_WIDE_DESIGN) BENCH_GATING_CHECKER=$(BENCH_WIDE_CHECKER) \
+  BENCH_EXTRA_CONFIG=$(BENCH_WIDE_CONFIG) $(2)
+
+.PHONY: wide-gating-check wide-gating-self-test wide-case-check wide-copy-check
+wide-gating-check:
+	@$(call bench_wide,gating-check,BENCH_GATING_DIR=$(BENCH_WIDE_OUT)/gating)
+
+wide-gating-self-test:
+	@$(call bench_wide,gating-self-test,BENCH_GATING_DIR=$(BENCH_WIDE_OUT)/gating-self-test)
+
+wide-case-check:
+	@$(call bench_wide,case-check,BENCH_CASES_DIR=$(BENCH_WIDE_OUT)/cases)
+
+wide_files = { printf '%s\n' $(call bench_json,$(BENCH_WIDE_DESIGN)," ".join(d["files"] + d["bench"]["files"])); \
+  echo "-v $(BENCH_CELLS)"; }
+wide_runs  = cd $(BENCH_ROOT) && python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_WIDE_DESIGN)"))["bench"]["plusargs"]))'
+
+wide-copy-check:
+	@mkdir -p $(BENCH_WIDE_OUT)/copies
+	@rm -f $(BENCH_WIDE_OUT)/copies/summary.txt $(BENCH_WIDE_OUT)/copies/*.log $(BENCH_WIDE_OUT)/copies/*.f
+	@: > $(BENCH_WIDE_OUT)/copies/checked.txt
+	@$(wide_files) > $(BENCH_WIDE_OUT)/copies/wide.f
+	@$(wide_runs) > $(BENCH_WIDE_OUT)/copies/runs.txt
+	@source=$(BENCH_WIDE_SOURCE); out=$(BENCH_WIDE_OUT)/copies; \
+	summary() { echo "wide-copy-check: $$1" | tee -a $$out/summary.txt; }; \
+	status=0; count=0; \
+	while read -r name test rest; do \
+	  case "$$name" in ''|'#'*) continue ;; esac; \
+	  count=$$((count + 1)); \
+	  plusargs=$$(grep -m 1 -E "^\+test=$$test( |$$)" $$out/runs.txt || true); \
+	  if [ -n "$$plusargs" ] && ! grep -q -x -F -e "$$plusargs" $$out/checked.txt; then \
+	    echo "$$plusargs" >> $$out/checked.txt; \
+	    $(call bench_case_run,$$out/$$test.wide.log,$$out/wide.f,$$plusargs); \
+	    if [ $$verdict = pass ]; then summary "derivative RTL: passes $$plusargs ($$result, $$took ms)"; \
+	    else summary "derivative RTL: FAILS $$plusargs (exit $$rc, $${result:-the bench did not start})"; status=1; fi; \
+	  fi; \
+	  file=$$(printf '%s\n' "$$rest" | awk '{ print $$NF }'); \
+	  expression=$$(printf '%s\n' "$$rest" | sed -E 's/[[:space:]]+[^[:space:]]+[[:space:]]*$$//'); \
+	  copy=$$out/$$name; target=$$copy/$${file#$$source/}; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -R $(BENCH_ROOT)/$$source/. $$copy/; \
+	  if [ -z "$$plusargs" ] || [ -z "$$expression" ] || [ "$${file#$$source/}" = "$$file" ] || [ ! -f $$target ]; then \
+	    summary "$$name: FAILS, the row needs a name, a run of the derivative, an expression and a file under $$source/"; \
+	    status=1; continue; fi; \
+	  if ! sed -i -e "$$expression" $$target || cmp -s $(BENCH_ROOT)/$$file $$target; then \
+	    summary "$$name: FAILS, the expression does not change $$file"; status=1; continue; fi; \
+	  sed "s#^$$source/#$$copy/#" $$out/wide.f > $$out/$$name.f; \
+	  if cmp -s $$out/wide.f $$out/$$name.f; then \
+	    summary "$$name: FAILS, the file list does not name the copy"; status=1; continue; fi; \
+	  $(call bench_case_run,$$out/$$name.log,$$out/$$name.f,$$plusargs); \
+	  if [ $$verdict = fail ]; then line="passes, $$plusargs fails on the copy (exit $$rc, $$result)"; \
+	  elif [ $$verdict = none ]; then line="FAILS, the bench did not start on the copy (exit $$rc)"; status=1; \
+	  else line="FAILS, $$plusargs passes on the copy"; status=1; fi; \
+	  summary "$$name ($$file): $$line"; \
+	done < $(BENCH_WIDE_TABLE); \
+	if [ $$count -eq 0 ]; then summary "no row in $(BENCH_WIDE_TABLE)"; status=1; fi; \
+	summary "$$count copies, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
+	exit $$status

@@ -47,7 +47,8 @@ PNR_ENV = \
   SS_LIBS="$(SS_LIBS)" \
   SDC="$(SDC)" \
   THREADS="$(THREADS)" \
-  DONT_USE="$(DONT_USE)"
+  DONT_USE="$(DONT_USE)" \
+  $(if $(LEVEL_SETTINGS),LEVEL_SETTINGS="$(abspath $(LEVEL_SETTINGS))")
 
 # $(1) stage script, $(2) log, $(3) further settings
 run_stage = start=$$(date +%s) && $(3) $(PNR_ENV) $(STAGE_ENV) $(PINNED) $(PNR_TOOL) -no_init -no_splash -exit $(1) > $(2) 2>&1 \

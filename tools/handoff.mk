@@ -154,8 +154,10 @@ handoff-check: $(HANDOFF_VIEWS) $(PLAN)
 # The views that an integrator reads first are committed in handoff/, and every
 # whole sign-off compares them with the ones just built. This copies a new build
 # over them, after a change of the layout.
-COMMITTED_VIEWS := drs.lef drs_ss.lib drs_tt.lib drs_ff.lib drs.sdc pins.csv pins_summary.txt
+COMMITTED_VIEWS    := drs.lef drs_ss.lib drs_tt.lib drs_ff.lib drs.sdc pins.csv pins_summary.txt
+HANDOFF_COMMIT_DIR ?= handoff
 
 .PHONY: handoff-commit
 handoff-commit: $(HANDOFF_VIEWS)
-	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) handoff/
+	mkdir -p $(HANDOFF_COMMIT_DIR)
+	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) $(HANDOFF_COMMIT_DIR)/
