@@ -111,7 +111,7 @@ GATE_SIM        = $(SIM_TOOL) sim -nospecify --timescale 1ns/1ps --top {top} -f 
 define own_checks
 	mkdir -p $(4)
 	python3 scripts/check_slvt.py --def $(1) | tee $(4)/slvt.log
-	python3 scripts/check_clock.py $(3) | tee $(4)/clock.log
+	python3 scripts/check_clock.py $(3) $(if $(CLOCK_MACROS),--macros $(CLOCK_MACROS)) | tee $(4)/clock.log
 	python3 scripts/check_chains.py --netlist $(2) --chains 8 --out $(4)/chains.tsv \
 	  | tee $(4)/chains.log
 	$(PINNED) python3 scripts/scan_shift_sim.py --netlist $(2) --chains $(4)/chains.tsv \
