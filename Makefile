@@ -15,13 +15,19 @@ SHELL := /bin/bash
 # Settings
 # ------------------------------------------------------------------------------
 
+LEVEL    ?= drs
 LANES    ?= 8
 THREADS  ?= 8
 PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 FLOW     := $(CURDIR)/build/flow
 
-# Every run takes the same cores, so that runs repeat exactly.
-PINNED := taskset -c 0-$(shell expr $(THREADS) - 1)
+# The last whole sign-off run of the level, which the reports read
+SIGNOFF_RUN = build/signoff/$(LEVEL)
+
+# Every run takes the same number of cores, so that runs repeat exactly.
+# FIRST_CORE moves a second run beside the first.
+FIRST_CORE ?= 0
+PINNED := taskset -c $(FIRST_CORE)-$(shell expr $(FIRST_CORE) + $(THREADS) - 1)
 
 RTL := rtl/drs_pkg.sv $(filter-out rtl/drs_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := $(CURDIR)/constraints/drs.sdc
@@ -112,7 +118,7 @@ $(PLAN): $(FLOW)/keys/plan
 # ------------------------------------------------------------------------------
 
 STAGE_ENV = NETLIST="$(SYNTH_NETLIST)" PLAN="$(PLAN)"
-STAGE_COMMON := flow/common.tcl flow/settings.tcl $(SDC)
+STAGE_COMMON := flow/common.tcl flow/settings.tcl $(LEVEL_SETTINGS) $(SDC)
 
 # $(1) stage, $(2) database or file that it starts from
 define layout_stage
@@ -153,7 +159,7 @@ include tools/bench.mk
 # Checks of the placed design
 # ------------------------------------------------------------------------------
 
-.PHONY: flow-checks floorplan-check equivalence placed-report placed-picture endpoint-count
+.PHONY: flow-checks floorplan-check equivalence placed-report trial-report placed-picture endpoint-count
 
 flow-checks: $(FLOW)/$(PLACED).odb
 	@$(call run_stage,flow/checks.tcl,$(FLOW)/checks.log,CHECK_STAGE=$(PLACED)) \
@@ -172,6 +178,13 @@ equivalence: $(FLOW)/$(PLACED).odb
 placed-report: $(FLOW)/$(PLACED).odb
 	@$(call run_stage,flow/report_placed.tcl,$(FLOW)/reports.log,REPORT_STAGE=$(PLACED) REPORT_DIR=$(FLOW)/reports)
 	@cat $(FLOW)/reports/timing.txt $(FLOW)/reports/cells.txt
+
+# Placed slack of every record bank's command, write data, gate enable and
+# read, of the late stages and of each write-data pin of the state pair
+trial-report: $(FLOW)/$(PLACED).odb
+	@$(call run_stage,flow/report_trial.tcl,$(FLOW)/reports/trial.log,REPORT_STAGE=$(PLACED) REPORT_DIR=$(FLOW)/reports)
+	@cat $(FLOW)/reports/trial.txt
+	@head -n 6 $(FLOW)/reports/trial_wd_in.tsv
 
 # Setup endpoints of the placed design under a slack bound (ps, 0 for the
 # failing ones), counted by pipeline stage and by where their worst path starts
@@ -201,6 +214,7 @@ placed-picture: $(FLOW)/$(PLACED).odb
 
 # Reads the final layout as it lies and never rebuilds it.
 UNITS_DIR := $(CURDIR)/build/pictures-unit
+UNITS_DOC := doc/layout_units.png
 UNITS_PNG := $(UNITS_DIR)/drs_units.png
 
 run_unit_picture = python3 flow/picture_units.py --def $(FINAL_DEF) --netlist $(FINAL_V) \
@@ -214,7 +228,7 @@ $(UNITS_DIR)/keys/units: FORCE
 $(UNITS_PNG): $(UNITS_DIR)/keys/units
 	@$(run_unit_picture)
 	@cat $(UNITS_PNG:.png=.txt)
-	@convert $(UNITS_PNG) -resize 900x -colors 64 -strip doc/layout_units.png
+	@convert $(UNITS_PNG) -resize 900x -colors 64 -strip $(UNITS_DOC)
 
 .PHONY: unit-picture
 unit-picture: $(UNITS_PNG)
@@ -228,7 +242,7 @@ ci-flow:
 	@$(MAKE) --no-print-directory flow-checks
 	@$(MAKE) --no-print-directory floorplan-check
 	@$(MAKE) --no-print-directory equivalence
-	$(PINNED) signoff run signoff/drs.toml --early build/flow/$(PLACED).def --out build/signoff-early
+	$(PINNED) signoff run signoff/$(LEVEL).toml --early $(FLOW)/$(PLACED).def --out $(dir $(FLOW))signoff-early
 
 # Runs a script of one's own in the layout tool with the stage settings, as in
 # make layout-script SCRIPT=report.tcl LOG=report.log
@@ -521,6 +535,35 @@ eco2-endpoint-costs:
 	@tail -n 1 $(ECO2)/reports/endpoint_costs.txt
 
 # ==============================================================================
+# Release 1.7: derivative with 256 x 128 record banks
+# ==============================================================================
+
+# The level drs_wide runs the stages above with its own sources, from its own
+# design description, into its own build folders: make wide-TARGET makes
+# TARGET of the derivative, as in make wide-global_place.
+WIDE        := $(CURDIR)/build/wide
+WIDE_DESIGN := wide/design.json
+WIDE_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(WIDE_DESIGN)"))["files"]))')
+WIDE_VARS    = LEVEL=drs_wide FLOW=$(WIDE)/flow BACKEND=$(WIDE)/backend HANDOFF=$(WIDE)/handoff RTL="$(WIDE_RTL)" \
+  REPORT_DIR=$(WIDE)/reports UNITS_DIR=$(WIDE)/pictures-unit UNITS_DOC=doc/layout_units_wide.png \
+  GATING_DIR=$(WIDE)/gating-report POWER_DIR=$(WIDE)/power-analysis HANDOFF_COMMIT_DIR=handoff/wide \
+  LEVEL_SETTINGS=flow/settings_wide.tcl CLOCK_MACROS=10
+
+wide-%:
+	@$(MAKE) --no-print-directory $* $(WIDE_VARS)
+
+# Sign-off of release 1.7 with the project's own checks, the reports of the
+# documents and the checks of its abstract against release 1.5 (commit 780a64b)
+.PHONY: wide-signoff
+wide-signoff: wide-gds wide-handoff
+	status=0; \
+	$(PINNED) signoff run signoff/drs_wide.toml $(SIGNOFF_ARGS) --out build/signoff/drs_wide || status=1; \
+	$(MAKE) --no-print-directory $(WIDE_VARS) own-checks floorplan-check handoff-check pin-check || status=1; \
+	$(MAKE) --no-print-directory $(WIDE_VARS) lef-compare BASE_RELEASE=780a64b || status=1; \
+	$(MAKE) --no-print-directory $(WIDE_VARS) layout-reports power-groups gating-report || status=1; \
+	exit $$status
+
+# ==============================================================================
 # Tests
 # ==============================================================================
 
@@ -548,7 +591,7 @@ test: model-test bench-check bench-bounds-self-test gating-check gating-self-tes
 # parasitics of the last whole sign-off run, one session for each mode and
 # corner.
 GATING_DIR := $(CURDIR)/build/gating-report
-gating_run = GATING_RUN=build/signoff/drs GATING_MODE=$(1) GATING_CORNER=$(2) \
+gating_run = GATING_RUN=$(SIGNOFF_RUN) GATING_MODE=$(1) GATING_CORNER=$(2) \
   GATING_SDC=constraints/drs_$(1).sdc GATING_TSV=$(GATING_DIR)/$(1)_$(2).tsv \
   $(call run_backend,flow/report_gating.tcl,$(GATING_DIR)/$(1)_$(2).log)
 
@@ -573,7 +616,7 @@ POWER_DIR := $(CURDIR)/build/power-analysis
 power-groups:
 	@mkdir -p $(POWER_DIR)
 	python3 scripts/power_groups.py --self-test > $(POWER_DIR)/self_test.txt
-	python3 scripts/power_groups.py --run build/signoff/drs --netlist $(FINAL_V) --limits signoff/drs.limits.toml \
+	python3 scripts/power_groups.py --run $(SIGNOFF_RUN) --netlist $(FINAL_V) --limits signoff/drs.limits.toml \
 	  --out $(POWER_DIR)/power_groups.tsv | tee $(POWER_DIR)/power_groups.txt
 
 # ------------------------------------------------------------------------------
@@ -632,7 +675,7 @@ SPARE_INPUTS    = --def $(FINAL_DEF) --netlist $(FINAL_V) --spares $(FLOW)/spare
 .PHONY: register-slack spare-report spare-report-self-test
 register-slack:
 	@mkdir -p $(REPORT_DIR)
-	SLACK_RUN=build/signoff/drs SLACK_SDC=constraints/drs_func.sdc SLACK_TSV=$(REGISTER_SLACK) \
+	SLACK_RUN=$(SIGNOFF_RUN) SLACK_SDC=constraints/drs_func.sdc SLACK_TSV=$(REGISTER_SLACK) \
 	  $(call run_backend,flow/report_register_slack.tcl,$(REPORT_DIR)/register_slack.log)
 
 # The self-test cuts one spare input from its tie and removes one cluster in
@@ -670,4 +713,5 @@ signoff: $(FINAL_GDS) $(HANDOFF_VIEWS)
 	$(MAKE) --no-print-directory own-checks floorplan-check handoff-check pin-check lef-compare || status=1; \
 	$(MAKE) --no-print-directory layout-reports power-groups gating-report || status=1; \
 	$(MAKE) --no-print-directory eco2-signoff || status=1; \
+	$(MAKE) --no-print-directory wide-signoff || status=1; \
 	exit $$status

@@ -22,13 +22,16 @@ source $platform/openRoad/make_tracks.tcl
 # Macros
 # ------------------------------------------------------------------------------
 
-# Each macro takes the place that the plan gives its role (bank and half, or copy).
+# Each macro takes the place that the plan gives its role (bank, its half
+# where a bank is a pair, or copy).
 set placed 0
 foreach inst [get_cells -hierarchical *] {
     set master [get_property $inst ref_name]
     set name [get_full_name $inst]
     if {$master eq "fakeram_256x64" && [regexp {gen_bank\[(\d+)\]\.u_(low|high)\.u_macro$} $name -> bank half]} {
         set role "bank $bank $half"
+    } elseif {$master eq "fakeram_256x128" && [regexp {gen_bank\[(\d+)\]\.u_sram\.u_macro$} $name -> bank]} {
+        set role "bank $bank"
     } elseif {$master eq "fakeram_256x128" && [regexp {u_copy(\d)\.u_macro$} $name -> copy]} {
         set role "conn $copy"
     } elseif {[string match fakeram* $master]} {

@@ -6,6 +6,11 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 
+# A derivative level keeps the settings that differ in a file of its own.
+if {[info exists ::env(LEVEL_SETTINGS)]} {
+    source $::env(LEVEL_SETTINGS)
+}
+
 set platform $::env(PLATFORM)
 set build    $::env(FLOW)
 

@@ -16,7 +16,7 @@ file mkdir $stage_dir
 # The macro clock pins come off the net first. Built together, the tree puts the
 # macros on a branch of their own that arrives early and costs hold buffers at
 # every macro input. The connection-state macros hang on clk itself, and each
-# bank's pair behind the bank's clock gate, whose clock pin comes off the net
+# bank's macros behind the bank's clock gate, whose clock pin comes off the net
 # instead.
 set macro_cells {}
 foreach cell [get_cells *] {
@@ -50,8 +50,10 @@ if {[llength $state_clocks] != 2 || [dict size $bank_gates] != 8} {
 foreach pin $state_clocks {
     disconnect_pin $clock_net $pin
 }
+# A bank is a pair of macros or one whole macro, the same in every bank.
+set bank_macros [llength [lindex [dict values $bank_gates] 0]]
 dict for {gate pins} $bank_gates {
-    if {[llength $pins] != 2} {
+    if {[llength $pins] != $bank_macros || $bank_macros > 2} {
         error "bank gate $gate clocks [llength $pins] macros"
     }
     disconnect_pin $clock_net [get_pins $gate/CLK]
@@ -59,13 +61,6 @@ dict for {gate pins} $bank_gates {
 
 set clock_root     BUFx12f_ASAP7_75t_L
 set clock_buffers  {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_skew     30        ;# ps, the whole tree with a reserve for routing
-set clock_slew     50        ;# ps at the slow corner
-# With 20 sinks a cluster, the subtrees below the gates of release 1.2 added a
-# level everywhere and the mean insertion at SS rose from 327 to 359 ps; 30
-# gives 304 ps, with the clock slew at TT still under the sign-off bound.
-set cluster_size   30
-set cluster_span   80        ;# um
 
 set tree_options [list -root_buf $clock_root -buf_list $clock_buffers \
     -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_span]

@@ -142,12 +142,9 @@ def core_size(area):
     return core_area, width, height
 
 
-def place_macros(instances, sizes, core):
-    x0, y0, x1, y1 = core
-    low_w, low_h = sizes["fakeram_256x64"]
-    conn_w, conn_h = sizes["fakeram_256x128"]
-    bank_width = 2 * low_w + BANK_CHANNEL
-
+def find_macros(instances):
+    """Record macros by bank (and half, for the pairs) and state macros by copy."""
+    halves = {}
     banks = {}
     copies = {}
     for master, name in instances:
@@ -155,31 +152,67 @@ def place_macros(instances, sizes, core):
             match = re.search(r"gen_bank\[(\d+)\]\.u_(low|high)\.", name)
             if not match:
                 sys.exit(f"floorplan: record macro {name} has no bank and half in its name")
-            banks[(int(match.group(1)), match.group(2))] = name
+            halves[(int(match.group(1)), match.group(2))] = name
         elif master == "fakeram_256x128":
-            match = re.search(r"u_copy(\d)\.", name)
-            if not match:
-                sys.exit(f"floorplan: connection-state macro {name} has no copy in its name")
-            copies[int(match.group(1))] = name
-    if len(banks) != 16 or len(copies) != 2:
-        sys.exit(f"floorplan: found {len(banks)} record and {len(copies)} connection-state macros")
+            bank = re.search(r"gen_bank\[(\d+)\]\.u_sram\.", name)
+            copy = re.search(r"u_copy(\d)\.", name)
+            if bank:
+                banks[int(bank.group(1))] = name
+            elif copy:
+                copies[int(copy.group(1))] = name
+            else:
+                sys.exit(f"floorplan: macro {name} is neither a record bank nor a connection-state copy")
+    if len(copies) != 2 or (len(halves), len(banks)) not in ((16, 0), (0, 8)):
+        sys.exit(f"floorplan: found {len(halves)} record halves, {len(banks)} record banks "
+                 f"and {len(copies)} connection-state macros")
+    return halves, banks, copies
 
-    # Banks 0-3 in the north row and 4-7 in the south row, west to east.
-    # The low half is mirrored so that both halves open onto their channel.
+
+def place_macros(instances, sizes, core):
+    x0, y0, x1, y1 = core
+    low_w, low_h = sizes["fakeram_256x64"]
+    conn_w, conn_h = sizes["fakeram_256x128"]
+    bank_width = 2 * low_w + BANK_CHANNEL
+    halves, banks, copies = find_macros(instances)
+
     macros = {}
     channels = []
+    facing = []
+    flush = {}
     field_x0 = x0 + WEST_STRIP
-    for bank in range(8):
-        column = bank % 4
-        north = bank < 4
-        left = snap(field_x0 + column * (bank_width + BANK_GAP), SITE_WIDTH)
-        bottom = snap(y1 - low_h, MACRO_Y_GRID, "floor") if north else snap(y0, MACRO_Y_GRID, "ceil")
-        right_left = snap(left + low_w + BANK_CHANNEL, SITE_WIDTH)
-        macros[banks[(bank, "low")]] = {"role": f"bank {bank} low", "x": left, "y": bottom, "orient": "MY",
-                                        "w": low_w, "h": low_h}
-        macros[banks[(bank, "high")]] = {"role": f"bank {bank} high", "x": right_left, "y": bottom,
-                                         "orient": "R0", "w": low_w, "h": low_h}
-        channels.append([round(left + low_w, 4), bottom, right_left, round(bottom + low_h, 4)])
+    if halves:
+        # Banks 0-3 in the north row and 4-7 in the south row, west to east.
+        # The low half is mirrored so that both halves open onto their channel.
+        for bank in range(8):
+            column = bank % 4
+            north = bank < 4
+            left = snap(field_x0 + column * (bank_width + BANK_GAP), SITE_WIDTH)
+            bottom = snap(y1 - low_h, MACRO_Y_GRID, "floor") if north else snap(y0, MACRO_Y_GRID, "ceil")
+            right_left = snap(left + low_w + BANK_CHANNEL, SITE_WIDTH)
+            macros[halves[(bank, "low")]] = {"role": f"bank {bank} low", "x": left, "y": bottom, "orient": "MY",
+                                             "w": low_w, "h": low_h}
+            macros[halves[(bank, "high")]] = {"role": f"bank {bank} high", "x": right_left, "y": bottom,
+                                              "orient": "R0", "w": low_w, "h": low_h}
+            channels.append([round(left + low_w, 4), bottom, right_left, round(bottom + low_h, 4)])
+            facing.append([halves[(bank, "low")], halves[(bank, "high")], BANK_CHANNEL])
+            flush[halves[(bank, "low")]] = flush[halves[(bank, "high")]] = "north" if north else "south"
+    else:
+        # One row of whole banks flush with the north edge, two banks a column
+        # facing its channel: the even bank mirrored on the west, the odd bank
+        # on the east.
+        bank_w, bank_h = conn_w, conn_h
+        for column in range(4):
+            left = snap(field_x0 + column * (bank_width + BANK_GAP), SITE_WIDTH)
+            bottom = snap(y1 - bank_h, MACRO_Y_GRID, "floor")
+            right_left = snap(left + bank_w + BANK_CHANNEL, SITE_WIDTH)
+            west, east = banks[2 * column], banks[2 * column + 1]
+            macros[west] = {"role": f"bank {2 * column}", "x": left, "y": bottom, "orient": "MY",
+                            "w": bank_w, "h": bank_h}
+            macros[east] = {"role": f"bank {2 * column + 1}", "x": right_left, "y": bottom, "orient": "R0",
+                            "w": bank_w, "h": bank_h}
+            channels.append([round(left + bank_w, 4), bottom, right_left, round(bottom + bank_h, 4)])
+            facing.append([west, east, BANK_CHANNEL])
+            flush[west] = flush[east] = "north"
     field_x1 = max(m["x"] + m["w"] for m in macros.values())
 
     # The connection-state pair faces its own channel below the north edge.
@@ -189,6 +222,7 @@ def place_macros(instances, sizes, core):
     macros[copies[0]] = {"role": "conn 0", "x": pair_x0, "y": pair_y0, "orient": "MY", "w": conn_w, "h": conn_h}
     macros[copies[1]] = {"role": "conn 1", "x": copy1_x, "y": pair_y0, "orient": "R0", "w": conn_w, "h": conn_h}
     conn_channel = [round(pair_x0 + conn_w, 4), pair_y0, copy1_x, round(pair_y0 + conn_h, 4)]
+    facing.append([copies[0], copies[1], CONN_CHANNEL])
 
     # The column budget leaves little room east of the pair, so a wider field or
     # pair must fail here rather than overlap the east strip.
@@ -201,15 +235,22 @@ def place_macros(instances, sizes, core):
         "east": [round(x1 - EAST_STRIP, 4), y0, x1, y1],
     }
 
-    middle = [x0, y0 + low_h, field_x1, y1 - low_h]
-    regions = {
-        "bank_field_north": [x0, middle[3], field_x1, y1],
-        "bank_field_south": [x0, y0, field_x1, middle[1]],
-        "middle_band": [x0, middle[1], field_x1, middle[3]],
-        "controller": [field_x1, y0, x1, y1],
-        "output_column": [field_x1, y0, pair_x0, y1],
-    }
-    return macros, channels, conn_channel, strips, regions, field_x1, pair_x0
+    if halves:
+        middle = [x0, y0 + low_h, field_x1, y1 - low_h]
+        regions = {
+            "bank_field_north": [x0, middle[3], field_x1, y1],
+            "bank_field_south": [x0, y0, field_x1, middle[1]],
+            "middle_band": [x0, middle[1], field_x1, middle[3]],
+        }
+    else:
+        row_y0 = min(m["y"] for m in macros.values() if m["role"].startswith("bank"))
+        regions = {
+            "bank_row": [x0, row_y0, field_x1, y1],
+            "logic_band": [x0, y0, field_x1, row_y0],
+        }
+    regions["controller"] = [field_x1, y0, x1, y1]
+    regions["output_column"] = [field_x1, y0, pair_x0, y1]
+    return macros, channels, conn_channel, strips, regions, field_x1, pair_x0, facing, flush
 
 
 # ------------------------------------------------------------------------------
@@ -307,8 +348,11 @@ def main():
 
     core = [DIE_MARGIN, DIE_MARGIN, round(DIE_MARGIN + width, 4), round(DIE_MARGIN + height, 4)]
     die = [0.0, 0.0, round(core[2] + DIE_MARGIN, 4), round(core[3] + DIE_MARGIN, 4)]
-    macros, channels, conn_channel, strips, regions, field_x1, pair_x0 = place_macros(instances, sizes, core)
-    south_row_x1 = max(m["x"] + m["w"] for m in macros.values() if m["role"].startswith("bank") and m["y"] < core[1] + 1)
+    macros, channels, conn_channel, strips, regions, field_x1, pair_x0, facing, flush = place_macros(instances, sizes, core)
+    # The south pins start east of the south bank row, or of the field where
+    # every bank stands in the north row, which ends at the same column.
+    south_banks = [m["x"] + m["w"] for m in macros.values() if m["role"].startswith("bank") and m["y"] < core[1] + 1]
+    south_row_x1 = max(south_banks) if south_banks else field_x1
     pins = place_pins(ports, core, die, field_x1, south_row_x1)
 
     plan = {
@@ -321,6 +365,9 @@ def main():
         "macros": macros,
         "bank_channels": channels,
         "conn_channel": conn_channel,
+        "facing": facing,
+        "flush": flush,
+        "south_pins_from": south_row_x1,
         "strips": strips,
         "regions": regions,
         "pins": pins,

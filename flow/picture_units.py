@@ -211,6 +211,9 @@ def macro_label(name):
     bank = re.search(r"gen_bank\[(\d+)\]\.u_(low|high)\.", name)
     if bank:
         return [f"bank {bank.group(1)}", bank.group(2)]
+    bank = re.search(r"gen_bank\[(\d+)\]\.u_sram\.", name)
+    if bank:
+        return [f"bank {bank.group(1)}"]
     copy = re.search(r"u_conn_state\.u_copy(\d+)\.", name)
     if copy:
         return ["connection", "state", f"copy {copy.group(1)}"]

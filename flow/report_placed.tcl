@@ -17,8 +17,8 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 
 set other_inputs [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports scan_en]]
-set bank_macros [get_cells -filter "ref_name == fakeram_256x64" *]
-set conn_macros [get_cells -filter "ref_name == fakeram_256x128" *]
+set bank_macros [get_cells -filter "ref_name =~ fakeram_*" u_bank_arbiter.*]
+set conn_macros [get_cells -filter "ref_name =~ fakeram_*" u_sample_arith.*]
 
 set groups [list \
     "P segment lookup"         [list -to [get_cells {u_range_walker.ack_head_entry* u_range_walker.send_head_entry*}]] \

@@ -135,7 +135,6 @@ detailed_route -output_drc $stage_dir/drc_route.rpt -bottom_routing_layer M2 \
 # ------------------------------------------------------------------------------
 
 set rc_rules     $platform/rcx_patterns.rules
-set clock_skew   30       ;# ps, the bound that the tree was built to
 set setup_margin 15       ;# ps, sign-off's extraction read 8 ps less on the port paths
 set hold_margin  14       ;# ps, sign-off read 2.4 to 3.1 ps less than this repair
 unset_dont_use [get_lib_cells $hold_delay_cells]

@@ -80,6 +80,14 @@ set spare_reach          18.0     ;# um, 20 on the routed layout less a reserve
 # Clock tree and hold
 # ------------------------------------------------------------------------------
 
+set clock_skew          30       ;# ps, the whole tree with a reserve for routing
+set clock_slew          50       ;# ps at the slow corner
+# With 20 sinks a cluster, the subtrees below the gates of release 1.2 added a
+# level everywhere and the mean insertion at SS rose from 327 to 359 ps; 30
+# gives 304 ps, with the clock slew at TT still under the sign-off bound.
+set cluster_size        30
+set cluster_span        80       ;# um
+
 # Register and macro clock pins are kept within these bands of the register
 # mean at SS, so that the spread stays under 35 ps and every macro within
 # 30 ps after routing.

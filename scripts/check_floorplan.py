@@ -171,7 +171,8 @@ def check(design, plan, settings, chains, sizes):
         if share > REGION_LIMIT:
             failures.append(f"region {region} is {100 * share:.1f}% full, over {100 * REGION_LIMIT:.0f}%")
 
-    # Macros: inside the die, fixed, R0 or MY, rows flush, pairs facing channels
+    # Macros: inside the die, fixed, R0 or MY, rows flush, pairs facing channels,
+    # each in the role that the plan gives it
     die = design["die"]
     by_role = {}
     for macro in macros:
@@ -182,35 +183,32 @@ def check(design, plan, settings, chains, sizes):
             failures.append(f"macro {macro['name']} is {macro['status']}, not FIXED")
         if macro["orient"] not in ALLOWED_ORIENT:
             failures.append(f"macro {macro['name']} is turned {macro['orient']}, only R0 or MY are allowed")
-        bank = re.search(r"gen_bank\[(\d+)\]\.u_(low|high)\.", macro["name"])
-        copy = re.search(r"u_copy(\d)\.", macro["name"])
-        if bank:
-            by_role[("bank", int(bank.group(1)), bank.group(2))] = (macro, box)
-        elif copy:
-            by_role[("conn", int(copy.group(1)))] = (macro, box)
+        if macro["name"] in plan["macros"]:
+            by_role[macro["name"]] = (macro, box)
         else:
-            failures.append(f"macro {macro['name']} has no bank or copy in its name")
-    if len(by_role) != 18:
-        failures.append(f"found {len(by_role)} of the 18 macros by name")
+            failures.append(f"macro {macro['name']} has no role in the plan")
+    if len(by_role) != len(plan["macros"]):
+        failures.append(f"found {len(by_role)} of the plan's {len(plan['macros'])} macros by name")
 
-    pairs = [(("bank", b, "low"), ("bank", b, "high"), BANK_CHANNEL) for b in range(8)]
-    pairs.append((("conn", 0), ("conn", 1), CONN_CHANNEL))
-    for west_role, east_role, channel in pairs:
-        if west_role not in by_role or east_role not in by_role:
-            failures.append(f"pair {west_role[:2]} is incomplete")
+    # Each pair of the plan faces its channel: pins sit on the left edge in R0,
+    # so the west macro is mirrored to face east.
+    for west_name, east_name, channel in plan["facing"]:
+        role = plan["macros"][west_name]["role"].rsplit(" low", 1)[0]
+        if west_name not in by_role or east_name not in by_role:
+            failures.append(f"pair of {role} is incomplete")
             continue
-        (west, west_box), (east, east_box) = by_role[west_role], by_role[east_role]
-        # Pins sit on the left edge in R0, so the west macro is mirrored to face east.
+        (west, west_box), (east, east_box) = by_role[west_name], by_role[east_name]
         if (west["orient"], east["orient"]) != ("FN", "N"):
-            failures.append(f"pair {west_role[:2]} does not face its channel: {west['orient']}, {east['orient']}")
+            failures.append(f"pair of {role} does not face its channel: {west['orient']}, {east['orient']}")
         gap = east_box[0] - west_box[2]
         if abs(gap - channel) > CHANNEL_TOLERANCE or abs(east_box[1] - west_box[1]) > 0.01:
-            failures.append(f"pair {west_role[:2]} has a channel of {gap:.2f} um, planned {channel}")
-    for (kind, *rest), (macro, box) in by_role.items():
-        if kind == "bank":
-            flush = abs(box[3] - core[3]) < 0.01 if rest[0] < 4 else abs(box[1] - core[1]) < 0.01
-            if not flush:
-                failures.append(f"bank {rest[0]} is not flush with its core edge")
+            failures.append(f"pair of {role} has a channel of {gap:.2f} um, planned {channel}")
+    for name, edge in plan["flush"].items():
+        if name not in by_role:
+            continue
+        box = by_role[name][1]
+        if abs(box[3] - core[3]) > 0.01 if edge == "north" else abs(box[1] - core[1]) > 0.01:
+            failures.append(f"{plan['macros'][name]['role']} is not flush with the {edge} core edge")
 
     # Keep-outs: a partial blockage in each bank channel, and no row near a macro
     channel_blockages = 0
@@ -244,9 +242,8 @@ def check(design, plan, settings, chains, sizes):
             failures.append(f"pin {pin['name']} is on the {side} edge, planned {expected}")
         elif pin["layer"] not in SIDE_LAYERS[side]:
             failures.append(f"pin {pin['name']} is on {pin['layer']}, the {side} edge takes {sorted(SIDE_LAYERS[side])}")
-    south_row_east = max(box[2] for (kind, *rest), (m, box) in by_role.items() if kind == "bank" and rest[0] >= 4)
     for pin in design["pins"]:
-        if pin["x"] is not None and re.match(PIN_SIDES[-1][0], pin["name"]) and pin["x"] < south_row_east:
+        if pin["x"] is not None and re.match(PIN_SIDES[-1][0], pin["name"]) and pin["x"] < plan["south_pins_from"]:
             failures.append(f"pin {pin['name']} lies west of the end of the south bank row")
 
     # Scan chains
@@ -292,17 +289,30 @@ def drawn_case():
     core = [2.16, 2.16, 292.16, 146.88]
     components = []
     channels = []
+    roles = {}
+    facing = []
+    flush = {}
     for bank in range(8):
         x = 14.0 + (bank % 4) * 45.6
         y = core[3] - 42.0 if bank < 4 else core[1]
-        components.append({"name": f"u_bank_arbiter.gen_bank[{bank}].u_low.u_macro", "master": "fakeram_256x64",
-                           "status": "FIXED", "x": x, "y": y, "orient": "FN"})
-        components.append({"name": f"u_bank_arbiter.gen_bank[{bank}].u_high.u_macro", "master": "fakeram_256x64",
-                           "status": "FIXED", "x": x + 26.72, "y": y, "orient": "N"})
+        low = f"u_bank_arbiter.gen_bank[{bank}].u_low.u_macro"
+        high = f"u_bank_arbiter.gen_bank[{bank}].u_high.u_macro"
+        components.append({"name": low, "master": "fakeram_256x64", "status": "FIXED", "x": x, "y": y, "orient": "FN"})
+        components.append({"name": high, "master": "fakeram_256x64", "status": "FIXED", "x": x + 26.72, "y": y,
+                           "orient": "N"})
         channels.append([x + 16.72, y, x + 26.72, y + 42.0])
+        roles[low] = {"role": f"bank {bank} low"}
+        roles[high] = {"role": f"bank {bank} high"}
+        facing.append([low, high, 10.0])
+        flush[low] = flush[high] = "north" if bank < 4 else "south"
+    copies = []
     for copy, x in ((0, 210.0), (1, 240.72)):
-        components.append({"name": f"u_sample_arith.u_conn_state.u_copy{copy}.u_macro", "master": "fakeram_256x128",
+        name = f"u_sample_arith.u_conn_state.u_copy{copy}.u_macro"
+        components.append({"name": name, "master": "fakeram_256x128",
                            "status": "FIXED", "x": x, "y": 45.36, "orient": "FN" if copy == 0 else "N"})
+        roles[name] = {"role": f"conn {copy}"}
+        copies.append(name)
+    facing.append(copies + [14.0])
     for index in range(80):
         components.append({"name": f"flop{index}", "master": "SDFHx1", "status": "PLACED",
                            "x": 200.0 + (index % 10) * 2, "y": 10.0 + (index // 10) * 10, "orient": "N"})
@@ -315,7 +325,8 @@ def drawn_case():
               "blockages": [{"partial": True, "box": box} for box in channels],
               "rows": [[2.16, 60.0, 194.0, 60.0]], "supply_layers": {"M1", "M2", "M5", "M8", "M9"},
               "signal_layers": set()}
-    plan = {"core": core, "bank_channels": channels,
+    plan = {"core": core, "bank_channels": channels, "macros": roles, "facing": facing, "flush": flush,
+            "south_pins_from": 14.0 + 3 * 45.6 + 43.44,
             "regions": {"middle_band": [2.16, 44.16, 194.0, 104.88], "controller": [194.0, 2.16, 292.16, 146.88]}}
     settings = {"macro_row_halo_x": "1.08", "macro_row_halo_y": "0.54", "signal_layers": "M2-M7",
                 "supply_layers": "M8 M9"}
@@ -332,6 +343,8 @@ def self_test():
         "pin on the wrong edge": lambda d, p, s, c: d["pins"][0].update(x=147.0, y=0.0, layer="M5"),
         "pin on a wrong layer": lambda d, p, s, c: d["pins"][2].update(layer="M4"),
         "south pin over the bank row": lambda d, p, s, c: d["pins"][3].update(x=20.0),
+        "bank off its edge": lambda d, p, s, c: d["components"][4].update(y=d["components"][4]["y"] - 2.0),
+        "macro without a role": lambda d, p, s, c: d["components"][0].update(name="u_stray.u_macro"),
         "keep-out missing": lambda d, p, s, c: d["blockages"].pop(),
         "row under a macro": lambda d, p, s, c: d["rows"].append([2.16, 120.0, 292.16, 120.0]),
         "region over 65%": lambda d, p, s, c: d["components"].extend(

@@ -22,7 +22,7 @@ STAGES = [
     ("output ports",             r"^(send_ready|ack_ready|sample_valid|sample_data|scan_out)$"),
     ("bus output",               r"^txbus_out$"),
     ("gate enables",             r"(^|\.)u_[a-z0-9_]*gate(\.|/)"),
-    ("bank macros",              r"u_bank_arbiter\.gen_bank.*\.u_(low|high)\.u_macro"),
+    ("bank macros",              r"u_bank_arbiter\.gen_bank.*\.u_(low|high|sram)\.u_macro"),
     ("conn-state macros",        r"u_conn_state\.u_copy[01]\.u_macro"),
     ("P port registers",         r"u_range_walker\.(u_ack_port|u_send_port|ack_head_entry|send_head_entry)"),
     ("S0 slot register",         r"u_range_walker\.s0_"),

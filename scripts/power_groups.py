@@ -406,7 +406,7 @@ def macro_figures(cell, names, view, instances, by_pin, stated):
 # Register and macro groups of the power-recovery measures: each sink's own
 # power and its share of the clock network, gates and clock buffers included.
 MEASURE_GROUPS = [
-    ("Record-bank macros", r"^u_bank_arbiter\.gen_bank\[\d+\]\.u_(low|high)\.u_macro$"),
+    ("Record-bank macros", r"^u_bank_arbiter\.gen_bank\[\d+\]\.u_(low|high|sram)\.u_macro$"),
     ("Segment table", r"^u_segment_table\."),
     ("Location table", r"^u_sample_arith\.u_conn_state\.(gen_location\[\d+\]\.group_)?location"),
     ("Reduction S5 and S6 registers", r"^u_reduction\.(pair|out)_"),

@@ -48,16 +48,19 @@ def read_guides(path, scale=1000.0):
 
 def regions_of(plan):
     """Named lists of boxes: the bank channels, the macro rows without them,
-    the middle band and the controller."""
+    the band or bands of logic and the controller."""
     macros = [[m["x"], m["y"], m["x"] + m["w"], m["y"] + m["h"]] for m in plan["macros"].values()]
     banks = [box for box, m in zip(macros, plan["macros"].values()) if m["role"].startswith("bank")]
-    north = [box for box in banks if box[3] > plan["regions"]["middle_band"][3]]
-    south = [box for box in banks if box[1] < plan["regions"]["middle_band"][1]]
+    if "middle_band" in plan["regions"]:
+        north = [box for box in banks if box[3] > plan["regions"]["middle_band"][3]]
+        south = [box for box in banks if box[1] < plan["regions"]["middle_band"][1]]
+        rows = {"over the north bank row": north, "over the south bank row": south,
+                "middle band": [plan["regions"]["middle_band"]]}
+    else:
+        rows = {"over the bank row": banks, "logic band": [plan["regions"]["logic_band"]]}
     return {
         "bank channels": plan["bank_channels"],
-        "over the north bank row": north,
-        "over the south bank row": south,
-        "middle band": [plan["regions"]["middle_band"]],
+        **rows,
         "connection-state channel": [plan["conn_channel"]],
         "controller": [plan["regions"]["controller"]],
     }, macros
