@@ -15,13 +15,16 @@ second review of the revised plan found S1 to S5. The plan of release 1.2
 (power recovery, specification section 15) was reviewed in the same way and
 gave R13 to R16, the plan of release 1.3 (the 1.25 GHz grade,
 specification section 9.1) gave R17 to R21, the plan of release 1.4
-(area recovery, specification section 11) gave R22 to R25, and the plan
-of release 1.5 (the base layout for metal-only changes, specification
-section 18) gave R26 to R30, and the plan of release 1.6 (ECO 2 in the
-metal layers, specification section 4.5) gave R31 to R34. Every fix is in the specification
-and the interface document. Each case is covered by a testbench run
-(``+test=NAME``), a flow run or a sign-off check. The status column gives
-the result and the run record (``runs/``) where it came from.
+(area recovery, specification section 11) gave R22 to R25, the plan of
+release 1.5 (the base layout for metal-only changes, specification section
+18) gave R26 to R30, the plan of release 1.6 (ECO 2 in the metal layers,
+specification section 4.5) gave R31 to R34, and the plan of release 1.7
+(the derivative with 256 x 128 record banks, specification section 19)
+gave R35 to R41. Every fix is in the specification and the interface
+document. Each case is covered by a testbench run (``+test=NAME``), a flow
+run or a sign-off check. The status column gives the result and the run
+record (``runs/``) where it came from, or the release whose runs are still
+to show it.
 
 .. list-table::
    :header-rows: 1
@@ -489,3 +492,107 @@ the result and the run record (``runs/``) where it came from.
        layout
      - done: 72 kit cells, of them 14 flops for the operand registered
        one stage ahead (r23)
+   * - R35
+     - A parameter cannot select the derivative, because the locked
+       testbench instantiates ``drs`` with no override. A define in the
+       base's ``drs_sample_arith`` edits the lines that the ECO 2 RTL patch
+       rewrites, so the patch no longer applies and ``drs_eco2`` cannot be
+       built. The clock-tree step stops unless each bank gate clocks two
+       macros, and the floorplan script and its check name ``u_low`` and
+       ``u_high`` and count 16 ``fakeram_256x64``.
+     - high
+     - The level ``drs_wide`` has its own design description, in which its
+       own copies of the top, the bank arbiter, the reduction and the
+       sample arithmetic replace the base's files of the same module
+       names, and no base RTL file changes. The shared scripts take the
+       macros from the level's floorplan plan (specification section
+       19.1).
+     - ``make signoff`` passing ``drs``, ``drs_eco2`` and ``drs_wide`` in
+       one run, with the SHA-256 of release 1.5's netlist and layout and of
+       release 1.6's ECO layout equal to run r24's
+     - open, release 1.7
+   * - R36
+     - With the logic band along the south edge, the ``wd_in`` pins of the
+       connection-state pair (y = 69.5 to 106.1 um) stand 22 to 58 um above
+       it, and the wire from the reduction grows from about 150 to about
+       190 um. The plain ECO 2 rule puts the loss adder on ``round_lost``
+       at those pins, which had +33.4 ps at sign-off in release 1.5 and
+       took release 1.6 four layouts.
+     - medium
+     - The reduction's last stage and its S6 registers stand at the foot
+       of the pair's channel, and the trial reports the S5 to S7
+       endpoints, the ``wd_in`` pins first (specification section 19.4).
+     - placed slack at SS by stage and at each ``wd_in`` pin in the trial
+       record; the ``drs_wide`` setup goal of at least +15 ps
+     - open, release 1.7
+   * - R37
+     - The fallback of 12 um channels pushes the field 4 um east. With the
+       pair left in place the output column is 12 um wide and fills to
+       about 68.8%, over the 65% region limit. With the pair moved, about
+       eight fixed ``sample_`` pins stand over bank 7, and each 8 um strip
+       holds only one strap of its supply pair.
+     - medium
+     - The fallback moves the output column and the pair 4 um east with the
+       output column kept at 16 um. The pins reach the queue over bank 7 on
+       M5 to M7, the straps keep their places and the static drop is run
+       again. The trial's global route decides whether the fallback is
+       taken (specification section 19.5).
+     - channel congestion by layer at the trial's global route; the
+       floorplan check's region shares; static drop at most 3% per rail
+     - open, release 1.7
+   * - R38
+     - The plan put the farthest bank pin 270 um from the walker against
+       300 um in release 1.5, but both are about 302 to 304 um. Banks 4 to
+       7 move their command, enable and clock pins from the band's edge to
+       78 to 84 um up their channels and their write data from below the
+       band to 39 to 76 um above it, so twice as many S2, write-data and
+       gate-enable paths are near the worst length.
+     - low
+     - The claim is withdrawn. S2, the write data and the bank gate
+       enables are budgeted for all eight banks, and the latency reserve
+       (10 of 12 cycles) can add a bank-command register at the field
+       (specification section 19.4).
+     - the trial's placed slack by bank for S2, write data and gate
+       enables; the gating report on the routed layout; latency at most 12
+       cycles from every bank
+     - open, release 1.7
+   * - R39
+     - Written plainly, the ECO 2 rule feeds the loss adder from the
+       reduction's registered count, about 150 um west of the adder.
+       Release 1.6 registers the operand at S5 from the reduction's next
+       count, and even so its first three layouts left ``wd_in[115]`` at
+       +9.0 ps or less.
+     - medium
+     - The plain rule keeps the operand register at S5, loaded from
+       ``next_uncorrectable``, with no added cycle, so the derivative's
+       copies include the top and the reduction (specification section
+       19.3).
+     - the trial's placed slack at S5 to S7 and at the ``wd_in`` pins; the
+       ``drs_wide`` setup goal
+     - open, release 1.7
+   * - R40
+     - The gating checker of ``drs`` and ``drs_eco2`` names ``u_low`` and
+       ``u_high`` of each bank, and the ECO 2 patch and its RTL copies edit
+       the sample arithmetic by its text. Changing those shared files for
+       the derivative would leave the base's netlist and layout hashes
+       equal while the checks of the patched release 1.6 copy shift or
+       stop applying.
+     - medium
+     - No file of the base's RTL, checkers or ECO patches changes, and the
+       derivative runs its own gating checker (specification section
+       19.1).
+     - ``make signoff`` over the three levels with the own checks of
+       ``drs`` and ``drs_eco2`` passing unchanged; the SHA-256 comparison
+       with run r24
+     - open, release 1.7
+   * - R41
+     - Release 1.6 has five RTL copies, not four (the bypassed ``lost`` at
+       each bypass level), and their edits match text that only the ECO
+       patch contains, so on the plain RTL they change nothing and the
+       case passes on them.
+     - low
+     - The derivative's five copies are written against its plain RTL, and
+       each is seen to change its file before it runs (specification
+       section 19.9).
+     - the derivative's copy check, every copy failing ``ecc_eco2``
+     - open, release 1.7

@@ -25,7 +25,9 @@ power, while the outline, the abstract, the pins and the supply stay those
 of release 1.0. Section 11 gives what the 1.25 GHz grade of release 1.3
 changes against release 1.2, and section 12 what the smaller outline of
 release 1.4 changes against release 1.3: the abstract, the pin positions,
-the supply pins and the timing models.
+the supply pins and the timing models. Sections 13 and 14 give releases 1.5
+and 1.6, and section 15 the derivative of release 1.7, which holds ten
+256 x 128 macros in place of the eighteen.
 
 
 1. Views
@@ -1096,3 +1098,116 @@ Connection-state channel           882        40 (5)        75 (7)
 
 The connection-state channel and the controller, where the change stands,
 lost a quarter of their median capacity.
+
+
+15. Release 1.7: Derivative with 256 x 128 Record Banks
+=======================================================
+
+Release 1.7 is a derivative of the block for a chip whose memory compiler
+offers the 256 x 128 macro. Each record bank is one ``fakeram_256x128`` in
+place of two ``fakeram_256x64``, so the block holds ten macros of one type
+(*drs Delivery-Rate Sampler: Specification*, section 19). It has the
+function of release 1.6 and is a new layout in every layer. Release 1.6
+remains available. The figures below are derived, not measured, and the
+release run of the derivative will replace them.
+
+15.1 What stays
+---------------
+
+The outline (die 272.592 x 136.08 um), the pin sides, order and positions,
+and the supply pins are those of release 1.5 (section 13.1), and the
+derivative's LEF, ``pins.csv`` and ``pins_summary.txt`` must equal release
+1.5's. A chip can therefore take either block into the same slot with no
+change to its floorplan or grid. The cell is named ``drs`` in the LEF, the
+Liberty models and the netlist of both releases, so a chip takes one of the
+two abstracts and never both. The ports, the port budgets of section 5,
+reset and scan at the ports, and the function of section 14.1 are
+unchanged.
+
+15.2 What moves for the chip
+----------------------------
+
+The chip must allow for the following changes.
+
+* The block holds ten ``fakeram_256x128`` and no ``fakeram_256x64``. The
+  chip's GDS merge supplies the layout of the 256 x 128 macro alone, or
+  accepts it as a black box (section 1).
+* The timing models and the SDC are written from the derivative's own
+  layout, so their arcs differ from release 1.6's, and the chip must time
+  the block with the models of the release that it takes.
+* The eight scan chains keep their ports but are stitched on the new
+  layout, so their lengths, polarities and first and last flops differ
+  from those of section 6, and test patterns are generated from the
+  derivative's netlist.
+* The clock tree drives ten macro clock pins in place of 18, and each bank
+  gate clocks one macro.
+* The power falls and the macro power of the record banks moves into one
+  row, as given in section 15.4.
+
+15.3 Floorplan
+--------------
+
+The eight bank macros form one row flush with the north core edge, the
+two banks of a column facing each other across a 10 um pin channel, and
+one logic band runs along the south edge. The planned lower-left corners
+of the bank macros (``u_bank_arbiter.gen_bank[b].u_sram.u_macro``) are
+listed below in um from the die origin. They stand at the x positions of
+the bank macros of section 7.
+
+======  ====================  ============
+Bank    Macro at              Orientation
+======  ====================  ============
+0       (14.148, 49.920)      FN
+1       (40.878, 49.920)      N
+2       (59.778, 49.920)      FN
+3       (86.508, 49.920)      N
+4       (105.354, 49.920)     FN
+5       (132.084, 49.920)     N
+6       (150.984, 49.920)     FN
+7       (177.714, 49.920)     N
+======  ====================  ============
+
+The connection-state pair keeps its place of release 1.5, ``u_copy0`` at
+(210.438, 32.400) ``FN`` and ``u_copy1`` at (241.164, 32.400) ``N``. If
+the trial's global route overflows the 10 um channels, they widen to
+12 um and the bank macros, the output column and the pair move, while the
+pins and the supply straps stay where they are. The release record will
+give the final positions.
+
+15.4 Power and drop
+-------------------
+
+The power of release 1.6 and the estimate for the derivative are listed
+below. The estimate rests on the typical-only macro views
+(*drs Delivery-Rate Sampler: Specification*, section 19.7).
+
+=======================================  ===================  =====================
+Figure                                   Release 1.6 (r23)    Release 1.7, estimate
+=======================================  ===================  =====================
+Macros                                   16 x 256 x 64,       10 x 256 x 128
+                                         2 x 256 x 128
+Stated macro figures                     39.0 mW              35.0 mW
+Record-bank clock pins, macro views      about 11.4 mW        about 5.7 mW
+Macro leakage, macro views               2.3 mW               1.3 mW
+Power at TT, sustained workload          86.6 mW              about 76 mW
+Power goal                               at most 90.1 mW      at most 80.0 mW
+=======================================  ===================  =====================
+
+Until the derivative's release run gives its figure, the chip's budget for
+the block should carry the goal of 80.0 mW. The static drop limit stays
+the block's own 3% per rail. The stated macro power per area falls by
+12.5%, and the record banks' share of it lies in the north row alone,
+where release 1.5 split it between two rows.
+
+15.5 Views and build
+--------------------
+
+The derivative is the level ``drs_wide``. Its committed views (the LEF,
+the three Liberty models, the SDC, ``pins.csv`` and ``pins_summary.txt``)
+stand in ``handoff/wide/``, and the build writes the full set of
+section 1, GDS, netlist and SPEF included, into ``build/wide/handoff/``.
+Its make targets carry the prefix ``wide-`` (``make wide-signoff``, for
+example, builds the level to its views and signs it off), and ``make
+signoff`` signs it off together with ``drs`` and ``drs_eco2``. Sign-off
+compares each committed view with the one just built, as for the other
+levels.

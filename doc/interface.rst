@@ -12,7 +12,9 @@ synchronous reset and scan ports. Every port is synchronous to the one
 clock ``clk``. This document gives what is seen at the ports, fully enough
 to predict every bit of every sample. The internal formats and the
 pipeline are in *drs Delivery-Rate Sampler: Specification*. They are needed
-here only where stated.
+here only where stated. Release 1.7, the derivative with one 256 x 128
+macro in each record bank, has the ports, budgets and behaviour of release
+1.6, so every rule given here for release 1.6 holds for it as well.
 
 
 1. Ports

@@ -1550,3 +1550,259 @@ left a chain with more hold slack at FF than it needs while setup at SS was
 short (the bus inputs, by 60 ps in the first layout with the kit), a step
 after the last routed repair takes out one buffer a chain, the slowest
 whose delay the path can lose while keeping the hold margin and 3 ps.
+
+
+19. Release 1.7: Derivative with 256 x 128 Record Banks
+=======================================================
+
+Release 1.7 is a derivative of ``drs`` for a chip whose memory compiler
+offers the 256 x 128 macro. Each record bank is one ``fakeram_256x128`` in
+place of a pair of ``fakeram_256x64``, so the block holds ten macros of one
+type instead of eighteen of two. The derivative has the function of
+release 1.6, with the rule of section 4.5 written plainly in its RTL, and it
+is a new layout in every layer. Its top module is ``drs``, with the clock,
+the modes and the ports of release 1.6. The outline (core 268.272 x
+131.76 um, die 37,094 um2), the pin sides, order and positions, and the
+supply straps are those of release 1.5, so a chip can take either block
+into one slot. Both abstracts carry the cell name ``drs``, and a chip takes
+one of them, not both. Releases 1.5 and 1.6 keep their sources, scripts
+and layouts, and the build still makes them.
+
+19.1 Level and sources
+----------------------
+
+The derivative is the level ``drs_wide``, signed off by
+``signoff/drs_wide.toml`` against the locked limits of ``drs``. Its own
+design description, ``wide/design.json``, lists the base's files with four
+of them replaced by copies of the same modules: ``wide/rtl/drs.sv``,
+``wide/rtl/drs_bank_arbiter.sv``, ``wide/rtl/drs_reduction.sv`` and
+``wide/rtl/drs_sample_arith.sv``. Neither a parameter nor a define in the
+base's files can select the derivative. The locked testbench instantiates
+``drs`` with no parameter override, and the ECO 2 RTL patch rewrites the
+lines of ``drs_sample_arith`` that the plain rule changes, so an edit
+there would stop the patch from applying. No file of the base's RTL,
+testbench checkers or ECO patches changes. Flow scripts that the levels
+share take the macros from the level's own floorplan plan, and the
+derivative runs its own copy of the gating checker, which names the macros
+of a bank. An edit to a shared script reruns the base's stages, so the
+release run compares the SHA-256 of release 1.5's netlist and layout and
+of release 1.6's ECO layout with those of run r24.
+
+19.2 Memories
+-------------
+
+Every macro of the derivative is a ``fakeram_256x128`` (16.72 x 84.0 um)
+behind the wrapper ``drs_sram_256x128``. The macros are listed below.
+
+==================  ======  ==========================================  ===============================================
+Store               Macros  Organization                                Macro instance
+==================  ======  ==========================================  ===============================================
+Record banks        8       one macro a bank, slot ``s`` in bank        ``u_bank_arbiter.gen_bank[b].u_sram.u_macro``
+                            ``s mod 8`` at row ``s div 8``
+Connection state    2       unchanged (section 4.3)                     ``u_sample_arith.u_conn_state.u_copy0.u_macro``,
+                                                                        ``u_copy1.u_macro``
+==================  ======  ==========================================  ===============================================
+
+The ten macros cover 10 x 1,404.5 = 14,045 um2, the area of the eighteen
+of release 1.5, because the kit's 256 x 128 macro is the 256 x 64 macro
+at twice the height. The macro's signal pins lie on its left edge on M4,
+0.288 um apart, and their centers above the macro's bottom edge, from the kit's
+LEF, are listed below. Macros are R0 or MY only, so this order holds in
+every placement.
+
+=================================  ======  ================
+Pins                               Count   Height (um)
+=================================  ======  ================
+``rd_out[127:0]``                  128     0.06 to 36.64
+``wd_in[127:0]``                   128     39.23 to 75.80
+``addr_in[7:0]``                   8       78.40 to 80.41
+``we_in``, ``ce_in``, ``clk``      3       83.00 to 83.58
+=================================  ======  ================
+
+The kit's Liberty view is typical only. It gives 218 ps from clock to
+``rd_out``, 50 ps of setup and of hold on every input, 1.345 pJ on the
+clock pin at each edge whether ``ce_in`` is high or not, and 128.9 uW of
+leakage. These are the figures of the 256 x 64 view, so the stage budgets
+through a macro are those of section 16, and they are estimates as well.
+
+19.3 Record bank and sample arithmetic
+--------------------------------------
+
+A bank holds one ``drs_sram_256x128`` behind one clock gate
+(``u_macro_gate``) and one enable, the macro's ``ce_in``, which is high
+for a walk read, an append write or a scrub write. The 128-bit write data
+is shared by the eight banks, and the read row is the macro's ``rd_out``,
+which feeds the syndrome logic and the S3 read registers. The (128,120)
+code and the slot mapping of section 2 are unchanged, and the gating rule
+of section 15 holds for each bank. The gate drives the macro's clock pin
+through one clock buffer, fed as in section 12.
+
+The rule of section 4.5 is written in ``drs_sample_arith`` in its plain
+form, without the inverted operand bits, hold terms and per-bit selects of
+the metal change. It keeps the operand register and the range flag at S5,
+loaded from the reduction's ``next_uncorrectable``. ``U`` leaves the
+reduction about 150 um west of the loss adder, and release 1.6 needed that
+register to close the ``wd_in`` pins of the connection-state macros, so it
+is part of the derivative from the start. It adds no cycle. Any further
+stage needs a reason from the placed timing of the trial.
+
+19.4 Floorplan
+--------------
+
+The column budget of section 11.2 is kept. The columns are listed below in
+core coordinates, on the site grid of the floorplan script.
+
+==========================  ==========  ===================
+Column                      Width (um)  x (um)
+==========================  ==========  ===================
+West strip                  12.0        0 to 11.99
+Bank column 0 (banks 0, 1)  43.44       11.99 to 55.44
+Bank column 1 (banks 2, 3)  43.44       57.62 to 101.07
+Bank column 2 (banks 4, 5)  43.44       103.19 to 146.64
+Bank column 3 (banks 6, 7)  43.44       148.82 to 192.27
+Output column               16.0        192.27 to 208.28
+Connection-state pair       47.44       208.28 to 255.72
+Left over                   0.55        255.72 to 256.27
+East strip                  12.0        256.27 to 268.27
+==========================  ==========  ===================
+
+The eight bank macros form one row flush with the north edge, from y =
+47.76 to 131.76 um. The two banks of a column face each other across its
+10 um pin channel, the even bank mirrored (MY) on the west and the odd
+bank R0 on the east. One logic band, 47.76 um tall, runs along the south
+edge, where release 1.5 had its south bank row and the foot of its middle
+band. A channel is 84 um tall and the band 47.76 um, as the two rows and
+the middle band were, so the free area is unchanged, 9,183 um2 in the band
+and 4,915 um2 in the row's strip, channels and gaps. The floorplan check
+holds the band, the row, the controller and the output column to 65%.
+
+The read pins of every bank lie in the lowest 36.6 um of its channel, next
+to the band. The read registers and syndrome logic stand at the channel
+mouths, and the rotator and the reduction at the band's center. Bank
+commands run west along the band and up the channels. The farthest macro
+pin stays about 300 um of wire from the walker, but every bank now has its
+address, enable and clock pins 78 to 84 um up its channel and its
+write-data pins 39 to 76 um up, where release 1.5's south row had them at
+the band's edge or below it. The S2 paths, the write data and the bank
+gate enables of all eight banks are therefore near the worst, and the
+trial reports their placed slack by bank. The latency reserve (10 of 12
+cycles, section 5) can add a bank-command register at the field where that
+slack shows the need.
+
+The reduced record runs from the band's center to the ``wd_in`` pins of
+the connection-state pair, which stand 22 to 58 um above the band (y =
+69.5 to 106.1 um), about 190 um of wire against about 150 um in release
+1.5. The plain rule puts the loss adder on ``round_lost`` at those pins,
+the endpoints that took release 1.6 four layouts. The reduction's last
+stage and its S6 registers therefore stand at the foot of the pair's
+channel, and the trial reports the S5 to S7 endpoints, the ``wd_in`` pins
+first. The segment table, walker, port buffers, append path and
+configuration decoder stay in the south-east.
+
+19.5 Bank channels
+------------------
+
+A channel carries both banks' read rows (256 nets), the shared write data
+(128) and two sets of address, write enable, enable and clock (22), 406
+nets against 278 in release 1.5, and all of them pass its mouth. Over the
+10 um between the macros the technology LEF's pitches give 277 tracks on
+M3 (0.036 um), 208 on M5 (0.048 um) and 156 on M7 (0.064 um), 641 vertical
+tracks. The 1.08 um macro halos keep cells out of the channel's edges but
+not wires. The 406 nets need 63% of the tracks before the supply straps,
+against 43% in release 1.5, and the share is judged at global route on the
+trial.
+
+If the channels overflow there, the fallback is channels of 12 um (770
+tracks, 53%) and strips of 8 um, of which a bus stage still fills only
+about a fifth. The field then starts 4 um farther west and ends 4 um
+farther east, so the output column and the pair move 4 um east, and the
+output column keeps its 16 um to stay below the 65% region limit. About
+eight ``sample_`` pins then stand over bank 7 and reach the output queue
+across it on M5 to M7. The supply straps keep their places, and the static
+drop is run again. The trial decides between the two.
+
+19.6 Transmit bus and power grid
+--------------------------------
+
+The bus stages stay in their strips. The bus crosses the field on M6 over
+the macro row, whose 84 um hold 1,312 M6 tracks for the 528 wires (40%,
+the planned share of release 1.5's rows), and continues through the
+controller. Its repeaters stand in the bank channels and the controller,
+not in the band, where M4 and M6 carry the read data and the commands.
+
+The power grid is that of section 13, with the M8 and M9 mesh, the M9 and
+M7 supply pins at 16.96 um, and M5 straps over each macro to its M4 supply
+pins. For the static drop each ``fakeram_256x128`` draws 3.5 mW, 35 mW for
+the ten macros against 39 mW. The record banks draw 28 mW in one row where
+release 1.5 drew 32 mW in two, so the power per macro area falls by 12.5%
+(2.49 against 2.85 uW/um2), but all of it now lies in the north 84 um of
+the field. The drop is checked on the trial layout against 3% per rail.
+
+19.7 Power estimate
+-------------------
+
+Release 1.6 draws 86.6 mW at TT on the sustained workload (run r23), and
+the macro views charge about 11.4 mW of it to the record banks' clock
+pins. Release 1.2's 10.3 mW at 889 ps (*drs Delivery-Rate Sampler:
+Integration*, section 8.3) scales to 11.4 mW at 800 ps, and 1.345 pJ an
+edge in the 21.4% of cycles in which the workload enables a bank gives
+16 x 0.214 x 2 x 1.345 pJ x 1.25 GHz = 11.5 mW. The derivative makes the
+same accesses to half as many bank macros. The changes against release 1.6
+are listed below.
+
+=========================================================  ==========
+Item                                                       Power (mW)
+=========================================================  ==========
+Release 1.6, run r23                                       86.6
+Stated macro figures, 10 x 3.5 for 16 x 2.0 + 2 x 3.5      -4.0
+Record-bank clock pins, half of 11.4                       -5.7
+Leakage of eight macros at 0.129                           -1.0
+Release 1.7 (estimate)                                     75.9
+=========================================================  ==========
+
+The views' own figure gives nearly the same result. The sixteen 256 x 64
+macros drew 13.9 mW in release 1.4 (run r16), clock pins, enables and
+leakage together, and half of that in place of the last two items gives
+75.6 mW. About 76 mW is expected against the goal of at most 80.0 mW. The
+figures rest on the typical-only macro views and are estimates.
+
+19.8 Targets
+------------
+
+The targets of the derivative are listed below. All but the power goal are
+targets of release 1.5, and the port budgets of section 16 hold as well.
+
+========================================  ============================================
+Target                                    Bound
+========================================  ============================================
+Clock period, ``func``                    800 ps at SS, 5% OCV, 30 ps uncertainty
+Setup slack at SS, ``func``               at least +15 ps
+Hold slack at FF, ``func`` and ``shift``  at least +10 ps
+Power at TT, sustained workload           at most 80.0 mW
+Static IR drop                            at most 3% per rail
+SLVT cells                                at most 32%
+ACK-to-sample latency                     at most 12 cycles from every bank
+Retire rate                               at least 7.9 records per cycle
+Bank macro clock pins                     within 30 ps of the register mean at SS
+Register spread at SS                     at most 35 ps
+Region share after placement              at most 65%
+Die area                                  37,094 to 37,095 um2
+Spare-cell kit                            laid out afresh (section 18.2), every
+                                          register within 20 um of a cluster
+Scan                                      eight chains
+========================================  ============================================
+
+19.9 Verification
+-----------------
+
+The level runs the locked testbench and cases, with ``ecc`` and
+``random`` pointed at the release 1.6 cases ``ecc_eco2`` and
+``random_eco2``, and the directed cases of release 1.5. Mutants and
+coverage run on its RTL, equivalence on its netlists, the netlist bench on
+both netlists and its own gating checker on every run. Scan shift runs
+through every chain, and the four-state reset check on its netlist. Six
+RTL copies must each change their file and fail a case. Five are the ECO 2
+copies of release 1.6, written again against the plain rule because those
+edit text that only the ECO patch contains, and each must fail
+``ecc_eco2``. The sixth writes a bank row's high 64 bits from its low
+half.
