@@ -172,8 +172,8 @@ set leaves [ungated_leaf_nets]
 if {![dict size $leaves]} {
     error "the tree has no ungated leaf net"
 }
-set macro_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
-set bank_gate_cells {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+set macro_buffers   $clock_macro_buffers
+set bank_gate_cells $clock_bank_gates
 
 # Buffers, the gates beside their macros, and the candidate feeds
 set index 0

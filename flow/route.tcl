@@ -135,8 +135,8 @@ detailed_route -output_drc $stage_dir/drc_route.rpt -bottom_routing_layer M2 \
 # ------------------------------------------------------------------------------
 
 set rc_rules     $platform/rcx_patterns.rules
-set setup_margin 15       ;# ps, sign-off's extraction read 8 ps less on the port paths
-set hold_margin  14       ;# ps, sign-off read 2.4 to 3.1 ps less than this repair
+set setup_margin $routed_setup_margin
+set hold_margin  $routed_hold_margin
 unset_dont_use [get_lib_cells $hold_delay_cells]
 tool_step routed_repair
 
@@ -260,6 +260,127 @@ for {set round 1} {$round <= 3} {incr round} {
         -top_routing_layer M7 -verbose 0
     extract_routed
     puts "hold recovery round $round: [llength $removed] hold buffers taken out"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
+# ------------------------------------------------------------------------------
+# Macro taps on extracted wires
+# ------------------------------------------------------------------------------
+
+# A macro tap whose feed has no other net within reach, as a bank gate at the
+# top of a long pin channel, keeps the error of its estimate through the
+# routed rounds. Where a macro's clock pin ends beyond the limit from the
+# register mean, its buffer and gate take the sizes that bring it nearest the
+# mean on the extracted wires, among those that fit in place, and their nets
+# are routed again.
+proc macro_tap_cells {pin} {
+    set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+    set cells [list $buffer $::clock_macro_buffers]
+    set feed [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == input"]] \
+        -filter "direction == output"]
+    set gate [get_cells -of_objects $feed]
+    if {[is_clock_gate $gate] && [llength [get_pins -of_objects [get_nets -of_objects $feed] -filter "direction == input"]] == 1} {
+        lappend cells $gate $::clock_bank_gates
+    }
+    return $cells
+}
+
+proc size_choices {cells} {
+    if {![llength $cells]} {
+        return {{}}
+    }
+    set choices {}
+    foreach rest [size_choices [lrange $cells 2 end]] {
+        foreach master [lindex $cells 1] {
+            lappend choices [concat [list [lindex $cells 0] $master] $rest]
+        }
+    }
+    return $choices
+}
+
+# A size fits where the cell, grown from its origin, overlaps no other cell.
+proc size_fits {cell master} {
+    set block [ord::get_db_block]
+    set inst [$block findInst [get_full_name $cell]]
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set x1 [expr {$x0 + $width}]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    foreach other [$block getInsts] {
+        if {$other eq $inst} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < $x1 && [$other_box xMax] > $x0 && [$other_box yMin] < $y1 && [$other_box yMax] > $y0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+proc apply_sizes {sizes} {
+    foreach {cell master} $sizes {
+        if {[get_property [get_lib_cells -of_objects $cell] name] ne $master} {
+            replace_cell $cell $master
+        }
+    }
+}
+
+lassign [register_spread] mean spread
+set tap_sizes {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {![is_block [get_cells -of_objects $pin]]} {
+        continue
+    }
+    set offset [expr {[clock_arrival $pin slow] - $mean}]
+    if {abs($offset) <= $clock_macro_limit} {
+        continue
+    }
+    set cells [macro_tap_cells $pin]
+    set now [concat {*}[lmap {cell masters} $cells {list $cell [get_property [get_lib_cells -of_objects $cell] name]}]]
+    set best [list $now $offset]
+    foreach choice [size_choices $cells] {
+        if {![tcl::mathop::* {*}[lmap {cell master} $choice {size_fits $cell $master}]]} {
+            continue
+        }
+        apply_sizes $choice
+        set moved [expr {[clock_arrival $pin slow] - $mean}]
+        if {abs($moved) < abs([lindex $best 1])} {
+            set best [list $choice $moved]
+        }
+    }
+    apply_sizes $now
+    puts [format "macro tap: %s at %+.1f ps, sized %s for %+.1f ps" [get_full_name $pin] $offset \
+        [join [lmap {cell master} [lindex $best 0] {format "%s %s" [get_full_name $cell] $master}] ", "] [lindex $best 1]]
+    lappend tap_sizes {*}[lindex $best 0]
+}
+
+if {[llength $tap_sizes]} {
+    set nets {}
+    foreach {cell master} $tap_sizes {
+        foreach cell_pin [get_pins -of_objects $cell -filter "direction == input || direction == output"] {
+            dict set nets [get_full_name [get_nets -of_objects $cell_pin]] 1
+        }
+    }
+    global_route -start_incremental
+    apply_sizes $tap_sizes
+    set block [ord::get_db_block]
+    foreach name [dict keys $nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/drc_macro_taps.rpt -bottom_routing_layer M2 \
+        -top_routing_layer M7 -verbose 0
+    extract_routed
+    lassign [register_spread] mean spread
+    puts [format "macro taps: %d cells sized, macros within %.1f ps of the mean" \
+        [expr {[llength $tap_sizes] / 2}] [macro_worst_offset $mean]]
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
 }

@@ -88,6 +88,11 @@ set clock_slew          50       ;# ps at the slow corner
 set cluster_size        30
 set cluster_span        80       ;# um
 
+# Sizes of a macro's clock buffer and of a bank's clock gate, the first of
+# each placed
+set clock_macro_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+set clock_bank_gates    {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+
 # Register and macro clock pins are kept within these bands of the register
 # mean at SS, so that the spread stays under 35 ps and every macro within
 # 30 ps after routing.
@@ -95,6 +100,13 @@ set clock_register_band 14       ;# ps either side
 set clock_macro_band    12       ;# ps either side
 set clock_feed_reach    30       ;# um from a moved clock input to its new net
 set clock_even_rounds   8
+set clock_macro_limit   25       ;# ps, a routed macro tap beyond it is sized again
+
+# Margins of the routed repairs. Sign-off's extraction read 8 ps less setup
+# than the flow's on the port paths, and 2.4 to 3.1 ps less hold than the
+# repair left.
+set routed_setup_margin 15       ;# ps
+set routed_hold_margin  14       ;# ps
 
 set hold_delay_cells  {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 
@@ -103,6 +115,7 @@ set hold_delay_cells  {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASA
 # ------------------------------------------------------------------------------
 
 set scan_chains       8
+set scan_walk_origin  {0 0}       ;# um, where the chain order starts its walk of the tree
 set scan_bin_height   5.4
 
 # Scan enable tree, leaves first: loads at most and the buffer of each level.
