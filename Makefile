@@ -569,15 +569,19 @@ wide-signoff: wide-gds wide-handoff
 
 # The reference model's own tests, then the testbench with its coverage and
 # mutants through sign-off, then the flow through placement with its checks.
-.PHONY: test model-test bench-check
+.PHONY: test model-test bench-check wide-bench-check
 model-test:
 	cd model && python3 -m unittest test_model
 
 bench-check:
 	signoff run signoff/drs.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
+wide-bench-check:
+	signoff run signoff/drs_wide.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench-wide
+
 test: model-test bench-check bench-bounds-self-test gating-check gating-self-test case-check copy-check own-checks-self-test \
-  pin-check-self-test spare-report-self-test eco2-bench eco2-copy-check eco2-gating-check ci-flow
+  pin-check-self-test spare-report-self-test eco2-bench eco2-copy-check eco2-gating-check ci-flow \
+  wide-bench-check wide-gating-check wide-gating-self-test wide-case-check wide-copy-check wide-ci-flow
 
 # ==============================================================================
 # Sign-off

@@ -31,9 +31,10 @@ set_case_analysis 1 [get_ports scan_en]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
-# The record and connection-state macros have a typical view only.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+# The record and connection-state macros have a typical view only. A level
+# holds one or both macro types, so the query may find only one.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells -quiet {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells -quiet {*/fakeram_256x64 */fakeram_256x128}]
 
 # ------------------------------------------------------------------------------
 # Port electrical
