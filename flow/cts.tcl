@@ -59,9 +59,6 @@ dict for {gate pins} $bank_gates {
     disconnect_pin $clock_net [get_pins $gate/CLK]
 }
 
-set clock_root     BUFx12f_ASAP7_75t_L
-set clock_buffers  {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-
 set tree_options [list -root_buf $clock_root -buf_list $clock_buffers \
     -sink_clustering_size $cluster_size -sink_clustering_max_diameter $cluster_span]
 tool_step cts_options

@@ -32,6 +32,7 @@ ROW_MACRO_GRID = 2.16             # on both the row grid and the M4 tracks
 WEST_STRIP = 12.0
 EAST_STRIP = 12.0
 STRIP_HALO = 1.08                 # strip edge to the bank macros
+STRIP_CLOCK_COLUMN = 2.16         # inner edge of a strip left to the clock leaves
 BANK_CHANNEL = 10.0
 BANK_GAP = 2.16                   # back to back, between neighbouring banks
 CONN_CHANNEL = 14.0
@@ -230,9 +231,13 @@ def place_macros(instances, sizes, core):
         sys.exit(f"floorplan: the pair ends at {copy1_x + conn_w:.3f} um, in the east strip from {x1 - EAST_STRIP:.3f} um")
 
     # The transmit bus stages stand in strips along the west and east edges.
+    # Beside the one-row field, the inner edge of each strip stays out of the
+    # stage regions, so that the clock leaves of the stages can stand next to
+    # them rather than below the bank row.
+    column = 0.0 if halves else STRIP_CLOCK_COLUMN
     strips = {
-        "west": [x0, y0, round(field_x0 - STRIP_HALO, 4), y1],
-        "east": [round(x1 - EAST_STRIP, 4), y0, x1, y1],
+        "west": [x0, y0, round(field_x0 - STRIP_HALO - column, 4), y1],
+        "east": [round(x1 - EAST_STRIP + column, 4), y0, x1, y1],
     }
 
     if halves:

@@ -125,8 +125,7 @@ proc order_scan_chains {chains report} {
     # Walk order
     set root [[$block findBTerm clk] getNet]
     lassign [center_of [lindex [[$block findBTerm clk] getBPins] 0]] x y
-    lassign [lmap value $::scan_walk_origin {ord::microns_to_dbu $value}] origin_x origin_y
-    set order [walk_tree $root $origin_x $origin_y]
+    set order [walk_tree $root 0 0]
     set total 0
     foreach inst [$block getInsts] {
         if {[is_scan_flop $inst]} {

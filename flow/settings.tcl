@@ -80,6 +80,8 @@ set spare_reach          18.0     ;# um, 20 on the routed layout less a reserve
 # Clock tree and hold
 # ------------------------------------------------------------------------------
 
+set clock_root          BUFx12f_ASAP7_75t_L
+set clock_buffers       {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew          30       ;# ps, the whole tree with a reserve for routing
 set clock_slew          50       ;# ps at the slow corner
 # With 20 sinks a cluster, the subtrees below the gates of release 1.2 added a
@@ -115,7 +117,6 @@ set hold_delay_cells  {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASA
 # ------------------------------------------------------------------------------
 
 set scan_chains       8
-set scan_walk_origin  {0 0}       ;# um, where the chain order starts its walk of the tree
 set scan_bin_height   5.4
 
 # Scan enable tree, leaves first: loads at most and the buffer of each level.

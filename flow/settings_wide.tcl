@@ -7,9 +7,10 @@
 # Clock tree
 # ------------------------------------------------------------------------------
 
-# The registers stand in the south band and the controller, the bank gates up
-# at the macros' clock pins. With sink clusters of up to 80 um the routed
-# register spread was 47.8 ps; clusters of up to 50 um gave 34.7 ps.
+# The registers stand in the south band, the controller and the bus strips,
+# and the bank gates up at the macros' clock pins. With sink clusters of up
+# to 80 um the routed register spread was 47.8 ps; clusters of up to 50 um
+# gave 34.7 ps, and 24.6 ps once the strips kept a column for their leaves.
 set cluster_span        50       ;# um
 
 # ------------------------------------------------------------------------------
