@@ -40,7 +40,7 @@ CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 KINDS = ["grid", "txbus_stage1", "txbus_stage2", "reach"]
 REGIONS = ["west strip", "east strip", "bank channel", "conn channel", "output column", "controller",
-           "middle band", "bank field north", "bank field south"]
+           "middle band", "bank field north", "bank field south", "logic band", "bank row"]
 CHECKS = ["record", "tie", "open", "reach", "clock", "scan"]
 PLACEMENT = {"PLACED", "FIXED", "FIRM", "COVER"}
 HELD = {"FIXED", "FIRM"}
@@ -296,8 +296,14 @@ def read_regions(path):
     try:
         regions = plan["regions"]
         boxes = [[plan["strips"]["west"]], [plan["strips"]["east"]], plan["bank_channels"], [plan["conn_channel"]],
-                 [regions["output_column"]], [regions["controller"]], [regions["middle_band"]],
-                 [regions["bank_field_north"]], [regions["bank_field_south"]]]
+                 [regions["output_column"]], [regions["controller"]]]
+        # Two bank rows with a band between them, or one row over one band
+        if "middle_band" in regions:
+            names = REGIONS[:9]
+            boxes += [[regions["middle_band"]], [regions["bank_field_north"]], [regions["bank_field_south"]]]
+        else:
+            names = REGIONS[:6] + REGIONS[9:]
+            boxes += [[regions["logic_band"]], [regions["bank_row"]]]
     except (KeyError, TypeError) as error:
         raise InputError(f"{path}: no {error} in the plan")
     try:
@@ -306,7 +312,7 @@ def read_regions(path):
         raise InputError(f"{path}: a region box is not a list of numbers")
     if any(not group or any(len(box) != 4 for box in group) for group in boxes):
         raise InputError(f"{path}: a region box is not [x0, y0, x1, y1]")
-    return list(zip(REGIONS, boxes))
+    return list(zip(names, boxes))
 
 
 def region_of(regions, x, y):
