@@ -29,3 +29,17 @@ drs_eco2,setup_slack_ns,0.020501
 drs_eco2,synth_cells,42645
 drs_eco2,timed_endpoints,55736
 drs_eco2,wire_length_um,760533
+drs_wide,bench_ack_to_sample_cycles,10
+drs_wide,bench_cycles,10856
+drs_wide,bench_records_per_cycle,8
+drs_wide,cell_area_um2,8850.8
+drs_wide,core_area_um2,35347.5
+drs_wide,die_area_um2,37094.3
+drs_wide,excepted_endpoints,0
+drs_wide,exceptions,2
+drs_wide,hold_slack_ns,0.015196
+drs_wide,period_ns,0.8
+drs_wide,setup_slack_ns,0.023436
+drs_wide,synth_cells,42476
+drs_wide,timed_endpoints,55594
+drs_wide,wire_length_um,684435
