@@ -1108,8 +1108,8 @@ offers the 256 x 128 macro. Each record bank is one ``fakeram_256x128`` in
 place of two ``fakeram_256x64``, so the block holds ten macros of one type
 (*drs Delivery-Rate Sampler: Specification*, section 19). It has the
 function of release 1.6 and is a new layout in every layer. Release 1.6
-remains available. The figures below are derived, not measured, and the
-release run of the derivative will replace them.
+remains available. The measured figures below come from run r25 (main
+build), which run r26 rebuilt from a fresh clone.
 
 15.1 What stays
 ---------------
@@ -1168,36 +1168,43 @@ Bank    Macro at              Orientation
 ======  ====================  ============
 
 The connection-state pair keeps its place of release 1.5, ``u_copy0`` at
-(210.438, 32.400) ``FN`` and ``u_copy1`` at (241.164, 32.400) ``N``. If
-the trial's global route overflows the 10 um channels, they widen to
-12 um and the bank macros, the output column and the pair move, while the
-pins and the supply straps stay where they are. The release record will
-give the final positions.
+(210.438, 32.400) ``FN`` and ``u_copy1`` at (241.164, 32.400) ``N``. The
+trial's global route left the 10 um channels at a sixth of their tracks or
+less, so these are the final positions. The transmit-bus stages keep their
+strips, with the inner 2.16 um of each strip left to the stages' clock
+leaves, which changes nothing at the block's edge.
 
 15.4 Power and drop
 -------------------
 
-The power of release 1.6 and the estimate for the derivative are listed
-below. The estimate rests on the typical-only macro views
-(*drs Delivery-Rate Sampler: Specification*, section 19.7).
+The power and drop of release 1.6 and the derivative are listed below.
+They rest on the typical-only macro views and are estimates. The sign-off
+command stops its power and drop checks on the derivative, because the
+locked limits name the 256 x 64 macro that it does not hold, so the
+derivative's figures come from the project's own scripts on the instance
+power of its sign-off run (*drs Delivery-Rate Sampler: Specification*,
+section 19.10).
 
 =======================================  ===================  =====================
-Figure                                   Release 1.6 (r23)    Release 1.7, estimate
+Figure                                   Release 1.6 (r23)    Release 1.7 (r25)
 =======================================  ===================  =====================
 Macros                                   16 x 256 x 64,       10 x 256 x 128
                                          2 x 256 x 128
 Stated macro figures                     39.0 mW              35.0 mW
-Record-bank clock pins, macro views      about 11.4 mW        about 5.7 mW
-Macro leakage, macro views               2.3 mW               1.3 mW
-Power at TT, sustained workload          86.6 mW              about 76 mW
+Record-bank clock pins, macro views      11.6 mW              5.8 mW
+Record-bank leakage, macro views         2.1 mW               1.0 mW
+Standard cells                           26.5 mW              24.7 mW
+Power at TT, sustained workload          86.6 mW              73.7 mW
 Power goal                               at most 90.1 mW      at most 80.0 mW
+Static drop, VDD and VSS                 2.21% and 1.92%      2.39% and 2.31%
 =======================================  ===================  =====================
 
-Until the derivative's release run gives its figure, the chip's budget for
-the block should carry the goal of 80.0 mW. The static drop limit stays
-the block's own 3% per rail. The stated macro power per area falls by
-12.5%, and the record banks' share of it lies in the north row alone,
-where release 1.5 split it between two rows.
+The release 1.6 column's group figures are those of release 1.5, whose
+groups the metal change left as they were. The derivative's drop is the
+project's figure, which read release 1.5 about 0.25 points above the
+sign-off command's. The drop stays under the block's own 3% per rail, and
+the stated macro power of the record banks now lies in the north row
+alone.
 
 15.5 Views and build
 --------------------

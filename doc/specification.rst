@@ -1806,3 +1806,40 @@ copies of release 1.6, written again against the plain rule because those
 edit text that only the ECO patch contains, and each must fail
 ``ecc_eco2``. The sixth writes a bank row's high 64 bits from its low
 half.
+
+19.10 Results
+-------------
+
+The trial and the release layout are recorded in run r25 and the release
+in run r26. The channels carried a tenth to a sixth of their vertical
+tracks at global route, so the 12 um fallback was not taken, and no bank
+needed the latency reserve: the latency stays 10 cycles from every bank.
+The bank row stands beside the bus strips along 84 um, and the placer keeps
+other cells out of a strip's stage region, so the clock leaves of the strip
+registers first stood below the row, up to 80 um from them. The inner
+2.16 um of each strip is therefore left outside the stage regions for
+those leaves (``flow/floorplan.py``). The derivative's own settings
+(``flow/settings_wide.tcl``) take sink clusters of 50 um and routed repair
+margins of 20 ps for setup and 16 ps for hold.
+
+The sign-off command stops its power and drop checks on ``drs_wide`` at
+the limits' figure for the 256 x 64 macro, which the derivative does not
+hold. The block power and the static drop then come from the instance
+power of the same sign-off run with the limits' macro figures (``make
+wide-power-figure`` and ``make wide-ir-figure``). On release 1.5 the first
+gives sign-off's figure exactly and the second reads about 0.25 points
+above sign-off's drop. The measured figures are listed below.
+
+========================================  ==============================
+Figure                                    Release 1.7 (run r25)
+========================================  ==============================
+Setup slack at SS, ``func``               +23.4 ps
+Hold slack at FF, ``func`` and ``shift``  +15.2 ps
+Power at TT (own figure, estimate)        73.7 mW
+Static drop, VDD and VSS (own figure)     2.39% and 2.31%
+Register spread at SS                     24.6 ps
+Bank macro clock pins from the mean       -4.7 to +18.6 ps at SS
+SLVT cells                                6.57%
+Region share, worst (logic band)          56.4%
+Latency, retire rate                      10 cycles, 8.0 records a cycle
+========================================  ==============================
