@@ -50,4 +50,5 @@ r22     67ed87d         release FAIL, goal  +9.0      0           +13.7     0   
 r23     119ce0c         sign-off PASS       +20.5     0           +13.7     0         0      22,811        r23_eco2_setup.rst
 r24     32b1b1b         sign-off PASS, 1.6  +20.5     0           +13.7     0         0      22,811        r24_release_1_6.rst
 r25     3b1dd19         sign-off OPEN, 1.7  +23.4     0           +15.2     0         0      22,896        r25_wide_trial.rst (tool items open)
+r26     3b1dd19         release FAIL, tool  +23.4     0           +15.2     0         0      22,896        r26_release_1_7.rst (1.5, 1.6 PASS; tool items open)
 ======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================
