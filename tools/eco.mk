@@ -22,7 +22,8 @@ ECO_SYNTH_ENV = \
   SYNTH_THREADS="$(THREADS)"
 
 run_eco_synth = start=$$(date +%s) && $(ECO_SYNTH_ENV) $(PINNED) $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl \
-  > $(ECO_DIR)/synth/synth.log 2>&1 && echo "$(ECO) synthesis: $$(( $$(date +%s) - start )) s"
+  > $(ECO_DIR)/synth/synth.log 2>&1 && $(call sdc_lines_ran,$(ECO_DIR)/synth/synth.log) \
+  && echo "$(ECO) synthesis: $$(( $$(date +%s) - start )) s"
 
 # ------------------------------------------------------------------------------
 # Layout change on the routed database

@@ -29,8 +29,12 @@ SYNTH_ENV = \
   SYNTH_OUT="$(FLOW)/synth" \
   SYNTH_THREADS="$(THREADS)"
 
+# gatesyn only warns of an SDC line that it can't run (SDC-002), such as the
+# error of the macro derate without macro views, so such a line fails the stage.
+sdc_lines_ran = { ! grep 'SDC-002' $(1) || { echo "synthesis: a constraint did not run"; exit 1; }; }
+
 run_synth = start=$$(date +%s) && $(SYNTH_ENV) $(PINNED) $(SYNTH_TOOL) $(TOOLS_DIR)/synth.tcl > $(FLOW)/synth/synth.log 2>&1 \
-  && echo "synthesis: $$(( $$(date +%s) - start )) s"
+  && $(call sdc_lines_ran,$(FLOW)/synth/synth.log) && echo "synthesis: $$(( $$(date +%s) - start )) s"
 
 # ------------------------------------------------------------------------------
 # Layout stages
