@@ -561,7 +561,6 @@ wide-signoff: wide-gds wide-handoff
 	$(MAKE) --no-print-directory $(WIDE_VARS) own-checks floorplan-check handoff-check pin-check || status=1; \
 	$(MAKE) --no-print-directory $(WIDE_VARS) lef-compare BASE_RELEASE=780a64b || status=1; \
 	$(MAKE) --no-print-directory $(WIDE_VARS) layout-reports gating-report || status=1; \
-	$(MAKE) --no-print-directory $(WIDE_VARS) power-figure ir-figure ir-figure-self-test || status=1; \
 	exit $$status
 
 # ==============================================================================
@@ -623,43 +622,6 @@ power-groups:
 	python3 scripts/power_groups.py --self-test > $(POWER_DIR)/self_test.txt
 	python3 scripts/power_groups.py --run $(SIGNOFF_RUN) --netlist $(FINAL_V) --limits signoff/drs.limits.toml \
 	  --out $(POWER_DIR)/power_groups.tsv | tee $(POWER_DIR)/power_groups.txt
-
-# ------------------------------------------------------------------------------
-# Power and static drop standing in for sign-off's
-# ------------------------------------------------------------------------------
-
-# On drs_wide the sign-off command stops its power and drop checks at the
-# limits' figure for fakeram_256x64, which the derivative does not hold
-# (signoff/pending). These figures stand in, from the instance power of the
-# same sign-off run: the block power with the limits' macro figures, and the
-# static drop of each rail with that power on the final layout's grid.
-POWER_GOAL_MW ?= 80.0
-IR_LIMIT_PCT  ?= 3.0
-IR_MACRO_MW    = $(shell python3 -c 'import tomllib; d = tomllib.load(open("signoff/drs.limits.toml", "rb")); \
-  print(" ".join(f"{k} {v}" for k, v in d["power"]["macro_mw"].items()))')
-ir_figure = IR_DB=$(BACKEND)/final/drs.odb IR_RUN=$(SIGNOFF_RUN) IR_MACRO_MW="$(IR_MACRO_MW)" IR_LIMIT_PCT=$(1) \
-  $(call run_backend,flow/report_ir.tcl,$(2))
-
-.PHONY: power-figure ir-figure ir-figure-self-test
-power-figure:
-	@mkdir -p $(REPORT_DIR)
-	python3 scripts/power_figure.py --self-test > $(REPORT_DIR)/power_figure_self_test.txt \
-	  || { cat $(REPORT_DIR)/power_figure_self_test.txt; exit 1; }
-	python3 scripts/power_figure.py --run $(SIGNOFF_RUN) --limits signoff/drs.limits.toml --max $(POWER_GOAL_MW) \
-	  | tee $(REPORT_DIR)/power_figure.txt
-
-ir-figure:
-	@mkdir -p $(REPORT_DIR)
-	$(call ir_figure,$(IR_LIMIT_PCT),$(REPORT_DIR)/ir.log) || { grep -E '^ir:|Error' $(REPORT_DIR)/ir.log; exit 1; }
-	@grep -E '^ir:' $(REPORT_DIR)/ir.log
-
-# The same analysis against a bound of 1% must fail.
-ir-figure-self-test:
-	@mkdir -p $(REPORT_DIR)
-	@if $(call ir_figure,1.0,$(REPORT_DIR)/ir_self_test.log); then \
-	  echo "ir-figure-self-test: passes with a bound of 1%, but must fail"; exit 1; fi
-	@grep -E '^ir: (VDD|VSS)|static drop over' $(REPORT_DIR)/ir_self_test.log
-	@echo "ir-figure-self-test: fails with a bound of 1%, as it must"
 
 # ------------------------------------------------------------------------------
 # Pin order of the abstract

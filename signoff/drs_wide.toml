@@ -2,7 +2,7 @@
 # drs_wide.toml: sign-off of release 1.7, the 256 x 128 record-bank derivative
 # ------------------------------------------------------------------------------
 
-include = "signoff/drs.limits.toml"
+include = "signoff/drs_wide.limits.toml"
 design  = "wide/design.json"
 
 [files]
