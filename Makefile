@@ -580,7 +580,7 @@ wide-bench-check:
 	signoff run signoff/drs_wide.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench-wide
 
 test: model-test bench-check bench-bounds-self-test gating-check gating-self-test case-check copy-check own-checks-self-test \
-  pin-check-self-test spare-report-self-test eco2-bench eco2-copy-check eco2-gating-check ci-flow \
+  pin-check-self-test spare-report-self-test eco2-bench eco2-copy-check eco2-gating-check ci-flow macro-derate-check \
   wide-bench-check wide-gating-check wide-gating-self-test wide-case-check wide-copy-check wide-ci-flow
 
 # ==============================================================================
@@ -622,6 +622,34 @@ power-groups:
 	python3 scripts/power_groups.py --self-test > $(POWER_DIR)/self_test.txt
 	python3 scripts/power_groups.py --run $(SIGNOFF_RUN) --netlist $(FINAL_V) --limits signoff/drs.limits.toml \
 	  --out $(POWER_DIR)/power_groups.tsv | tee $(POWER_DIR)/power_groups.txt
+
+# ------------------------------------------------------------------------------
+# Macro derate of the constraints
+# ------------------------------------------------------------------------------
+
+# Each constraint file must read with the macro views loaded and must stop the
+# read with them left out, since the macros would otherwise be timed with no
+# derate.
+DERATE_DIR := build/macro-derate
+derate_read = DERATE_LIBS="$(1)" DERATE_NETLIST=$(SYNTH_NETLIST) DERATE_SDC=$(2) \
+  sta -no_init -no_splash -exit flow/check_macro_derate.tcl > $(3) 2>&1
+
+.PHONY: macro-derate-check
+macro-derate-check: $(SYNTH_NETLIST)
+	@mkdir -p $(DERATE_DIR)
+	@status=0; \
+	for sdc in $(SDC) $(CURDIR)/constraints/drs_func.sdc $(CURDIR)/constraints/drs_shift.sdc; do \
+	  name=$$(basename $$sdc .sdc); \
+	  if $(call derate_read,$(SS_LIBS),$$sdc,$(DERATE_DIR)/$$name.log) && grep -q '^derate: read with 2 macro views' $(DERATE_DIR)/$$name.log; then \
+	    echo "macro-derate-check: $$name reads with the macro views"; \
+	  else echo "macro-derate-check: FAIL, $$name does not read with the macro views"; status=1; fi; \
+	  if $(call derate_read,$(call liberty_ss,$(VT_ALL)),$$sdc,$(DERATE_DIR)/$${name}_without.log); then \
+	    echo "macro-derate-check: FAIL, $$name reads without the macro views"; status=1; \
+	  elif grep -q 'macro derate: no view' $(DERATE_DIR)/$${name}_without.log; then \
+	    echo "macro-derate-check: $$name stops without the macro views, as it must"; \
+	  else echo "macro-derate-check: FAIL, $$name stops without the macro views, but not at the derate"; status=1; fi; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Pin order of the abstract

@@ -32,9 +32,14 @@ set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
 # The record and connection-state macros have a typical view only. A level
-# holds one or both macro types, so the query may find only one.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells -quiet {*/fakeram_256x64 */fakeram_256x128}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells -quiet {*/fakeram_256x64 */fakeram_256x128}]
+# holds one or both macro types, so the query may find only one, but the read
+# stops when it finds none, rather than timing every macro without the derate.
+set macro_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeram_256x128}]
+if {[llength $macro_cells] == 0} {
+    error "macro derate: no view of fakeram_256x64 or fakeram_256x128 is loaded"
+}
+set_timing_derate -early 0.90 -cell_delay $macro_cells
+set_timing_derate -late  1.10 -cell_delay $macro_cells
 
 # ------------------------------------------------------------------------------
 # Port electrical
