@@ -39,6 +39,7 @@ drs_wide,excepted_endpoints,0
 drs_wide,exceptions,2
 drs_wide,hold_slack_ns,0.015196
 drs_wide,period_ns,0.8
+drs_wide,power_mw,73.7031
 drs_wide,setup_slack_ns,0.023436
 drs_wide,synth_cells,42476
 drs_wide,timed_endpoints,55594
