@@ -563,6 +563,22 @@ wide-signoff: wide-gds wide-handoff
 	$(MAKE) --no-print-directory $(WIDE_VARS) layout-reports gating-report || status=1; \
 	exit $$status
 
+# Standard-cell power of release 1.7 against release 1.5 by unit and cell
+# class, from the instance power of both levels' sign-off runs and the unit
+# map of the unit pictures. It reads both runs, so it follows make signoff.
+UNITS_BASE_RUN  ?= build/signoff/drs
+UNITS_WIDE_RUN  ?= build/signoff/drs_wide
+UNITS_POWER_DIR := $(WIDE)/power-analysis
+
+.PHONY: wide-power-units
+wide-power-units:
+	@mkdir -p $(UNITS_POWER_DIR)
+	python3 scripts/power_units.py --self-test > $(UNITS_POWER_DIR)/power_units_self_test.txt \
+	  || { cat $(UNITS_POWER_DIR)/power_units_self_test.txt; exit 1; }
+	python3 scripts/power_units.py --run 1.5 $(UNITS_BASE_RUN) $(FINAL_DEF) \
+	  --run 1.7 $(UNITS_WIDE_RUN) $(WIDE)/backend/final/drs.def \
+	  --instances $(UNITS_POWER_DIR)/power_units.tsv | tee $(UNITS_POWER_DIR)/power_units.rst
+
 # ==============================================================================
 # Tests
 # ==============================================================================
