@@ -1178,12 +1178,10 @@ leaves, which changes nothing at the block's edge.
 -------------------
 
 The power and drop of release 1.6 and the derivative are listed below.
-They rest on the typical-only macro views and are estimates. The sign-off
-command stops its power and drop checks on the derivative, because the
-locked limits name the 256 x 64 macro that it does not hold, so the
-derivative's figures come from the project's own scripts on the instance
-power of its sign-off run (*drs Delivery-Rate Sampler: Specification*,
-section 19.10).
+They rest on the typical-only macro views and are estimates. Both
+columns are the sign-off command's own, the derivative's from run r27 on
+its own limits (*drs Delivery-Rate Sampler: Specification*, section
+19.10).
 
 =======================================  ===================  =====================
 Figure                                   Release 1.6 (r23)    Release 1.7 (r25)
@@ -1196,15 +1194,16 @@ Record-bank leakage, macro views         2.1 mW               1.0 mW
 Standard cells                           26.5 mW              24.7 mW
 Power at TT, sustained workload          86.6 mW              73.7 mW
 Power goal                               at most 90.1 mW      at most 80.0 mW
-Static drop, VDD and VSS                 2.21% and 1.92%      2.39% and 2.31%
+Static drop, VDD and VSS                 2.21% and 1.92%      2.15% and 2.20%
 =======================================  ===================  =====================
 
 The release 1.6 column's group figures are those of release 1.5, whose
-groups the metal change left as they were. The derivative's drop is the
-project's figure, which read release 1.5 about 0.25 points above the
-sign-off command's. The drop stays under the block's own 3% per rail, and
-the stated macro power of the record banks now lies in the north row
-alone.
+groups the metal change left as they were. The standard cells draw 1.9 mW
+less in the derivative, 2.3 mW of it in the transmit-bus stages, whose
+repeaters in the band run shorter and are smaller (run r27). The drop
+stays under the block's own 3% per rail. The worst point of both rails
+lies at the north edge near x = 12.6 um, over the bank row, where the
+stated macro power of the record banks now lies alone.
 
 15.5 Views and build
 --------------------

@@ -1572,7 +1572,11 @@ and layouts, and the build still makes them.
 ----------------------
 
 The derivative is the level ``drs_wide``, signed off by
-``signoff/drs_wide.toml`` against the locked limits of ``drs``. Its own
+``signoff/drs_wide.toml`` against its own locked limits,
+``signoff/drs_wide.limits.toml``. They are the limits of ``drs`` with the
+power figure of the one macro type that the level holds (3.5 mW for each
+``fakeram_256x128``), since sign-off takes a macro figure only for a macro
+of the layout, and they stand alone because included files add up. Its own
 design description, ``wide/design.json``, lists the base's files with four
 of them replaced by copies of the same modules: ``wide/rtl/drs.sv``,
 ``wide/rtl/drs_bank_arbiter.sv``, ``wide/rtl/drs_reduction.sv`` and
@@ -1822,21 +1826,22 @@ those leaves (``flow/floorplan.py``). The derivative's own settings
 (``flow/settings_wide.tcl``) take sink clusters of 50 um and routed repair
 margins of 20 ps for setup and 16 ps for hold.
 
-The sign-off command stops its power and drop checks on ``drs_wide`` at
-the limits' figure for the 256 x 64 macro, which the derivative does not
-hold. The block power and the static drop then come from the instance
-power of the same sign-off run with the limits' macro figures (``make
-wide-power-figure`` and ``make wide-ir-figure``). On release 1.5 the first
-gives sign-off's figure exactly and the second reads about 0.25 points
-above sign-off's drop. The measured figures are listed below.
+The level is judged against its own limits (``signoff/drs_wide.limits.toml``),
+the limits of ``drs`` with the power figure of the one macro type that it
+holds, 3.5 mW for each ``fakeram_256x128``. Its power and drop are sign-off's
+own (run r27, on the run r26 layout). Until that run, the level included the
+limits of ``drs``, whose figure for the 256 x 64 macro stopped sign-off's
+power and drop checks, and run r25 took the project's own figures from the
+instance power instead (73.7 mW, and 2.39% and 2.31%). The measured figures
+are listed below.
 
 ========================================  ==============================
-Figure                                    Release 1.7 (run r25)
+Figure                                    Release 1.7 (runs r25 and r27)
 ========================================  ==============================
 Setup slack at SS, ``func``               +23.4 ps
 Hold slack at FF, ``func`` and ``shift``  +15.2 ps
-Power at TT (own figure, estimate)        73.7 mW
-Static drop, VDD and VSS (own figure)     2.39% and 2.31%
+Power at TT (estimate)                    73.7 mW
+Static drop, VDD and VSS                  2.15% and 2.20%
 Register spread at SS                     24.6 ps
 Bank macro clock pins from the mean       -4.7 to +18.6 ps at SS
 SLVT cells                                6.57%

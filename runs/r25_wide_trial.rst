@@ -133,6 +133,11 @@ reads 2.46% and 2.16% against sign-off's 2.21% and 1.92%, so the stand-in
 is about 0.25 points pessimistic. The three items stand in
 ``signoff/pending`` with reasons starting 'tool:'.
 
+Correction (run r27): the checks stopped because the level included the
+limits of ``drs``, not because of a fault of the sign-off command. On its
+own limits sign-off reads 73.703 mW and 2.15% and 2.20% on this layout,
+the stand-ins are retired, and the figures here are kept as history.
+
 4. Scripts Changed
 ==================
 

@@ -89,6 +89,10 @@ no open item, so the release run failed on them and on nothing else::
     SIGNOFF FAIL drs_wide (not signed off): 27 passed; failed: power, ir, goals;
       not applicable: frozen, antenna, levels, faults
 
+Correction (runs r27 and r28): the items were open because the level
+included the limits of ``drs``, not because of a fault of the sign-off
+command. With its own limits the same layout passes them.
+
 4. Kit Reach
 ============
 
