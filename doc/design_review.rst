@@ -20,7 +20,8 @@ release 1.5 (the base layout for metal-only changes, specification section
 18) gave R26 to R30, the plan of release 1.6 (ECO 2 in the metal layers,
 specification section 4.5) gave R31 to R34, and the plan of release 1.7
 (the derivative with 256 x 128 record banks, specification section 19)
-gave R35 to R41. Every fix is in the specification and the interface
+gave R35 to R41, and release 1.7 as landed (runs r25 and r26) gave R42 to
+R44. Every fix is in the specification and the interface
 document. Each case is covered by a testbench run (``+test=NAME``), a flow
 run or a sign-off check. The status column gives the result and the run
 record (``runs/``) where it came from, or the release whose runs are still
@@ -511,8 +512,9 @@ to show it.
        one run, with the SHA-256 of release 1.5's netlist and layout and of
        release 1.6's ECO layout equal to run r24's
      - passes: ``make signoff`` passed ``drs`` and ``drs_eco2`` and left
-       ``drs_wide`` open only on the tool items of ``signoff/pending``, with
-       the three SHA-256 equal to run r24's (run r26)
+       ``drs_wide`` open only on its power and drop items, with the three
+       SHA-256 equal to run r24's (run r26); all three levels pass with
+       ``drs_wide`` on its own limits (R42, run r28)
    * - R36
      - With the logic band along the south edge, the ``wd_in`` pins of the
        connection-state pair (y = 69.5 to 106.1 um) stand 22 to 58 um above
@@ -544,7 +546,9 @@ to show it.
      - channel congestion by layer at the trial's global route; the
        floorplan check's region shares; static drop at most 3% per rail
      - not needed: the trial's channels used at most 16.8% of their tracks on
-       any layer, the worst region 57.1%, and the drop read 2.39% (run r25)
+       any layer, the worst region 57.1%, and the drop read 2.39% by the
+       project's own figure (run r25); sign-off reads 2.15% and 2.20% (run
+       r27)
    * - R38
      - The plan put the farthest bank pin 270 um from the walker against
        300 um in release 1.5, but both are about 302 to 304 um. Banks 4 to
@@ -606,3 +610,54 @@ to show it.
      - the derivative's copy check, every copy failing ``ecc_eco2``
      - passes: ``make wide-copy-check`` sees all five copies change their
        file and fail ``ecc_eco2``, and the bank copy fail ``latency``
+   * - R42
+     - ``drs_wide`` included the limits of ``drs``, which state 2.0 mW for
+       the 256 x 64 macro. Sign-off takes a macro figure only for a macro
+       of the layout, so its power and drop checks stop on the derivative
+       before a figure and the power goal finds none. Release 1.7 cannot
+       pass, whatever its layout. The cause is the limits that the level
+       included, not the sign-off command, as the pending list had it.
+     - high
+     - The level includes its own locked limits,
+       ``signoff/drs_wide.limits.toml``, which state only the 3.5 mW of
+       ``fakeram_256x128``. The three pending rows and the project's own
+       power and drop figures are retired (specification section 19.1).
+     - ``signoff lock`` with 41 files; ``make signoff`` from a fresh clone
+       with each level SIGNOFF PASS on layouts equal to run r26's; the
+       release run of ``drs_wide``
+     - passes: ``signoff lock`` with 41 files; ``make signoff`` from a fresh
+       clone of ``3b78a8a`` gave SIGNOFF PASS on all three levels with the
+       layouts of run r26, and the release run of ``drs_wide`` passed (run
+       r28)
+   * - R43
+     - The derivative's plain rule was not proved equal to the patched RTL
+       of release 1.6: the equivalence run gave no answer, so the function
+       rested on the cases and a random comparison. The patch differs from
+       the plain rule only on states that the design never reaches, which a
+       proof that does not exclude them cannot see.
+     - medium
+     - The plain copies of the top, the reduction and the sample arithmetic
+       are proved equal to the patched RTL at their outputs, with the
+       unreachable states excluded by invariants that are proved
+       themselves. Three different attempts are made before the item is
+       left open.
+     - the proof's run and result in the run record
+     - passes: ``make rule-proof`` proves the top and the reduction with the
+       equivalence checker and the sample arithmetic by k-induction with
+       its invariants, from the second clock edge after power-up; a copy
+       with the old ``round_lost`` fails it; the checker alone gives no
+       answer on the sample arithmetic (run r27)
+   * - R44
+     - The constraints' macro derate queries both macro types with
+       ``-quiet``, so a level whose macro library is missing or renamed is
+       timed with no derate on any macro and nothing says so.
+     - low
+     - The constraints stop the read with an error when the query finds no
+       macro view, and synthesis fails on a constraint line that it can't
+       run.
+     - the read failing with the macro views left out; the SHA-256 of the
+       released layouts and views unchanged
+     - passes: ``make macro-derate-check`` reads each mode's constraints
+       with the views and stops without them, and failed on the old
+       constraints; the three levels rebuilt byte for byte (runs r27 and
+       r28)

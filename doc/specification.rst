@@ -1811,6 +1811,18 @@ edit text that only the ECO patch contains, and each must fail
 ``ecc_eco2``. The sixth writes a bank row's high 64 bits from its low
 half.
 
+The copies of the top, the reduction and the sample arithmetic are proved
+equal to release 1.6's patched RTL at their outputs. The patch differs
+from the plain rule only on states that the design never reaches (a range
+slot flag set beside another kind, and the operand register's inverted
+bits), so the sample arithmetic is proved by induction with invariants
+that exclude those states and are proved themselves: the range-slot flag
+equals the S6 sample and segment flags, a sample slot is a range at S5 and
+S6, and the patch's operand register holds the plain operand with bits 0,
+2, 4 to 7 and 12 inverted. Every S5 and S6 register loads on every edge, so
+each side meets them from its second clock edge after power-up. The
+connection-state store is compared at its pins.
+
 19.10 Results
 -------------
 

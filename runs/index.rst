@@ -14,7 +14,9 @@ From r11 on they are those of release 1.2, and from r13 on those of
 release 1.3 at 800 ps, from r15 on those of release 1.4 in the smaller
 outline, whose area column is sign-off's cell area with the macros, and
 from r18 on those of release 1.5 with the spare-cell kit, and from r21 on
-those of release 1.6, the ECO's layout (``drs_eco2``). The first rows of r13 are placed timing of the
+those of release 1.6, the ECO's layout (``drs_eco2``), and from r25 on those
+of release 1.7 (``drs_wide``). Runs r25 and r26 left its power and drop open
+because the level included the limits of ``drs``. The first rows of r13 are placed timing of the
 release 1.2 RTL at 800 ps and of the measures, and r13a is the first
 layout, whose routed repair had the flow's old margin.
 Slack figures before the clock tree use ideal clocks.
@@ -49,6 +51,8 @@ r21     fdf87ef         ECO 2, sign-off     +9.0      0           +13.7     0   
 r22     67ed87d         release FAIL, goal  +9.0      0           +13.7     0         0      22,811        r22_release_1_6_trial.rst
 r23     119ce0c         sign-off PASS       +20.5     0           +13.7     0         0      22,811        r23_eco2_setup.rst
 r24     32b1b1b         sign-off PASS, 1.6  +20.5     0           +13.7     0         0      22,811        r24_release_1_6.rst
-r25     3b1dd19         sign-off OPEN, 1.7  +23.4     0           +15.2     0         0      22,896        r25_wide_trial.rst (tool items open)
-r26     3b1dd19         release FAIL, tool  +23.4     0           +15.2     0         0      22,896        r26_release_1_7.rst (1.5, 1.6 PASS; tool items open)
+r25     3b1dd19         sign-off OPEN, 1.7  +23.4     0           +15.2     0         0      22,896        r25_wide_trial.rst (power, drop open on drs's limits)
+r26     3b1dd19         release FAIL, 1.7   +23.4     0           +15.2     0         0      22,896        r26_release_1_7.rst (1.5, 1.6 PASS; as r25)
+r27     3b78a8a         sign-off PASS, 1.7  +23.4     0           +15.2     0         0      22,896        r27_wide_signoff.rst (own limits, r26 layout)
+r28     3b78a8a         release PASS, 1.7   +23.4     0           +15.2     0         0      22,896        r28_release_1_7.rst (all three levels)
 ======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================
