@@ -297,10 +297,16 @@ class Model:
             return sample.pack()
 
         newest = retired[-1]
+
+        # Both distances are taken back from the delivered bytes ahead of the
+        # range, where each stays below 2^26.
+        since_send = (state.delivered - newest.delivered) & DELIVERED_MASK
+        since_mark = (state.delivered - state.next_round_delivered) & DELIVERED_MASK
+        round_start = since_send <= since_mark
+
         state.delivered = (state.delivered + sum(r.size for r in retired)) & DELIVERED_MASK
         state.delivered_time = time
         state.first_sent_time = newest.send_time
-        round_start = (newest.delivered - state.next_round_delivered) & DELIVERED_MASK < 1 << 25
         if round_start:
             sample.round_lost = (state.lost - state.round_lost) & LOST_MASK
             sample.loss_round = state.loss_in_round

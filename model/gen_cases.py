@@ -1744,6 +1744,36 @@ def uncorrectable_loss(case):
     case.drain()
 
 
+def round_mark():
+    case = Case("round_mark")
+    conn = 55
+    size = (1 << 14) - 1
+
+    # A full segment of the largest records, then P
+    case.ack(open_word(conn, 0, 8, 1))
+    for pn in range(2047):
+        case.packet(conn, pn, size)
+    case.packet(conn, 2047, 100, time=3000)
+
+    # The first range starts a round and sets the mark
+    for first in range(0, 2047, 8):
+        case.range(conn, first, min(8, 2047 - first), time=4000)
+
+    # Records sent after the mark, in the freed slots, start the next round
+    for pn in range(2048, 2056):
+        case.packet(conn, pn, size)
+    case.range(conn, 2048, 8, time=6000)
+
+    # P was sent over 2^25 bytes ahead of the new mark: no round starts
+    case.range(conn, 2047, 1, time=7000)
+
+    # The next record sent after the mark starts one
+    case.packet(conn, 2056, 500)
+    case.range(conn, 2056, 1, time=8000)
+    case.drain()
+    return case
+
+
 CASES = {
     "workload": None,
     "latency": latency,
@@ -1761,6 +1791,7 @@ CASES = {
     "bypass_open": bypass_open,
     "bypass_close": bypass_close,
     "segment_edge": segment_edge,
+    "round_mark": round_mark,
 }
 
 

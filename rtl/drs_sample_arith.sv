@@ -185,7 +185,10 @@ module drs_sample_arith
   logic [19:0] newest_send_time;
   logic        range_update;
   logic [25:0] delivered_sum;
-  logic [25:0] mark_gap;
+  logic        delivered_below_mark;
+  logic        delivered_below_newest;
+  logic        newest_at_mark;
+  logic        newest_past_mark;
   logic        round_start;
 
   assign newest_delivered = range_newest[REC_DELIVERED +: 26];
@@ -194,10 +197,17 @@ module drs_sample_arith
   assign range_update  = s6_valid && s6_sample && s6_segment_valid && range_any;
   assign delivered_sum = state_delivered + range_bytes;
 
-  // The newest record is at or past the round mark when the gap, taken
-  // modulo 2^26, lies in the lower half.
-  assign mark_gap    = newest_delivered - state_next_round;
-  assign round_start = range_update && (mark_gap < 26'h2000000);
+  // The newest record is at or past the round mark when, counted back from
+  // the delivered bytes ahead of the range, it lies no farther than the mark.
+  // Both distances stay below 2^26. The compare of the two differences is
+  // taken from three carry chains side by side, which keeps it as shallow as
+  // one subtraction in the accumulator's cycle.
+  assign delivered_below_mark   = state_delivered < state_next_round;
+  assign delivered_below_newest = state_delivered < newest_delivered;
+  assign newest_at_mark         = newest_delivered >= state_next_round;
+  assign newest_past_mark       = (delivered_below_mark && !delivered_below_newest)
+                               || ((delivered_below_mark == delivered_below_newest) && newest_at_mark);
+  assign round_start            = range_update && newest_past_mark;
 
   // --------------------------------------------------------------------------
   // Next word

@@ -46,7 +46,7 @@ figure = "hold_slack_ns"
 min    = 0.010
 
 # ------------------------------------------------------------------------------
-# Directed cases of the state bypass and the segment edge
+# Directed cases of the state bypass, the segment edge and the round mark
 # ------------------------------------------------------------------------------
 
 # design.json holds the bench's maximum of 12 runs, so these run as a second
@@ -62,6 +62,7 @@ plusargs  = [
   "+test=bypass_open",
   "+test=bypass_close",
   "+test=segment_edge",
+  "+test=round_mark",
 ]
 
 # ------------------------------------------------------------------------------

@@ -75,6 +75,7 @@ plusargs  = [
   "+test=bypass_open",
   "+test=bypass_close",
   "+test=segment_edge",
+  "+test=round_mark",
 ]
 
 # ------------------------------------------------------------------------------

@@ -41,7 +41,7 @@ figure = "hold_slack_ns"
 min    = 0.010
 
 # ------------------------------------------------------------------------------
-# Directed cases of the state bypass and the segment edge
+# Directed cases of the state bypass, the segment edge and the round mark
 # ------------------------------------------------------------------------------
 
 [[extra_bench]]
@@ -55,6 +55,7 @@ plusargs  = [
   "+test=bypass_open",
   "+test=bypass_close",
   "+test=segment_edge",
+  "+test=round_mark",
 ]
 
 # ------------------------------------------------------------------------------
