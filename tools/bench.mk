@@ -367,7 +367,8 @@ eco2-gating-check: eco2-design
 #
 # wide-copy-check reads wide/copies.txt, in the format of eco/eco2/copies.txt
 # with files under wide/rtl/. The run of a row is the first bench run of
-# wide/design.json with that test. A row passes when the run passes on the
+# wide/design.json, or else of the extra bench of signoff/drs_wide.toml, with
+# that test. A row passes when the run passes on the
 # derivative's RTL, the expression changed the file in a copy of wide/rtl/, and
 # the run started on the copy and failed there.
 
@@ -396,7 +397,11 @@ wide-case-check:
 
 wide_files = { printf '%s\n' $(call bench_json,$(BENCH_WIDE_DESIGN)," ".join(d["files"] + d["bench"]["files"])); \
   echo "-v $(BENCH_CELLS)"; }
-wide_runs  = cd $(BENCH_ROOT) && python3 -c 'import json; print("\n".join(json.load(open("$(BENCH_WIDE_DESIGN)"))["bench"]["plusargs"]))'
+wide_runs  = cd $(BENCH_ROOT) && python3 -c 'import json, tomllib; \
+  runs = json.load(open("$(BENCH_WIDE_DESIGN)"))["bench"]["plusargs"]; \
+  config = tomllib.load(open("$(BENCH_WIDE_CONFIG)", "rb")); \
+  runs += [run for bench in config.get("extra_bench", []) for run in bench["plusargs"]]; \
+  print("\n".join(runs))'
 
 wide-copy-check:
 	@mkdir -p $(BENCH_WIDE_OUT)/copies
