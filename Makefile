@@ -599,7 +599,7 @@ wide-bench-check:
 test: model-test bench-check bench-bounds-self-test gating-check gating-self-test case-check copy-check own-checks-self-test \
   pin-check-self-test spare-report-self-test eco2-bench eco2-copy-check eco2-gating-check ci-flow macro-derate-check \
   wide-bench-check wide-gating-check wide-gating-self-test wide-case-check wide-copy-check rule-proof rule-proof-self-test \
-  wide-ci-flow
+  wide-ci-flow send-rate
 
 # ==============================================================================
 # Sign-off

@@ -1774,6 +1774,67 @@ def round_mark():
     return case
 
 
+# Retire rate against send events of other connections: back-to-back ranges
+# of 8 records with a send event paired to every k-th range, one throughput
+# window for each k here (0 for none). A window holds whole periods of k
+# ranges from a paired range on, at most WINDOW_RANGES ranges, and the same
+# pattern runs for LEAD_RANGES ranges ahead of it, one period of every k up to
+# 32, so that the window opens on the steady state.
+SEND_PERIODS = (0, 64, 40, 32, 24, 23, 22, 21, 20, 19, 18, 17, 16, 12, 8, 4, 3, 2, 1)
+WINDOW_RANGES = 192
+LEAD_RANGES = 32
+
+
+def send_rate():
+    case = Case("send_rate", seed=13)
+
+    # Three walked connections hold the 224 ranges of 8 of one window in
+    # 1,792 slots, and the sender takes up to 224 send events in the rest.
+    conns, size_codes = [5, 21, 37, 90], [7, 6, 5, 5]
+    flows = [Flow(conn, base, size_code, case.random.randint(0, 65535))
+             for conn, size_code, base in zip(conns, size_codes, allocate(size_codes))]
+    for flow in flows:
+        case.open(flow.conn, flow.base, flow.size_code)
+    walked, sender = flows[:3], flows[3]
+    shares = [0, 0, 0, 0, 1, 1, 2]
+    traffic = Traffic(case, flows)
+    pick = random.Random(14)
+
+    for period in SEND_PERIODS:
+        length = WINDOW_RANGES if period == 0 else WINDOW_RANGES // period * period
+
+        # The previous window's send events are acknowledged once each.
+        while sender.in_flight:
+            traffic.acknowledge(sender, 8, settled_only=False)
+
+        # Records for every range, eight per range, then settle the appends.
+        for index in range(LEAD_RANGES + length):
+            flow = walked[shares[index % len(shares)]]
+            for _ in range(8):
+                assert flow.room(), "send_rate: segment over-full"
+                traffic.send(flow)
+        case.drain(APPEND_DISTANCE + 12)
+
+        for index in range(-LEAD_RANGES, length):
+            if index == 0:
+                case.mark(MARK_OPEN)
+            ready = [flow for flow in walked if len(flow.in_flight) >= 8]
+            word = traffic.acknowledge(ready[pick.randrange(len(ready))], 8, emit=False)
+            assert field(word, 46, 11) == 7
+            if period and index % period == 0:
+                assert sender.room(), "send_rate: segment over-full"
+                _, start = case.pair(word, traffic.next_send(sender))
+                traffic.sent(sender, start)
+            else:
+                case.ack(word)
+        case.mark(MARK_CLOSE)
+
+    while sender.in_flight:
+        traffic.acknowledge(sender, 8, settled_only=False)
+    case.drain()
+    return case
+
+
 CASES = {
     "workload": None,
     "latency": latency,
@@ -1792,6 +1853,7 @@ CASES = {
     "bypass_close": bypass_close,
     "segment_edge": segment_edge,
     "round_mark": round_mark,
+    "send_rate": send_rate,
 }
 
 
