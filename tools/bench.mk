@@ -443,3 +443,39 @@ wide-copy-check:
 	if [ $$count -eq 0 ]; then summary "no row in $(BENCH_WIDE_TABLE)"; status=1; fi; \
 	summary "$$count copies, $$([ $$status -eq 0 ] && echo PASS || echo FAIL)"; \
 	exit $$status
+
+# ==============================================================================
+# Retire rate against send events
+# ==============================================================================
+
+# send-rate runs the case send_rate on the base RTL (design.json) and on the
+# derivative's RTL (wide/design.json) in the simulator. The case holds one
+# throughput window of back-to-back ranges of 8 records for each offered rate
+# of send events on other connections. scripts/send_rate.py reads each run's
+# log with the stimulus and prints by window the send events, cycles, send
+# events and records per cycle, LANES less the send events per cycle (the
+# rate at one bank cycle per send event) and the walk cycles lost per send
+# event. The target fails when a run does not pass or its log cannot be read.
+
+BENCH_SEND_RATE_DIR  ?= $(BENCH_ROOT)/build/send-rate
+BENCH_SEND_RATE_OUT   = $(abspath $(BENCH_SEND_RATE_DIR))
+BENCH_SEND_RATE_CASE := send_rate
+
+.PHONY: send-rate
+send-rate:
+	@mkdir -p $(BENCH_SEND_RATE_OUT)
+	@rm -f $(BENCH_SEND_RATE_OUT)/*.txt $(BENCH_SEND_RATE_OUT)/*.log $(BENCH_SEND_RATE_OUT)/*.f
+	@{ printf '%s\n' $(BENCH_FILES); echo "-v $(BENCH_CELLS)"; } > $(BENCH_SEND_RATE_OUT)/base.f
+	@$(wide_files) > $(BENCH_SEND_RATE_OUT)/wide.f
+	@out=$(BENCH_SEND_RATE_OUT); status=0; \
+	for level in base wide; do \
+	  $(call bench_case_run,$$out/$$level.log,$$out/$$level.f,+test=$(BENCH_SEND_RATE_CASE)); \
+	  if [ $$verdict = pass ]; then line="passes ($$result, $$took ms)"; \
+	  else line="FAILS (exit $$rc, $${result:-the bench did not start})"; status=1; fi; \
+	  echo "send-rate: $$level RTL: $$line" | tee -a $$out/summary.txt; \
+	  ( cd $(BENCH_ROOT) && python3 scripts/send_rate.py tests/cases/$(BENCH_SEND_RATE_CASE).stim $$out/$$level.log \
+	    --title "send-rate: $$level RTL, $(BENCH_SEND_RATE_CASE) by window" ) > $$out/$$level.txt 2>&1 || status=1; \
+	  tee -a $$out/summary.txt < $$out/$$level.txt; \
+	done; \
+	echo "send-rate: $$([ $$status -eq 0 ] && echo PASS || echo FAIL), tables in $$out/summary.txt"; \
+	exit $$status
