@@ -482,8 +482,11 @@ A range is handled as follows:
    the sizes of all retired records.
 7. ``C.delivered`` is increased by ``S``. ``C.delivered_time`` is set to
    ``ack_time``. ``C.first_sent_time`` is set to ``P.send_time``.
-8. A round starts when ``(P.delivered - C.next_round_delivered) mod 2^26``
-   is below 2^25, that is, when ``P.delivered`` is at or past the mark.
+8. Let ``D`` be ``C.delivered`` as it was before step 7. A round starts
+   when ``(D - P.delivered) mod 2^26`` is at most ``(D -
+   C.next_round_delivered) mod 2^26``, that is, when ``P.delivered`` is at
+   or past the mark. Both distances are below 2^26 (*drs Delivery-Rate
+   Sampler: Specification*, section 4.2).
 9. If a round starts, the sample's ``round_lost`` is ``C.lost -
    C.round_lost`` and its ``loss_round`` is ``C.loss_in_round``, both taken
    before this step changes them. Then ``C.next_round_delivered`` is set to
@@ -705,8 +708,7 @@ the following cases:
   walking, a barrier, a range that waits for a credit, an inserted write
   slot, or an older item of the other port)
 
-Beyond these rules the cycles at which ready is low are not specified, and
-a testbench must follow the handshake. After a reset both ready outputs are
+Ready is low in no other cycle. After a reset both ready outputs are
 high at edge ``u+4``. With ``sample_ready`` high and no send events,
 back-to-back ranges of ``LANES`` records or fewer are accepted at
 consecutive edges. Because the ACK buffer can hold two ranges that found no
@@ -728,11 +730,12 @@ append lands in the scrubbed segment. Close and inject are not barriers.
 
 The output queue holds 16 samples. A range takes a credit when it enters
 the slot register and gives it back when its sample leaves the queue. Other
-items take none. A range that finds no credit waits in the ACK port
-register, and every item accepted after it, on either port, waits behind
-it. ``sample_ready`` low never stalls the pipeline and no sample is ever
-lost. Configuration packets and loss reports are accepted while the queue
-is full, as long as no range waits ahead of them.
+items take none. A malformed range takes no credit. A range that finds no
+credit waits in the ACK port register, and every item accepted after it, on
+either port, waits behind it. ``sample_ready`` low never stalls the
+pipeline and no sample is ever lost. Configuration packets and loss reports
+are accepted while the queue is full, as long as no range waits ahead of
+them.
 
 11.4 Pending writes and visibility
 ----------------------------------
@@ -752,9 +755,9 @@ either the new record or what the slot held before, and which one is not
 specified. What the slot held before is the scrub record, an older record
 of the slot, or a record of another connection where segments overlap.
 
-The ACK parser acknowledges each packet number at most once. A record is
-not cleared when it is retired, so a packet number acknowledged again
-retires the same record again.
+The ACK parser acknowledges each packet number at most once for each send
+event. A record is not cleared when it is retired, so a packet number
+acknowledged again retires the same record again.
 
 
 12. Latency and Throughput
@@ -878,8 +881,9 @@ listed below.
        second inject before that append replaces the first.
    * - Two appends to one slot
      - The later one in slot order is kept.
-   * - Packet number acknowledged twice
-     - The record is retired again. The ACK parser must not do this.
+   * - Packet number acknowledged twice for one send event
+     - The record is retired again. The ACK parser must acknowledge a
+       packet number at most once for each send event.
    * - A range longer than ``LANES`` records
      - Later items wait while it walks. Its result is the same as for a
        one-cycle walk.

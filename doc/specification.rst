@@ -202,7 +202,8 @@ record of packet ``pn`` and one of ``pn + 2^(z+8)`` share a slot and differ
 in their tag only across a full wrap of the tag. While one packet is in
 flight at most 4,094 other records of its connection can be delivered
 (2,047 sent before it and 2,047 after), and 4,094 x 16,383 bytes is below
-2^26, so the 26-bit delivered delta never wraps within one sample.
+2^26, so the 26-bit delivered delta never wraps within one sample. The
+round-start decision of section 4.2 rests on the same bound.
 
 The scrub record is the all-zero data word, so its tag valid bit is clear.
 It is encoded like any record, which gives the row ``{8'hFF, 120'h0}``.
@@ -391,11 +392,24 @@ with its position in the range.
 A range is atomic. S6 carries the partial result across the range's walk
 cycles, so the newest retired record, the counts and the flags of an early
 walk cycle survive a later one that retires nothing. S7 makes one state
-update for the whole range on its last walk cycle. The round-start decision
-compares the newest record's delivered snapshot with the mark as it stood
-before the range, and the new mark is set once from the final delivered
-count. A range that is split into cycles gives the same sample and the same
-state as the same records in one cycle.
+update for the whole range on its last walk cycle. A range that is split
+into cycles gives the same sample and the same state as the same records in
+one cycle.
+
+The round-start decision compares ``P.delivered``, the delivered snapshot
+of the newest retired record, with the mark ``next_round_delivered`` as it
+stood before the range. Both are measured back from ``delivered``, also
+taken before the range, and a round starts when the snapshot lies no
+farther back than the mark, that is, when it is at or past the mark:
+
+    (delivered - P.delivered) mod 2^26 <= (delivered - next_round_delivered) mod 2^26
+
+Both distances stay below 2^26. The first is bounded as in section 2.2. The
+second is bounded because only records that were in flight when the mark
+was set, at most 2,047, can be delivered without moving it. The mark can
+lie up to almost 2^26 bytes ahead of the snapshot, so a difference of the
+two alone cannot tell which is ahead. The new mark is set once, to the
+delivered count after the range.
 
 4.3 Connection-state store and bypass
 -------------------------------------
@@ -437,7 +451,15 @@ send event right behind a range, stall nothing and see the updated word.
 
 Every state update is decided in S7 and written with the word, including
 the round-start and loss-round decisions and their marks. The accumulator
-loop (register, bypass, 26-bit add, register) closes in one cycle.
+loop (register, bypass, 26-bit add, register) closes in one cycle. The
+round-start compare of section 4.2 is taken from three 26-bit carry chains
+side by side, from the bypassed word and the newest record: ``delivered``
+below the mark, ``delivered`` below ``P.delivered``, and ``P.delivered`` at
+or past the mark. When only one of the first two is set, the distance on
+that side wraps and is the longer, so a round starts if the one set is
+``delivered`` below the mark. When both or neither are set, the third
+decides. The compare is therefore as shallow as one subtraction in the
+accumulator's cycle.
 
 4.4 Zero interval (release 1.1)
 -------------------------------
@@ -547,10 +569,11 @@ cycle at ``LANES`` = 8, against at most 0.24 records per cycle (0.26 at
 
 The output queue holds 16 samples, and its entries are counted by credits.
 A range takes a credit when it enters S0 and the credit returns when its
-sample leaves the queue. Only ranges take credits. Configuration packets,
-loss reports, send events, scrub slots and write slots take none. Since no
-range enters the pipeline without a place in the queue, ``sample_ready`` low
-never stalls the pipeline. It only stops new ranges at S0.
+sample leaves the queue. Only ranges take credits. A malformed range takes
+no credit. Configuration packets, loss reports, send events, scrub slots and
+write slots take none. Since no range enters the pipeline without a place in
+the queue, ``sample_ready`` low never stalls the pipeline. It only stops new
+ranges at S0.
 
 A credit is out of use for ``L + 2`` cycles, where ``L`` is the latency:
 ``L`` to the sample, one edge for it to leave the queue, and one edge for
@@ -591,8 +614,8 @@ cycles after the send event was issued always finds the record. With no
 earlier item holding the stream, the bound is also 48 cycles between the
 two acceptances. A range issued earlier reads either the record or what the
 slot held before, and may see a tag mismatch. The ACK parser acknowledges
-each packet number at most once, and retiring a record does not clear its
-slot.
+each packet number at most once for each send event, and retiring a record
+does not clear its slot.
 
 
 8. Reset
@@ -638,7 +661,7 @@ No port accepts a transfer while the logic behind it is in reset.
 the first cycle after, so no transfer happens at edges ``t+1`` to ``u+3``
 and the first transfer can be accepted at ``u+4``. An item accepted at edge
 ``t`` is discarded. Earlier ranges whose samples have not left the queue by
-edge ``t+3`` are lost with their samples. ``sample_valid`` is low from edge
+edge ``t+3`` are lost with their samples. ``sample_valid`` is low after edge
 ``t+3``, the edge after the reset reaches the queue, until new samples
 arrive. After a reset every
 segment is invalid, so connections must be opened, and scrubbed, again.
