@@ -94,7 +94,8 @@ set_input_delay  {*}$outside -max 4000 [get_ports scan_en]
 # and changes only between shift and capture, under the 10 ns shift clock. Its
 # setup is timed over 12 cycles of clk (9.6 ns, inside one shift period, so
 # 5.6 ns of the shift mode's 6 ns remain inside the block), and the hold
-# multicycle keeps its hold check on the launching edge. The shift mode's
-# sign-off timing checks the same paths at 10 ns.
+# multicycle keeps its hold check on the launching edge. The shift mode leaves
+# scan_en free and times the same paths in one 10 ns cycle with its 4 ns input
+# delay, setup at SS and hold at FF.
 set_multicycle_path -setup 12 -from [get_ports scan_en]
 set_multicycle_path -hold  11 -from [get_ports scan_en]

@@ -1,6 +1,6 @@
 # ==============================================================================
 # drs_shift.sdc
-# Scan shift mode at 100 MHz
+# Scan mode at 100 MHz, scan enable free
 # ==============================================================================
 
 # Times in ps and loads in fF, the units of the ASAP7 Liberty.
@@ -21,8 +21,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift mode: every flop takes its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan mode: shift and capture both run on the 100 MHz clock, and scan_en
+# changes between them. It is left free, so that its paths to every scan
+# flop's select and every clock gate's test enable are timed in one shift
+# cycle, against its 4 ns input budget below, together with the scan and the
+# functional paths of the flops.
 
 # ------------------------------------------------------------------------------
 # On-chip variation
