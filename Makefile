@@ -262,8 +262,8 @@ layout-script:
 # the cone of the changed register, cut at a kept net, into the final
 # database with every existing cell locked, and routes the changed nets.
 # ECO 1 of release 1.1 (commit 72a9d6c) was made this way; its patches and
-# sign-off configuration stay in that commit. ECO 2 of release 1.6 is a
-# metal-only change by spare cells and has a stage of its own below.
+# sign-off configuration stay in that commit. The patches of ECO 2 make the
+# sources of release 1.6, which has a layout of its own below.
 
 ECO          ?= eco2
 ECO_REGISTER ?=
@@ -334,206 +334,46 @@ eco-layout: $(ECO_DEF)
 eco-gds:    $(ECO_GDS)
 
 # ==============================================================================
-# ECO 2: metal-only change by spare cells (release 1.6)
+# Release 1.6: the ECO 2 rule in a layout of its own
 # ==============================================================================
 
-# The patched copy and its synthesis are those of the generic ECO targets
-# above. The layout change is a spare-cell patch, generated from the routed
-# release 1.5 netlist and layout by flow/eco2_patch.py and committed, which
-# flow/eco_spares.tcl applies to the release 1.5 database: it wires kit cells,
-# moves base pins, and routes the touched nets on M2 to M7.
+# The level drs_eco2 runs the stages above on the patched copy of the sources
+# that eco2-design writes, with the settings of release 1.5, into its own build
+# folders: make eco2-TARGET makes TARGET of release 1.6, as in make eco2-gds.
+# The spare-cell change that first delivered the rule on the release 1.5
+# layout (flow/eco2_patch.py, flow/eco_spares.tcl and eco/eco2/patch.txt) is
+# built at commit 35ad927 and is not part of this build.
 ECO2        := $(CURDIR)/build/eco2
 ECO2_SRC    := $(ECO2)/design
-ECO2_OUT    := $(ECO2)/layout
-ECO2_PATCH  := eco/eco2/patch.txt
-ECO2_DB     := $(ECO2_OUT)/drs.odb
-ECO2_DEF    := $(ECO2_OUT)/drs.def
-ECO2_V      := $(ECO2_OUT)/drs.v
-ECO2_GDS    := $(ECO2_OUT)/drs.gds
-ECO2_ENDPOINTS := eco/eco2/endpoints.txt
+ECO2_RTL     = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO2_SRC)/design.json"))["files"]))')
+ECO2_VARS    = LEVEL=drs_eco2 FLOW=$(ECO2)/flow BACKEND=$(ECO2)/backend HANDOFF=$(ECO2)/handoff RTL="$(ECO2_RTL)" \
+  REPORT_DIR=$(ECO2)/reports UNITS_DIR=$(ECO2)/pictures-unit UNITS_DOC=$(ECO2)/pictures-unit/drs_units_doc.png \
+  GATING_DIR=$(ECO2)/gating-report POWER_DIR=$(ECO2)/power-analysis HANDOFF_COMMIT_DIR=handoff/eco2
 
 .PHONY: eco2-design
 eco2-design:
 	@$(MAKE) --no-print-directory eco-design ECO=eco2
 
-# Cell functions come from the RVT Liberty at SS.
-run_eco2_patch = python3 flow/eco2_patch.py --netlist $(FINAL_V) --def $(FINAL_DEF) --spares $(FLOW)/spare_cells.tsv \
-  --rtl-patch eco/eco2/rtl.patch --self-test \
-  $(foreach lib,$(call liberty_ss,R),--liberty $(lib)) --output $(ECO2)/patch/patch.txt --report $(ECO2)/patch/report.txt
+eco2-%: eco2-design
+	@$(MAKE) --no-print-directory $* $(ECO2_VARS)
 
-.PHONY: eco2-patch eco2-patch-commit
-eco2-patch: $(FINAL_DEF)
-	@mkdir -p $(ECO2)/patch
-	$(run_eco2_patch)
-	@tail -n 3 $(ECO2)/patch/report.txt
-	@cmp -s $(ECO2)/patch/patch.txt $(ECO2_PATCH) \
-	  || { echo "eco2-patch: the patch made from the base differs from $(ECO2_PATCH)"; exit 1; }
-
-eco2-patch-commit: $(FINAL_DEF)
-	@mkdir -p $(ECO2)/patch
-	$(run_eco2_patch)
-	cp $(ECO2)/patch/patch.txt $(ECO2_PATCH)
-
-$(ECO2)/keys/spare_layout: $(FINAL_DEF) FORCE
-	$(call content_key,$@,$(FINAL_DB) $(ECO2_PATCH) $(SDC) flow/eco_spares.tcl $(BACKEND_COMMON),$(run_eco2_layout))
-
-$(ECO2_DEF): $(ECO2)/keys/spare_layout
-	@mkdir -p $(ECO2_OUT)
-	@$(run_eco2_layout)
-
-$(ECO2_V) $(ECO2_DB): $(ECO2_DEF)
-
-run_eco2_gds = $(PINNED) $(PYTHON_EXE) flow/gds.py --def $(ECO2_DEF) --tech $(KLAYOUT_TECH) \
-  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --cells $(CELL_GDS) --allow-empty ^fakeram \
-  --output $(ECO2_GDS) > $(ECO2_OUT)/gds.log 2>&1
-
-$(ECO2)/keys/spare_gds: $(ECO2_DEF) FORCE
-	$(call content_key,$@,$(ECO2_DEF) flow/gds.py $(KLAYOUT_TECH) $(CELL_GDS),$(run_eco2_gds))
-
-$(ECO2_GDS): $(ECO2)/keys/spare_gds
-	$(run_eco2_gds)
-
-.PHONY: eco2-layout eco2-gds
-eco2-layout: $(ECO2_DEF)
-eco2-gds:    $(ECO2_GDS)
-
-# The stage stops before any change on a patch that names a net or pin that
-# the database lacks. The self-test renames the net of one move and of one
-# gate pin in copies of the patch.
-.PHONY: eco2-match-self-test
-eco2-match-self-test: $(FINAL_DEF)
-	@mkdir -p $(ECO2)/match
-	@$(call run_eco2_match,$(ECO2_PATCH),$(ECO2)/match/patch.log) \
-	  || { tail -n 3 $(ECO2)/match/patch.log; echo "eco2-match-self-test: the committed patch does not match"; exit 1; }
-	@grep -m 1 'matches the database' $(ECO2)/match/patch.log
-	@awk '/^move / && !done { $$3 = $$3 "_renamed"; done = 1 } { print }' $(ECO2_PATCH) > $(ECO2)/match/bad_move.txt
-	@awk '/^gate .* A=/ && !done { sub(/ A=[^ ]+/, " A=_no_such_net_"); done = 1 } { print }' $(ECO2_PATCH) > $(ECO2)/match/bad_gate.txt
-	@for bad in bad_move bad_gate; do \
-	  if cmp -s $(ECO2)/match/$$bad.txt $(ECO2_PATCH); then echo "eco2-match-self-test: $$bad is not changed"; exit 1; fi; \
-	  if $(call run_eco2_match,$(ECO2)/match/$$bad.txt,$(ECO2)/match/$$bad.log); then \
-	    echo "eco2-match-self-test: $$bad passes, but must stop the stage"; exit 1; fi; \
-	  echo "eco2-match-self-test: $$bad stops the stage: $$(grep -o 'eco: .*' $(ECO2)/match/$$bad.log | tail -n 1)"; \
-	done
-
-# Views of release 1.6, written from the ECO layout by the release's hand-off
-# scripts into their own folder
-ECO2_HANDOFF_VARS = HANDOFF=$(ECO2)/handoff HANDOFF_DB=$(ECO2_DB) HANDOFF_DEF=$(ECO2_DEF) \
-  HANDOFF_V=$(ECO2_V) HANDOFF_GDS=$(ECO2_GDS)
-
-.PHONY: eco2-handoff eco2-handoff-commit
-eco2-handoff: $(ECO2_GDS)
-	@$(MAKE) --no-print-directory handoff $(ECO2_HANDOFF_VARS)
-
+# The abstract and pin order of release 1.6 are those of release 1.5, so only
+# its timing views and constraints are committed apart.
+.PHONY: eco2-handoff-commit
 eco2-handoff-commit: eco2-handoff
 	mkdir -p handoff/eco2
 	cp $(addprefix $(ECO2)/handoff/,drs_ss.lib drs_tt.lib drs_ff.lib drs.sdc) handoff/eco2/
 
-# Sign-off of release 1.6 with the project's own checks on the ECO layout
+# Sign-off of release 1.6 with the project's own checks, and the checks of its
+# abstract and pin order against release 1.5 (commit 780a64b)
 .PHONY: eco2-signoff
-eco2-signoff: eco2-design $(ECO_NETLIST) $(ECO2_GDS) eco2-handoff
+eco2-signoff: eco2-gds eco2-handoff
 	status=0; \
 	$(PINNED) signoff run signoff/drs_eco2.toml $(SIGNOFF_ARGS) --out build/signoff/drs_eco2 || status=1; \
-	$(MAKE) --no-print-directory -k eco2-own-checks eco2-endpoints eco2-endpoint-costs eco2-costs eco2-match-self-test \
-	  eco2-masks eco2-picture eco2-spare-report || status=1; \
-	$(MAKE) --no-print-directory lef-compare pin-check $(ECO2_HANDOFF_VARS) BASE_RELEASE=780a64b || status=1; \
+	$(MAKE) --no-print-directory eco2-own-checks eco2-floorplan-check eco2-handoff-check eco2-pin-check || status=1; \
+	$(MAKE) --no-print-directory eco2-lef-compare BASE_RELEASE=780a64b || status=1; \
+	$(MAKE) --no-print-directory eco2-layout-reports eco2-gating-report || status=1; \
 	exit $$status
-
-.PHONY: eco2-own-checks
-eco2-own-checks: $(ECO2_DEF)
-	$(call own_checks,$(ECO2_DEF),$(ECO2_V),$(ECO2_OUT)/clock.tsv,$(ECO2)/checks)
-
-# The kit on the ECO layout: the cells the change used by type and cluster,
-# the tie nets of the others, the capacity left and the reach table on the
-# ECO's own sign-off slack
-.PHONY: eco2-spare-report
-eco2-spare-report: $(ECO2_DEF)
-	@mkdir -p $(ECO2)/reports
-	SLACK_RUN=build/signoff/drs_eco2 SLACK_SDC=constraints/drs_func.sdc SLACK_TSV=$(ECO2)/reports/register_slack.tsv \
-	  $(call run_backend,flow/report_register_slack.tcl,$(ECO2)/reports/register_slack.log)
-	python3 scripts/spare_report.py --def $(ECO2_DEF) --netlist $(ECO2_V) --spares $(FLOW)/spare_cells.tsv \
-	  --plan $(FLOW)/floorplan/plan.json --lef $(CELL_LEFS) --used $(ECO2_OUT)/cells.tsv \
-	  --slack $(ECO2)/reports/register_slack.tsv --tap-cost $$(awk '/^tap_cost_ps/ { print $$2 }' $(METAL_COST)) \
-	  --join-cost $$(awk '/^join_cost_ps/ { print $$2 }' $(METAL_COST)) --reach-tsv $(ECO2)/reports/spare_reach.tsv \
-	  > $(ECO2)/reports/spare_report.txt || { cat $(ECO2)/reports/spare_report.txt; exit 1; }
-	@grep -E '^spare cells used|^  by |^spare_report' $(ECO2)/reports/spare_report.txt
-
-# Masks that the metal revision changes, layer by layer against release 1.5.
-# Only M1 to M7 and V1 to V6 may differ.
-ECO2_MASKS_ALLOWED := M1,M2,M3,M4,M5,M6,M7,V1,V2,V3,V4,V5,V6
-
-.PHONY: eco2-masks eco2-masks-self-test
-eco2-masks: $(ECO2_GDS) $(FINAL_GDS)
-	@mkdir -p $(ECO2)/reports
-	$(PINNED) $(PYTHON_EXE) scripts/gds_mask_compare.py --base $(FINAL_GDS) --revised $(ECO2_GDS) \
-	  --allowed $(ECO2_MASKS_ALLOWED) --tech $(KLAYOUT_TECH) --threads $(THREADS) \
-	  --report $(ECO2)/reports/masks.txt | tail -n 4
-
-eco2-masks-self-test:
-	$(PYTHON_EXE) scripts/gds_mask_compare.py --self-test --tech $(KLAYOUT_TECH)
-
-# The ECO's cells and wires over the layout, whole and around the change
-ECO2_PNG := $(ECO2)/reports/eco2_cells.png
-
-.PHONY: eco2-picture
-eco2-picture: $(ECO2_DEF)
-	@mkdir -p $(ECO2)/reports
-	awk -F'\t' '$$2 == "spare"' $(ECO2_OUT)/cells.tsv > $(ECO2)/reports/used.txt
-	awk -F'\t' '$$2 == "rewired" || $$2 == "dead"' $(ECO2_OUT)/cells.tsv > $(ECO2)/reports/rewired.txt
-	awk -F'\t' 'NR > 1 && $$2 == "new"' $(ECO2_OUT)/nets.tsv > $(ECO2)/reports/nets.txt
-	$(PYTHON_EXE) flow/picture_metal_eco.py --def $(ECO2_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	  --used $(ECO2)/reports/used.txt --rewired $(ECO2)/reports/rewired.txt --nets $(ECO2)/reports/nets.txt \
-	  --output $(ECO2_PNG)
-	$(PYTHON_EXE) flow/picture_metal_eco.py --def $(ECO2_DEF) --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
-	  --used $(ECO2)/reports/used.txt --rewired $(ECO2)/reports/rewired.txt --nets $(ECO2)/reports/nets.txt \
-	  --window 180,15,270,115 --output $(ECO2)/reports/eco2_cells_window.png
-
-# Each tap and join on a base net, its distance, the cost that
-# scripts/metal_change_cost.py predicts for it and the delay that the flow's
-# extraction gives on both layouts
-ECO2_COSTS = python3 scripts/eco2_costs.py --patch $(ECO2_PATCH) --netlist $(FINAL_V) --eco-netlist $(ECO2_V) \
-  --def $(FINAL_DEF)
-
-.PHONY: eco2-costs
-eco2-costs: $(ECO2_DEF)
-	@mkdir -p $(ECO2)/reports
-	@$(ECO2_COSTS) --pins $(ECO2)/reports/cost_pins.txt
-	@$(call run_eco2_arrivals,$(FINAL_DB),$(BACKEND)/final/drs.spef,$(ECO2)/reports/cost_pins.txt,$(ECO2)/reports/arrivals_base.tsv)
-	@$(call run_eco2_arrivals,$(ECO2_DB),$(ECO2_OUT)/drs.spef,$(ECO2)/reports/cost_pins.txt,$(ECO2)/reports/arrivals_eco2.tsv)
-	$(ECO2_COSTS) --base $(ECO2)/reports/arrivals_base.tsv --eco $(ECO2)/reports/arrivals_eco2.tsv \
-	  --seq $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-	  --simple $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
-	  --invbuf $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz > $(ECO2)/reports/costs.txt
-	@tail -n 2 $(ECO2)/reports/costs.txt
-
-# Endpoints of the change on the release 1.5 and 1.6 layouts, from the flow's
-# extraction, beside each other
-.PHONY: eco2-endpoints
-eco2-endpoints: $(ECO2_DEF)
-	@mkdir -p $(ECO2)/reports
-	@$(call run_eco2_endpoints,$(FINAL_DB),$(BACKEND)/final/drs.spef,$(ECO2_ENDPOINTS),$(ECO2)/reports/endpoints_base.tsv)
-	@$(call run_eco2_endpoints,$(ECO2_DB),$(ECO2_OUT)/drs.spef,$(ECO2_ENDPOINTS),$(ECO2)/reports/endpoints_eco2.tsv)
-	@paste $(ECO2)/reports/endpoints_base.tsv $(ECO2)/reports/endpoints_eco2.tsv \
-	  | awk -F'\t' 'NR == 1 { print "endpoint\tsetup_1.5\thold_1.5\tsetup_1.6\thold_1.6"; next } \
-	    $$1 != $$4 { print "row mismatch"; exit 1 } { print $$1 "\t" $$2 "\t" $$3 "\t" $$5 "\t" $$6 }' \
-	  > $(ECO2)/reports/endpoints.tsv
-	@sort -t '	' -k4 -n $(ECO2)/reports/endpoints.tsv | head -n 12
-
-# Release 1.5's sign-off slack at each endpoint of the change, with the
-# nearest clusters and the cost of a tap and a join at the nearest one's
-# distance. It reads the sign-off run of drs.
-.PHONY: eco2-endpoint-costs
-eco2-endpoint-costs:
-	@mkdir -p $(ECO2)/reports
-	@test -f build/signoff/drs/parasitics/FF.spef -a -f build/signoff/drs/layout/final.def \
-	  || { echo "eco2-endpoint-costs: no sign-off run of drs in build/signoff/drs"; exit 1; }
-	@$(call run_eco2_signoff_endpoints,build/signoff/drs,$(ECO2_ENDPOINTS),$(ECO2)/reports/signoff_endpoints_base.tsv) \
-	  || { tail -n 3 $(ECO2)/reports/signoff_endpoints_base.log; exit 1; }
-	python3 scripts/eco2_endpoint_costs.py --slack $(ECO2)/reports/signoff_endpoints_base.tsv \
-	  --spares $(FLOW)/spare_cells.tsv --seq $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
-	  --simple $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
-	  --invbuf $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz > $(ECO2)/reports/endpoint_costs.txt
-	@sed -n 4,9p $(ECO2)/reports/endpoint_costs.txt
-	@tail -n 1 $(ECO2)/reports/endpoint_costs.txt
 
 # ==============================================================================
 # Release 1.7: derivative with 256 x 128 record banks
@@ -599,7 +439,7 @@ wide-bench-check:
 test: model-test bench-check bench-bounds-self-test gating-check gating-self-test case-check copy-check own-checks-self-test \
   pin-check-self-test spare-report-self-test eco2-bench eco2-copy-check eco2-gating-check ci-flow macro-derate-check \
   wide-bench-check wide-gating-check wide-gating-self-test wide-case-check wide-copy-check rule-proof rule-proof-self-test \
-  wide-ci-flow send-rate
+  wide-ci-flow eco2-ci-flow send-rate
 
 # ==============================================================================
 # Sign-off
