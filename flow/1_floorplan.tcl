@@ -74,6 +74,32 @@ foreach box $plan_channels {
     create_blockage -region [list [expr {$x0 + $inset}] $y0 [expr {$x1 - $inset}] $y1] -max_density $channel_density
 }
 
+# Rows under a row of bank macros take a share of cells at most, so that the
+# read registers do not pack the rows where the channel wires turn.
+if {$row_edge_depth > 0} {
+    set edges [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] || ![string match *gen_bank* [$inst getName]]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set y [ord::dbu_to_microns [$box yMin]]
+        set x0 [ord::dbu_to_microns [$box xMin]]
+        set x1 [ord::dbu_to_microns [$box xMax]]
+        if {[dict exists $edges $y]} {
+            lassign [dict get $edges $y] left right
+            dict set edges $y [list [expr {min($left, $x0)}] [expr {max($right, $x1)}]]
+        } else {
+            dict set edges $y [list $x0 $x1]
+        }
+    }
+    dict for {y span} $edges {
+        lassign $span x0 x1
+        create_blockage -region [list $x0 [expr {$y - $row_edge_depth}] $x1 $y] -max_density $row_edge_density
+        puts "row edge under the banks at y $y: x $x0 to $x1, $row_edge_depth um at $row_edge_density%"
+    }
+}
+
 # ------------------------------------------------------------------------------
 # Transmit bus stages
 # ------------------------------------------------------------------------------

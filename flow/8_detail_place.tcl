@@ -10,6 +10,21 @@ read_stage 7_scan_stitch
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $signal_layers
 
+# The row-edge blockages under the bank rows have served global placement.
+# Taps and end caps stand under them, which the placement check refuses, so
+# they are taken out before legalizing.
+if {$row_edge_depth > 0} {
+    set depth [ord::microns_to_dbu $row_edge_depth]
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        set box [$blockage getBBox]
+        if {[$blockage getMaxDensity] == $row_edge_density && [$box yMax] - [$box yMin] == $depth} {
+            set y [ord::dbu_to_microns [$box yMax]]
+            odb::dbBlockage_destroy $blockage
+            puts "row-edge blockage removed at y $y"
+        }
+    }
+}
+
 detailed_placement
 
 # Legalizing moves repeaters on long wires, such as the transmit bus between

@@ -11,6 +11,8 @@ set site              asap7sc7p5t
 set signal_layers     M2-M7       ;# M1 stays inside the cells
 set supply_layers     {M8 M9}
 set channel_density   40          ;# percent, bank pin channels
+set row_edge_depth    0           ;# um under a bank row held to row_edge_density, 0 for none
+set row_edge_density  100         ;# percent
 
 # ------------------------------------------------------------------------------
 # Taps
@@ -109,6 +111,7 @@ set clock_macro_limit   25       ;# ps, a routed macro tap beyond it is sized ag
 # repair left.
 set routed_setup_margin 15       ;# ps
 set routed_hold_margin  14       ;# ps
+set routed_slew_margin  0        ;# percent of the slew limit, 0 for none
 
 set hold_delay_cells  {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}
 

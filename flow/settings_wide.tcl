@@ -4,6 +4,16 @@
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# The read registers crowd the top rows of the logic band under the bank row,
+# up to full density, and global routing then overflowed M2 by two or three
+# tracks at the channel mouths of banks 2 and 3 and of banks 4 and 5.
+set row_edge_depth      5.4      ;# um, 20 rows
+set row_edge_density    70       ;# percent
+
+# ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
 
@@ -20,8 +30,14 @@ set cluster_span        50       ;# um
 # Scan chain 0 starts in the west strip, 200 um from its scan_in pin on the
 # south edge. Sign-off read that path 12 ps below the flow's extraction, at
 # +1.3 ps, behind a hold buffer that the flow's setup margin of 15 ps had
-# kept. A margin of 25 ps closed it, but it bounds the hold repair on the
-# transmit-bus inputs, whose setup and hold share one window, and left their
-# hold at +8.6 ps at sign-off. 20 ps and 16 ps split that window.
+# kept, so the setup margin is 20 ps. The transmit-bus inputs hold against
+# the same window. Sign-off read their hold 4 ps below the flow's final
+# extraction, which read 3 ps below the repair's own, and left them at
+# +9.3 ps with a hold margin of 16 ps.
 set routed_setup_margin 20       ;# ps
-set routed_hold_margin  16       ;# ps
+set routed_hold_margin  20       ;# ps
+
+# The bus repeaters over the bank row drive 180 um spans from the west strip.
+# Sign-off's extraction reads their far inputs 14 to 17% slower than the
+# flow's (351 ps against 308 ps), over the 320 ps limit.
+set routed_slew_margin  20       ;# percent
