@@ -11,6 +11,9 @@
 set extract_options [list -extract_args [list -ext_model_file $rc_rules]]
 set timing_options [list -setup_margin $setup_margin -hold_margin $hold_margin {*}$extract_options \
     -route_args [list -output_drc $stage_dir/drc_repair.rpt]]
+if {$routed_slew_margin > 0} {
+    lappend timing_options -design_args [list -slew_margin $routed_slew_margin]
+}
 
 repair_routed_timing {*}$timing_options
 repair_clock_tree -max_skew $clock_skew -judge_by skew {*}$extract_options \
