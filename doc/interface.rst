@@ -521,9 +521,9 @@ not packets, and it saturates at 15:
 * a range that reads 20 uncorrectable rows adds 15
 
 An exact count of packets would need the range's count at the state update
-and a 12-bit subtractor. That is more logic than a metal-only change of the
-release 1.5 layout can build from its spare cells, so the rule counts slot
-reads.
+and a 12-bit subtractor. The rule was first delivered as a metal-only change
+of the release 1.5 layout, which could not build that logic from its spare
+cells, so the rule counts slot reads.
 
 8.3 Loss report
 ---------------
@@ -742,8 +742,9 @@ them.
 
 A send event's record goes through an 8-entry pending-write queue on its
 way to its bank. When the queue is full, or its oldest record has waited
-16 cycles, the sampler inserts a write slot, which delays later items by
-one cycle and changes no outcome.
+16 cycles, the sampler inserts a write slot, which changes no outcome. The
+cycles that send events and write slots take from ranges are given in
+section 12.
 
 An item is issued when the walker takes it from the slot register. This
 happens two edges after its acceptance when no earlier item holds the
@@ -773,7 +774,9 @@ up to 8 records from any bank.
 
 Back-to-back ranges of ``LANES`` records retire ``LANES`` records per cycle.
 The goal is ``LANES - 0.1`` records per cycle, measured over a window
-without send events. Each send event takes one cycle of the stream.
+without send events. The walk cycles that send events take from the
+ranges, and the rates measured with them, are given in *drs Delivery-Rate
+Sampler: Specification*, section 7.
 
 
 13. Reset at the Ports
@@ -891,7 +894,7 @@ listed below.
      - The next range waits for a credit in the ACK port register, and
        every later item of both ports waits behind it. Nothing is lost.
    * - Full pending-write queue
-     - A write slot is inserted. Later items are delayed by one cycle.
+     - A write slot is inserted ahead of later items (section 11.4).
        Nothing is lost or reordered.
    * - Range that reaches a slot before its record is written
      - It reads the slot's previous content and classifies it by the rules

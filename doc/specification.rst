@@ -471,9 +471,10 @@ operands in the S7 registers are compared for equality in pairs, the result
 is ANDed with ``s7_retire``, and the flag is ORed into bit 0 of the interval
 alone. The subtractions, the unsigned comparison and interval bits 1 to 19
 keep their depth, so the worst S8 path (``s7_word`` to ``sample_word[47]``)
-is not lengthened. The change was made as ECO 1 on the routed layout of
-release 1.0, and its RTL stands in ``eco/eco1/rtl.patch``. The sources of
-release 1.0 are kept as they were, so that the build reproduces that release.
+is not lengthened. The change was first made as ECO 1 on the routed layout
+of release 1.0, whose patches stay in the commit of release 1.1
+(``72a9d6c``). From release 1.2 on the test stands in the RTL itself, and
+release 1.0 rebuilds from its own commit.
 
 4.5 Uncorrectable rows as losses (release 1.6)
 ----------------------------------------------
@@ -515,16 +516,24 @@ S7 loss-round flag       ``loss_in_round`` of the state  also set by a range slo
 round start
 =======================  ==============================  ==============================
 
-The new registers are flops of the spare-cell kit (section 18) on the
-ungated clock, as the S5 and S6 registers are, and add no stage or slot:
-the latency of section 5 and the retire rate of section 6 are those of
-release 1.5. The changed bits end at the S7 registers (``s7_word`` bits 66
-to 78 and 105 to 118, and ``s7_loss_round``) and, with no register between,
-at ``wd_in`` of both connection-state macros. Both bypass levels carry the
-whole word, so a slot one or two behind the range sees the new ``lost``.
-The change is made as ECO 2 in the metal layers of the routed release 1.5
-layout, and its RTL stands in ``eco/eco2/rtl.patch``. The sources of release
-1.5 are kept as they were.
+The new registers are on the ungated clock, as the S5 and S6 registers
+are, and add no stage or slot, so the latency of section 5 and the retire
+rate of section 6 are those of release 1.5. The changed bits end at the S7
+registers (``s7_word`` bits 66 to 78 and 105 to 118, and
+``s7_loss_round``) and, with no register between, at ``wd_in`` of both
+connection-state macros. Both bypass levels carry the whole word, so a slot
+one or two behind the range sees the new ``lost``.
+
+The sources of release 1.6 are those of release 1.5 with the patches in
+``eco/eco2/``, of which ``rtl.patch`` holds the rule. The patch follows the
+gates of the spare-cell change that first delivered the rule on the routed
+release 1.5 layout (section 18), so some operand bits are held inverted,
+and both forms give the rule at every output. Every file outside the patch
+is shared, so a fix to release 1.5's RTL, such as the round-start compare
+of section 4.2 in ``drs_sample_arith``, holds for release 1.6 as well.
+Release 1.6 is laid out by the flow on these sources, with the settings,
+floorplan, outline, pins and abstract of release 1.5 and a spare-cell kit
+of its own.
 
 
 5. Latency
@@ -558,9 +567,10 @@ the block retires ``LANES`` records per cycle, 9.0 G records/s at
 ``LANES`` = 8) over the append-free window of the sustained workload, where
 the 0.1 covers the start and end of the window.
 
-Each append takes one slot of the stream. At 200G, 64-byte frames arrive at
-297.6 M/s, which is 23.8% of the 1.25 G slots per second at 800 ps (26.5%
-at 889 ps). Ranges then keep 76.2% of the slots, or about 6.1 records per
+Send events take walk cycles from the ranges at the cost given in
+section 7. At 200G, 64-byte frames arrive at 297.6 M/s, which is 0.238 send
+events per cycle at 800 ps (0.265 at 889 ps). At that rate the cost of
+section 7 leaves the ranges 76.2% of the cycles, or about 6.1 records per
 cycle at ``LANES`` = 8, against at most 0.24 records per cycle (0.26 at
 889 ps) that the same traffic acknowledges.
 
@@ -598,8 +608,44 @@ writes. The queue is written to the banks in order:
 * When the queue is full, or its oldest record has waited 16 cycles, the
   walker inserts a write slot ahead of the next walk cycle or item.
 
-In steady state each append costs one bank cycle of the walk. No append is
-ever lost or reordered, and two appends to one slot leave the later one.
+No append is ever lost or reordered, and two appends to one slot leave the
+later one.
+
+A send event takes a slot of the stream of its own, in which no walk cycle
+runs, because it reads and writes its connection's state word and the
+connection-state store gives one read and one write per cycle (section
+4.3). That slot writes the oldest pending record into its bank. The send
+event's own record enters the queue 6 cycles after the send event leaves
+S1. Against back-to-back walks of 8 lanes no bank is idle, so the record
+waits out the age limit of 16 cycles. The walker then inserts a write slot,
+which holds the walk for one cycle, 22 cycles after the send event left
+S1. When the next send event's slot comes first, that slot writes the
+record instead. With back-to-back ranges of 8 records and a send event on
+another connection paired with every k-th range, a send event therefore
+costs exactly one walk cycle for k of 1 to 21 and exactly two for k of 22
+and more.
+
+The figures measured by ``make send-rate`` (case ``send_rate``) on that
+traffic are listed below. The RTL of releases 1.5 and 1.7 gives the same
+figures.
+
+====  =====================  =================  ==========================
+k     Send events per cycle  Records per cycle  Walk cycles per send event
+====  =====================  =================  ==========================
+none  0                      8.000              n/a
+64    0.015                  7.758              2
+22    0.042                  7.333              2
+16    0.059                  7.529              1
+3     0.250                  6.000              1
+1     0.500                  4.000              1
+====  =====================  =================  ==========================
+
+The requirements of the block ask that each append take one bank cycle
+from the walk, one bank access of the eight of a walk cycle, which would
+leave about ``8 - a`` records per cycle at ``a`` send events per cycle
+(7.75 at 0.25 against the 6.000 measured). That requirement is not met and
+stays open. Meeting it would need a send event and a walk cycle in one
+slot, and so a second state read and write per cycle.
 
 An item is issued when it moves from S0 into S1. With no earlier item
 holding the stream (a range that is still walking, a barrier, a range that
@@ -1331,8 +1377,23 @@ next tape-out freezes ahead of its metal layers. A functional change found
 after the freeze is made in the metal layers alone, by wiring spare cells
 that the base already holds. The base therefore carries a kit of spare
 cells and keeps the timing and clock margins that such a change uses up.
-It has the function, RTL, outline, pins, supply straps and abstract of
-release 1.4 and the 800 ps grade.
+It has the outline, pins, supply straps and abstract of release 1.4 and the
+800 ps grade, and the function of release 1.4 apart from the round-start
+compare of section 4.2. The flow places the kit in every layout that it
+makes, so releases 1.6 and 1.7 carry kits of their own.
+
+Release 1.6 (ECO 2, section 4.5) was first delivered as such a change, by
+wiring spare cells on the routed release 1.5 layout. That change is kept in
+``flow/eco2_patch.py``, ``flow/eco_spares.tcl`` and ``eco/eco2/patch.txt``,
+and it is built at commit ``35ad927``. It is not part of the build. The fix
+of the round-start compare gave release 1.5 a new layout, and the change
+derived again on that layout missed setup by 56.8 ps at the operand
+registers of figure bits 0 to 3. For bits 0 and 1 the slack into and out of
+the register summed to -16 and -13 ps, so no place of the register could
+close them. Release 1.6 is therefore no longer a metal-only change of
+release 1.5. It is laid out by the flow on its patched sources in release
+1.5's floorplan and abstract (section 4.5), and the frozen base and the
+metal-only goals do not apply to it.
 
 18.1 Kit
 --------
@@ -1356,16 +1417,16 @@ Cell                       Count   Use in a change
 ``TIELOx1``                1       drives every spare input of the cluster
 =========================  ======  ==============================================
 
-The mix follows the one late change seen so far. ECO 1 (release 1.1)
-needed 120 logic cells, 43 of them inverters, 20 XOR and XNOR gates and the
-rest AND, OR and AO reductions, with a buffer beside each of its 81 leaf
-registers. Counted in the kit's own gates, where a four-input OR takes
-three two-input gates, that change is about 250 gates and lies beyond any
-metal-only change (section 18.3). The kit is sized for a change of about 13
-gates and one register within one cluster. All cells are RVT, the threshold
-that the repairs use most (2,155 of 4,471 repair buffers and 2,585 of 2,601
-hold buffers in release 1.4's layout), at sizes that drive 20 um of wire and
-a few pins. The XOR and XNOR cells are the x2 sizes, which are narrower than
+The mix follows the cells of ECO 1 (release 1.1), which needed 120 logic
+cells, 43 of them inverters, 20 XOR and XNOR gates and the rest AND, OR and
+AO reductions, with a buffer beside each of its 81 leaf registers. Counted
+in the kit's own gates, where a four-input OR takes three two-input gates,
+that change is about 250 gates and lies beyond any metal-only change
+(section 18.3). The kit is sized for a change of about 13 gates and one
+register within one cluster. All cells are RVT, the threshold that the
+repairs use most (2,155 of 4,471 repair buffers and 2,585 of 2,601 hold
+buffers in release 1.4's layout), at sizes that drive 20 um of wire and a
+few pins. The XOR and XNOR cells are the x2 sizes, which are narrower than
 the x1 sizes in this library. A cluster takes 6.75 um of row, laid as two
 rows of 3.73 um, and 1.82 um2.
 
@@ -1588,8 +1649,8 @@ the modes and the ports of release 1.6. The outline (core 268.272 x
 131.76 um, die 37,094 um2), the pin sides, order and positions, and the
 supply straps are those of release 1.5, so a chip can take either block
 into one slot. Both abstracts carry the cell name ``drs``, and a chip takes
-one of them, not both. Releases 1.5 and 1.6 keep their sources, scripts
-and layouts, and the build still makes them.
+one of them, not both. Releases 1.5 and 1.6 keep their own sources and
+flows, and the build still makes them.
 
 19.1 Level and sources
 ----------------------
@@ -1606,14 +1667,14 @@ of them replaced by copies of the same modules: ``wide/rtl/drs.sv``,
 ``wide/rtl/drs_sample_arith.sv``. Neither a parameter nor a define in the
 base's files can select the derivative. The locked testbench instantiates
 ``drs`` with no parameter override, and the ECO 2 RTL patch rewrites the
-lines of ``drs_sample_arith`` that the plain rule changes, so an edit
-there would stop the patch from applying. No file of the base's RTL,
-testbench checkers or ECO patches changes. Flow scripts that the levels
+lines of ``drs_sample_arith`` that the plain rule changes, so an edit there
+would stop the patch from applying. The derivative changes no file of the
+base's RTL, testbench checkers or ECO patches. Flow scripts that the levels
 share take the macros from the level's own floorplan plan, and the
 derivative runs its own copy of the gating checker, which names the macros
-of a bank. An edit to a shared script reruns the base's stages, so the
-release run compares the SHA-256 of release 1.5's netlist and layout and
-of release 1.6's ECO layout with those of run r24.
+of a bank. An edit to a shared script reruns the stages of releases 1.5 and
+1.6, so the release run compares the SHA-256 of their netlists and layouts
+with those of the last run that signed them off.
 
 19.2 Memories
 -------------
@@ -1665,13 +1726,14 @@ of section 15 holds for each bank. The gate drives the macro's clock pin
 through one clock buffer, fed as in section 12.
 
 The rule of section 4.5 is written in ``drs_sample_arith`` in its plain
-form, without the inverted operand bits, hold terms and per-bit selects of
-the metal change. It keeps the operand register and the range flag at S5,
-loaded from the reduction's ``next_uncorrectable``. ``U`` leaves the
-reduction about 150 um west of the loss adder, and release 1.6 needed that
-register to close the ``wd_in`` pins of the connection-state macros, so it
-is part of the derivative from the start. It adds no cycle. Any further
-stage needs a reason from the placed timing of the trial.
+form, without the inverted operand bits and per-bit selects that release
+1.6's patch takes from the spare-cell change (section 18). It keeps the
+operand register and the range flag at S5, loaded from the reduction's
+``next_uncorrectable``. ``U`` leaves the reduction about 150 um west of the
+loss adder, and the spare-cell change needed that register to close the
+``wd_in`` pins of the connection-state macros, so it is part of the
+derivative from the start. It adds no cycle. Any further stage needs a
+reason from the placed timing of the trial.
 
 19.4 Floorplan
 --------------
@@ -1716,15 +1778,15 @@ trial reports their placed slack by bank. The latency reserve (10 of 12
 cycles, section 5) can add a bank-command register at the field where that
 slack shows the need.
 
-The reduced record runs from the band's center to the ``wd_in`` pins of
-the connection-state pair, which stand 22 to 58 um above the band (y =
-69.5 to 106.1 um), about 190 um of wire against about 150 um in release
-1.5. The plain rule puts the loss adder on ``round_lost`` at those pins,
-the endpoints that took release 1.6 four layouts. The reduction's last
-stage and its S6 registers therefore stand at the foot of the pair's
-channel, and the trial reports the S5 to S7 endpoints, the ``wd_in`` pins
-first. The segment table, walker, port buffers, append path and
-configuration decoder stay in the south-east.
+The reduced record runs from the band's center to the ``wd_in`` pins of the
+connection-state pair, which stand 22 to 58 um above the band (y = 69.5 to
+106.1 um), about 190 um of wire against about 150 um in release 1.5. The
+plain rule puts the loss adder on ``round_lost`` at those pins, the
+endpoints that took the spare-cell change of release 1.6 four layouts. The
+reduction's last stage and its S6 registers therefore stand at the foot of
+the pair's channel, and the trial reports the S5 to S7 endpoints, the
+``wd_in`` pins first. The segment table, walker, port buffers, append path
+and configuration decoder stay in the south-east.
 
 19.5 Bank channels
 ------------------
@@ -1824,15 +1886,18 @@ Scan                                      eight chains
 
 The level runs the locked testbench and cases, with ``ecc`` and
 ``random`` pointed at the release 1.6 cases ``ecc_eco2`` and
-``random_eco2``, and the directed cases of release 1.5. Mutants and
-coverage run on its RTL, equivalence on its netlists, the netlist bench on
-both netlists and its own gating checker on every run. Scan shift runs
-through every chain, and the four-state reset check on its netlist. Six
-RTL copies must each change their file and fail a case. Five are the ECO 2
-copies of release 1.6, written again against the plain rule because those
-edit text that only the ECO patch contains, and each must fail
-``ecc_eco2``. The sixth writes a bank row's high 64 bits from its low
-half.
+``random_eco2``, and the seven directed cases of release 1.5 (the five
+bypass cases, ``segment_edge`` and ``round_mark``). Mutants and coverage
+run on its RTL, equivalence on its netlists, the netlist bench on both
+netlists and its own gating checker on every run. Scan shift runs through
+every chain, and the four-state reset check on its netlist. Seven RTL
+copies (``wide/copies.txt``) must each change their file and fail a case.
+Five are the ECO 2 copies of release 1.6, written again against the plain
+rule because those edit text that only the ECO patch contains, and each
+must fail ``ecc_eco2``. The sixth writes a bank row's high 64 bits from its
+low half and must fail ``latency``. The seventh takes the round start from
+the plain difference from the mark, the compare that section 4.2 rules
+out, and must fail ``round_mark``.
 
 The copies of the top, the reduction and the sample arithmetic are proved
 equal to release 1.6's patched RTL at their outputs. The patch differs
@@ -1859,7 +1924,14 @@ registers first stood below the row, up to 80 um from them. The inner
 2.16 um of each strip is therefore left outside the stage regions for
 those leaves (``flow/floorplan.py``). The derivative's own settings
 (``flow/settings_wide.tcl``) take sink clusters of 50 um and routed repair
-margins of 20 ps for setup and 16 ps for hold.
+margins of 20 ps for setup and hold. The read registers packed
+the top rows of the logic band under the bank row to full density, and
+global routing overflowed M2 at the channel mouths, so the floorplan holds
+the top 5.4 um of the band to 70% cell density during global placement.
+The routed repair also keeps a margin of 20% on the slew limit, because the
+transmit-bus repeaters over the bank row drive spans of 180 um and
+sign-off's extraction reads their far inputs 14 to 17% slower than the
+flow's.
 
 The level is judged against its own limits (``signoff/drs_wide.limits.toml``),
 the limits of ``drs`` with the power figure of the one macro type that it
