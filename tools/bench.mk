@@ -448,8 +448,9 @@ wide-copy-check:
 # Retire rate against send events
 # ==============================================================================
 
-# send-rate runs the case send_rate on the base RTL (design.json) and on the
-# derivative's RTL (wide/design.json) in the simulator. The case holds one
+# send-rate runs the case send_rate on the base RTL (design.json), on the
+# patched RTL of release 1.6 and on the derivative's RTL (wide/design.json)
+# in the simulator. The case holds one
 # throughput window of back-to-back ranges of 8 records for each offered rate
 # of send events on other connections. scripts/send_rate.py reads each run's
 # log with the stimulus and prints by window the send events, cycles, send
@@ -462,13 +463,14 @@ BENCH_SEND_RATE_OUT   = $(abspath $(BENCH_SEND_RATE_DIR))
 BENCH_SEND_RATE_CASE := send_rate
 
 .PHONY: send-rate
-send-rate:
+send-rate: eco2-design
 	@mkdir -p $(BENCH_SEND_RATE_OUT)
 	@rm -f $(BENCH_SEND_RATE_OUT)/*.txt $(BENCH_SEND_RATE_OUT)/*.log $(BENCH_SEND_RATE_OUT)/*.f
 	@{ printf '%s\n' $(BENCH_FILES); echo "-v $(BENCH_CELLS)"; } > $(BENCH_SEND_RATE_OUT)/base.f
+	@$(eco2_files) > $(BENCH_SEND_RATE_OUT)/eco2.f
 	@$(wide_files) > $(BENCH_SEND_RATE_OUT)/wide.f
 	@out=$(BENCH_SEND_RATE_OUT); status=0; \
-	for level in base wide; do \
+	for level in base eco2 wide; do \
 	  $(call bench_case_run,$$out/$$level.log,$$out/$$level.f,+test=$(BENCH_SEND_RATE_CASE)); \
 	  if [ $$verdict = pass ]; then line="passes ($$result, $$took ms)"; \
 	  else line="FAILS (exit $$rc, $${result:-the bench did not start})"; status=1; fi; \
