@@ -15,10 +15,11 @@ given in *drs Delivery-Rate Sampler: Interface*, and the design in *drs
 Delivery-Rate Sampler: Specification*. These notes give what the chip level
 needs to place, route, time and test the block.
 
-Sections 1 to 8 describe release 1.2. Their figures come from run r11, a
-whole sign-off of the main build, and from the final layout that it built
-(``build/backend/final``), unless a section names another run. Run r12,
-the release run of commit ``79a3d86`` in a fresh clone, built the same
+Sections 1 to 8 describe release 1.2, apart from the scan chains of
+section 6, which are those of releases 1.6 and 1.7. Their figures come
+from run r11, a whole sign-off of the main build, and from the final
+layout that it built (``build/backend/final``), unless a section names
+another run. Run r12, the release run of commit ``79a3d86`` in a fresh clone, built the same
 layout byte for byte. Section 9 gives what release 1.1 (ECO 1) changed and section 10 what
 release 1.2 changes for the chip: the timing models, the clock and the
 power, while the outline, the abstract, the pins and the supply stay those
@@ -27,7 +28,8 @@ changes against release 1.2, and section 12 what the smaller outline of
 release 1.4 changes against release 1.3: the abstract, the pin positions,
 the supply pins and the timing models. Sections 13 and 14 give releases 1.5
 and 1.6, and section 15 the derivative of release 1.7, which holds ten
-256 x 128 macros in place of the eighteen.
+256 x 128 macros in place of the eighteen. Section 16 gives the round-start
+fix, which gave releases 1.5, 1.6 and 1.7 new layouts.
 
 
 1. Views
@@ -61,6 +63,13 @@ File                   Content
 ``drs.sdc``            functional constraints, as written by the timer
 ``pins.csv``           signal pin order by edge (``pins_summary.txt`` sums it up)
 =====================  ================================================================
+
+Release 1.6 (level ``drs_eco2``) has views of its own, written from its own
+layout by ``make eco2-handoff`` into ``build/eco2/handoff/`` as the full set
+listed above. Its timing models and SDC are committed in ``handoff/eco2/``.
+Its abstract and pin order equal release 1.5's, so the chip takes them from
+``handoff/drs.lef`` and ``handoff/pins.csv``. The views of release 1.7 are
+given in section 15.5.
 
 The SRAM macros (``fakeram_256x64``, ``fakeram_256x128``) have no layout in
 the kit, so they stay empty cells in ``drs.gds``. The chip's GDS merge must
@@ -246,28 +255,59 @@ two-cycle delay through a reset.
 ``scan_en`` must be held at 0 in functional operation. It is also the test
 enable of every clock gate in the block. With ``scan_en`` at 1 the block
 shifts 8 chains from ``scan_in[i]`` to ``scan_out[i]`` at up to 100 MHz on
-``clk``. The chains are ordered after the clock tree is built, along a
-depth-first walk of the tree, so that 94.7% of the flops take their scan
-input from a flop on the same leaf clock net. The chains of the final
-netlist, with the first flop after ``scan_in[i]`` and the last before
-``scan_out[i]`` (register names without their cell suffix), are listed
-below.
+``clk``, and capture runs on the same clock. In sign-off's scan mode
+``scan_en`` is free, and its paths to the scan select of every scan flop
+and the test enable of every clock gate are timed in one 10 ns shift cycle
+against its 4.0 ns input budget (setup at SS, hold at FF).
 
-======  =====  =============  =======================================================  =======================================================
-Chain   Flops  Polarity       First flop                                               Last flop
-======  =====  =============  =======================================================  =======================================================
-0       1,579  inverting      ``u_through_bus.stage1[58]``                             ``u_read_lanes.gen_record[1].record[33]``
-1       1,580  true           ``u_read_lanes.gen_record[0].record[33]``                ``u_reduction.out_any``
-2       1,579  inverting      ``u_reduction.out_mismatched[4]``                        ``u_read_lanes.s3_time[6]``
-3       1,580  true           ``u_config_decoder.rows_left[2]``                        ``u_sample_queue.gen_entry[8].data[44]``
-4       1,580  true           ``u_sample_queue.gen_entry[8].data[40]``                 ``u_sample_queue.gen_entry[10].data[40]``
-5       1,579  inverting      ``u_sample_queue.gen_entry[10].data[36]``                ``u_segment_table.gen_group[5].group_placement[14][0]``
-6       1,580  true           ``u_segment_table.gen_group[5].group_placement[15][0]``  ``u_range_walker.u_send_port.head_data[10]``
-7       1,580  true           ``u_range_walker.u_send_port.head_data[47]``             ``u_segment_table.gen_group[8].group_placement[8][5]``
-======  =====  =============  =======================================================  =======================================================
+The chains are stitched on each release's own layout and ordered after the
+clock tree is built, along a depth-first walk of the tree, so that most
+flops take their scan input from a flop on the same leaf clock net. Their
+lengths, polarities and end flops therefore differ from release to
+release, and test patterns must be generated from the final netlist of the
+release that the chip takes. A name of the form ``spare_NN_flop_0`` is the
+flop of a spare-cell cluster (*drs Delivery-Rate Sampler: Specification*,
+section 18.1), which is tested in the chains like any other flop.
 
-The chip's test controller must allow for the three inverting chains. A
-full load takes 1,580 shift cycles, 15.8 us at 100 MHz.
+The chains of release 1.6, read from its final netlist, are listed below
+with the first flop after ``scan_in[i]`` and the last before
+``scan_out[i]`` (register names without their cell suffix).
+
+======  =====  ==========  ========================================================  =========================================================
+Chain   Flops  Polarity    First flop                                                Last flop
+======  =====  ==========  ========================================================  =========================================================
+0       1,608  true        ``u_through_bus.stage1[23]``                              ``u_read_lanes.gen_record[7].record[58]``
+1       1,608  true        ``u_read_lanes.gen_record[4].record[74]``                 ``u_through_bus.stage1[389]``
+2       1,609  inverting   ``u_through_bus.stage1[518]``                             ``u_segment_table.gen_group[13].group_placement[9][4]``
+3       1,608  true        ``u_segment_table.gen_group[13].group_placement[8][4]``   ``u_segment_table.gen_group[5].group_placement[13][11]``
+4       1,608  true        ``u_segment_table.gen_group[5].group_placement[13][2]``   ``u_sample_queue.gen_entry[6].data[128]``
+5       1,609  inverting   ``u_sample_queue.gen_entry[5].data[128]``                 ``u_sample_queue.gen_entry[0].data[101]``
+6       1,608  true        ``u_sample_queue.gen_entry[0].data[111]``                 ``u_append.gen_entry[5].data[49]``
+7       1,609  inverting   ``u_append.gen_entry[5].data[107]``                       ``spare_76_flop_0``
+======  =====  ==========  ========================================================  =========================================================
+
+A full load of release 1.6 takes 1,609 shift cycles, 16.09 us at 100 MHz.
+Chains 2, 5 and 7 invert.
+
+The chains of release 1.7, read from its final netlist, are listed below in
+the same form.
+
+======  =====  ==========  =========================================================  ========================================================
+Chain   Flops  Polarity    First flop                                                 Last flop
+======  =====  ==========  =========================================================  ========================================================
+0       1,607  inverting   ``u_segment_table.gen_group[2].group_placement[0][3]``     ``u_segment_table.gen_group[10].group_valid[12]``
+1       1,607  inverting   ``u_segment_table.gen_group[10].group_valid[11]``          ``u_segment_table.gen_group[13].group_placement[6][3]``
+2       1,608  true        ``u_segment_table.gen_group[13].group_placement[13][3]``   ``u_read_lanes.gen_record[6].record[56]``
+3       1,607  inverting   ``u_read_lanes.gen_record[3].record[56]``                  ``u_range_walker.u_ack_port.head_data[5]``
+4       1,607  inverting   ``spare_29_flop_0``                                        ``u_sample_arith.s7_info[4]``
+5       1,608  true        ``u_sample_arith.s7_info[0]``                              ``u_range_walker.u_send_port.head_data[72]``
+6       1,607  inverting   ``u_range_walker.u_send_port.tail_data[71]``               ``u_sample_arith.sequence_count[6]``
+7       1,608  true        ``u_sample_arith.sequence_count[2]``                       ``u_sample_queue.next_data[138]``
+======  =====  ==========  =========================================================  ========================================================
+
+A full load of release 1.7 takes 1,608 shift cycles, 16.08 us at 100 MHz.
+Chains 0, 1, 3, 4 and 6 invert. The chip's test controller must allow for
+the inverting chains of the release that it takes.
 
 
 7. Floorplan Note
@@ -867,11 +907,11 @@ estimate.
 ======================================
 
 Release 1.5 is the base layout that the chip freezes ahead of its metal
-layers. It has the function, RTL, outline, pins and supply straps of
-release 1.4 and carries a kit of spare cells for later changes
-(specification, section 18). The figures below come from run r19, a whole
-sign-off of the main build, and from run r20, the release run in a fresh
-clone.
+layers. It has the outline, pins and supply straps of release 1.4, and
+the function of release 1.4 apart from the round-start compare (section
+16). It carries a kit of spare cells for later changes (specification,
+section 18). The figures below come from run r19, a whole sign-off of the
+main build, and from run r20, the release run in a fresh clone.
 
 13.1 Abstract and views
 -----------------------
@@ -935,6 +975,8 @@ base layout, keeping ``base_layers`` (the same cells in the same places),
 ``pins`` and ``outline``. The change is first
 written and proved in the RTL as a patch, as ECO 1 was, and its gates are
 counted in the kit's own gates before it is accepted for the metal layers.
+Release 1.6 is not such a change. It is a layout of its own in release
+1.5's abstract (section 14), and a chip takes all of its masks.
 
 13.3 Capacity by region
 -----------------------
@@ -1000,11 +1042,13 @@ change beyond the kit needs new base masks, which is a new base release of
 14. Release 1.6: Uncorrectable Rows as Losses
 =============================================
 
-Release 1.6 is the first metal revision of the release 1.5 base. It makes
-one functional change, ECO 2, in the metal layers alone, by wiring cells of
-the spare kit: no cell is added, removed, resized or moved, and the base
-layers, V7, M8, V8 and M9 are those of release 1.5. The figures below come
-from run r23, the release layout.
+Release 1.6 (level ``drs_eco2``) makes one functional change to release
+1.5, ECO 2, given in section 14.1. Its sources are those of release 1.5
+with the ECO's patch (specification, section 4.5). It is laid out by the
+same flow with release 1.5's settings and floorplan, in release 1.5's
+outline, pins, supply straps and abstract, and it carries a spare-cell kit
+of its own. It is therefore a new layout and not a metal revision of
+release 1.5.
 
 14.1 Rule
 ---------
@@ -1023,81 +1067,38 @@ losses it reports are not always packets:
 * A range over 20 bad rows adds 15.
 
 An exact count would need the range's own count at S7 and a 12-bit
-subtraction, beyond the kit. A connection that never meets an uncorrectable
-row sees release 1.5's samples, and the latency and throughput are
-unchanged.
+subtraction. A connection that never meets an uncorrectable row sees
+release 1.5's samples, and the latency and throughput are unchanged.
 
 14.2 Views
 ----------
 
-The LEF and ``pins.csv`` of release 1.6 equal release 1.5's byte for byte
-(``make lef-compare`` against commit ``780a64b``, ``make pin-check``). The
-timing models and the SDC are written from the ECO layout into
-``handoff/eco2/``. Against release 1.5 (``scripts/liberty_diff.py``, 20 ps
-transition, 5 fF load) the ``scan_in[2]`` setup arc moves by 3.0 ps at SS
-and 1.4 ps at FF, the ``txbus_out[219]`` clock-to-output arc by 1.8 ps at
-SS and 0.9 ps at FF, and every other interface arc by less than 1 ps. The
-block's minimum period at SS stays at 783.3 ps, since the change's own
-paths inside the block do not bind.
+The timing models and the SDC of release 1.6 are written from its own
+layout and committed in ``handoff/eco2/``, and the build writes the full
+set of section 1 into ``build/eco2/handoff/``. They differ from release
+1.5's, and the chip must time the block with those of ``handoff/eco2/``.
+The LEF and ``pins.csv`` of release 1.6 must equal release 1.5's byte for
+byte. Its sign-off (``make eco2-signoff``) compares the LEF with that of
+commit ``780a64b`` and holds the pin sides and order, so the chip takes
+the abstract and pin order from ``handoff/drs.lef`` and
+``handoff/pins.csv``.
 
 14.3 Masks
 ----------
 
-``make eco2-masks`` compares the release 1.5 and 1.6 GDS layer by layer,
-flat (``scripts/gds_mask_compare.py``, which fails on a file or layer that
-it cannot read and on a change outside M1 to M7 and V1 to V6). Twelve masks
-change, all of them within the allowed layers, and M1, every base layer,
-V7, M8, V8 and M9 are those of release 1.5. The changed masks are listed
-below with the area of their difference.
+Release 1.6 is placed and routed anew, so its masks differ from release
+1.5's in M1 to M7, V0 to V6 and most base layers, the gate layer among
+them. Only V7, M8, V8 and M9, which carry the supply straps, and a few
+base layers are unchanged. A chip that took release 1.6 as a metal
+revision of the release 1.5 masks must take all masks of the new
+release.
 
-=======  ==============  ===========================
-Mask     XOR, um2        Extent, um
-=======  ==============  ===========================
-M2       4.04            84.6 to 267.6, 25.6 to 109.3
-V1       0.21            84.7 to 264.8, 26.5 to 109.2
-V2       0.27            84.6 to 267.6, 25.6 to 109.3
-M3       10.28           84.6 to 267.6, 23.9 to 110.6
-V3       0.20            84.6 to 267.6, 24.0 to 110.6
-M4       12.27           84.6 to 267.6, 24.0 to 133.3
-V4       0.23            84.6 to 263.6, 24.0 to 133.3
-M5       24.33           84.6 to 263.6, 24.0 to 133.3
-V5       0.19            84.9 to 263.6, 24.3 to 133.2
-M6       31.27           84.9 to 263.7, 24.3 to 133.2
-V6       0.17            84.9 to 242.7, 26.6 to 133.2
-M7       16.72           84.9 to 242.7, 26.6 to 133.2
-=======  ==============  ===========================
+14.4 Spare cells
+----------------
 
-A later metal revision starts from these masks, with the kit cells of
-section 14.4 taken.
-
-14.4 Spare cells used and left
-------------------------------
-
-The change uses 72 kit cells in 18 clusters: 14 flops, 24 BUFx4, 13 INVx2,
-7 NAND2, 7 NOR2, 3 AO22, 2 AOI22 and 2 OAI22. Fourteen flops hold the loss
-adder's operand and the range flag one stage ahead, since ``U`` leaves the
-reduction about 150 um west of the adder. Four base cells that the change
-leaves without loads, two buffers of the bypass select and the two hold
-buffers of round-lost bit 10's macro pins, keep their places with their
-outputs open and their inputs tied low. One kit buffer drives those two
-pins instead, and another parts operand register 0 from the scan wire to
-the next flop of its chain. The capacity left within 40 um of a register is listed
-below in the kit's gates, with the clusters in parentheses
-(``make eco2-spare-report``).
-
-=================================  =========  ============  ============
-Region                             Registers  Least         Median
-=================================  =========  ============  ============
-West strip (bus stage 1)           528        26 (2)        26 (2)
-East strip (bus stage 2)           528        37 (3)        52 (4)
-Middle band                        6,805      85 (8)        152 (12)
-Controller                         2,082      46 (4)        93 (8)
-Output column                      1,940      39 (3)        99 (8)
-Connection-state channel           882        40 (5)        75 (7)
-=================================  =========  ============  ============
-
-The connection-state channel and the controller, where the change stands,
-lost a quarter of their median capacity.
+Release 1.6 holds the rule in its RTL and uses no spare cell for it. Its
+layout carries a spare-cell kit of its own, placed by the flow as in every
+layout (specification, section 18).
 
 
 15. Release 1.7: Derivative with 256 x 128 Record Banks
@@ -1137,8 +1138,8 @@ The chip must allow for the following changes.
   the block with the models of the release that it takes.
 * The eight scan chains keep their ports but are stitched on the new
   layout, so their lengths, polarities and first and last flops differ
-  from those of section 6, and test patterns are generated from the
-  derivative's netlist.
+  from release 1.6's (section 6 lists both), and test patterns are
+  generated from the derivative's netlist.
 * The clock tree drives ten macro clock pins in place of 18, and each bank
   gate clocks one macro.
 * The power falls and the macro power of the record banks moves into one
@@ -1197,13 +1198,13 @@ Power goal                               at most 90.1 mW      at most 80.0 mW
 Static drop, VDD and VSS                 2.21% and 1.92%      2.15% and 2.20%
 =======================================  ===================  =====================
 
-The release 1.6 column's group figures are those of release 1.5, whose
-groups the metal change left as they were. The standard cells draw 1.9 mW
-less in the derivative, 2.3 mW of it in the transmit-bus stages, whose
-repeaters in the band run shorter and are smaller (run r27). The drop
-stays under the block's own 3% per rail. The worst point of both rails
-lies at the north edge near x = 12.6 um, over the bank row, where the
-stated macro power of the record banks now lies alone.
+The release 1.6 column was measured on its former layout, a metal revision
+of release 1.5 whose group figures were release 1.5's. The standard cells
+draw 1.9 mW less in the derivative, 2.3 mW of it in the transmit-bus stages,
+whose repeaters in the band run shorter and are smaller (run r27). The drop
+stays under the block's own 3% per rail. The worst point of both rails lies
+at the north edge near x = 12.6 um, over the bank row, where the stated
+macro power of the record banks now lies alone.
 
 15.5 Views and build
 --------------------
@@ -1217,3 +1218,30 @@ example, builds the level to its views and signs it off), and ``make
 signoff`` signs it off together with ``drs`` and ``drs_eco2``. Sign-off
 compares each committed view with the one just built, as for the other
 levels.
+
+
+16. Round-Start Fix
+===================
+
+A round now starts only when the last retired record of a range was sent
+at or past the round mark, so a record sent 2^25 bytes or more ahead of
+the mark no longer starts one (*drs Delivery-Rate Sampler: Interface*,
+section 8.2, step 8). The fix is in the RTL of releases 1.5, 1.6 and 1.7,
+so each of them is a new layout, and the chip must take all of its masks.
+The outline, the pins, the pin order, the supply straps and the abstract
+stay those of release 1.5, and release 1.7's LEF still equals release
+1.5's.
+
+The chip must allow for the following changes.
+
+* The GDS, the netlists, the timing models, the SDC and the SPEF of the
+  three releases are new, and the chip must time the block with the new
+  models.
+* The scan chains are stitched on the new layouts. Section 6 lists those
+  of releases 1.6 and 1.7, and test patterns are generated from the new
+  netlists.
+* Release 1.6 is no longer a metal revision of release 1.5 (section 14). A
+  chip that took it as one must take all masks of the new release.
+* Sign-off's scan mode now times ``scan_en`` as a free input, with its
+  paths to every scan select and clock-gate test enable in one 10 ns cycle
+  (section 6).

@@ -748,14 +748,18 @@ Minimum input and output delays are 0 ps. The external driver is
 
 The block has two modes. In ``func`` the clock runs at 800 ps. In ``shift``
 the same port ``clk`` runs at 100 MHz, and every port has a 4.0 ns budget.
-Hold closes at FF in both. ``scan_en`` is held at 0 in ``func`` and at 1 in
-``shift`` only in the sign-off mode files. The flow's own constraints leave
+Hold closes at FF in both. The sign-off mode files hold ``scan_en`` at 0 in
+``func`` and leave it free in ``shift``, where shift and capture both run
+on the 100 MHz clock and ``scan_en`` changes between them. Its paths to
+every scan select and gate test enable are therefore signed off in one
+10 ns cycle against its 4.0 ns budget, setup at SS and hold at FF, together
+with the scan and functional paths. The flow's own constraints also leave
 ``scan_en`` free, because a clock gate whose test enable is held at 1 passes
 no edge in the flow's timer, and shift paths through gated registers would
-then get no hold repair. Its setup is timed there as in ``shift``: a 4.0 ns
-input delay and a multicycle of 12 cycles of ``clk`` (9.6 ns, inside one
-shift period), with the hold check left on the launching edge and the
-minimum delay at 0. Timed at the 400 ps functional budget instead, it
+then get no hold repair. Its setup is timed there with the 4.0 ns input
+delay and a multicycle of 12 cycles of ``clk`` (9.6 ns, inside one shift
+period), with the hold check left on the launching edge and the minimum
+delay at 0. Timed at the 400 ps functional budget instead, it
 reached 12,637 scan-enable pins and 77 gate test enables that sign-off never
 times in ``func``, and the flow's repair spent its effort there.
 
@@ -1153,10 +1157,11 @@ load at 100 MHz takes about 16 us (estimate). In the RTL ``scan_out`` is
 tied low. Scan insertion after synthesis connects ``scan_in`` and drives
 ``scan_out`` from the chains.
 
-``scan_en`` reaches 12,842 pins (12,765 scan flops and 77 gate test
-enables) through a tree of its own, built after the first placement. The
-signal is static in both modes: it is held at 0 through ``func`` and at 1
-through each shift, and in ``shift`` its 4.0 ns budget leaves about 6 ns for
+``scan_en`` reaches every scan flop (12,765 in release 1.5 of run r19) and
+77 gate test enables through a tree of its own, built after the first
+placement. The signal is static within each mode: it is held at 0 through
+``func`` and changes only between shift and capture, and its 4.0 ns budget
+leaves about 6 ns for
 a tree whose insertion is below 0.7 ns. Only the library's slew limit of
 320 ps binds. A scan pin is 1.0 fF, so a leaf of 40 pins with about 10 fF
 of wire is about 50 fF, which a ``BUFx4f`` drives at about 110 ps at SS, a
