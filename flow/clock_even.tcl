@@ -82,18 +82,70 @@ proc sinks_below {cell} {
     return $found
 }
 
+# A buffer that drives leaf buffers alone, each of which drives no buffer
+proc feeds_leaves {cell} {
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    if {![llength $loads]} {
+        return 0
+    }
+    foreach load $loads {
+        set load_cell [get_cells -of_objects $load]
+        if {[is_block $load_cell] || [is_clock_gate $load_cell]
+            || ![get_property [get_lib_cells -of_objects $load_cell] is_buffer]} {
+            return 0
+        }
+        set leaf_output [get_pins -of_objects $load_cell -filter "direction == output"]
+        foreach leaf_load [get_pins -quiet -of_objects [get_nets -of_objects $leaf_output] -filter "direction == input"] {
+            set leaf_cell [get_cells -of_objects $leaf_load]
+            if {![is_block $leaf_cell] && [get_property [get_lib_cells -of_objects $leaf_cell] is_buffer]} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
+# Nets below a buffer's output, through buffers, its own included
+proc nets_below {cell} {
+    set nets {}
+    set queue [list $cell]
+    while {[llength $queue]} {
+        set cell [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+        dict set nets [get_full_name $net] 1
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            set load_cell [get_cells -of_objects $load]
+            if {![is_block $load_cell] && ![is_clock_gate $load_cell]
+                && [get_property [get_lib_cells -of_objects $load_cell] is_buffer]} {
+                lappend queue $load_cell
+            }
+        }
+    }
+    return $nets
+}
+
 # Movable inputs: the clock pin of every gate on an ungated net, and the input
-# of every ungated buffer that drives clock sinks alone.
+# of every ungated buffer that drives clock sinks alone. Where the level sets
+# clock_even_tree, the input of a buffer that drives leaf buffers alone moves
+# with every sink below it, and the nets below it take no move of their own.
 proc clock_groups {ungated} {
     set groups {}
+    set ::clock_even_subtrees {}
     dict for {name loads} $ungated {
         foreach load $loads {
             set cell [get_cells -of_objects $load]
             if {[is_block $cell]} {
                 continue
             }
+            set tree_input 0
             if {[is_clock_gate $cell]} {
                 set sinks [sinks_below $cell]
+            } elseif {$::clock_even_tree && [get_property [get_lib_cells -of_objects $cell] is_buffer]
+                      && [feeds_leaves $cell]} {
+                set sinks [sinks_below $cell]
+                set tree_input 1
             } elseif {[get_property [get_lib_cells -of_objects $cell] is_buffer]} {
                 set output [get_pins -of_objects $cell -filter "direction == output"]
                 set leaf_loads [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
@@ -114,6 +166,9 @@ proc clock_groups {ungated} {
             }
             if {[llength $sinks]} {
                 dict set groups [get_full_name $load] [list $name $sinks]
+                if {$tree_input} {
+                    dict set ::clock_even_subtrees [get_full_name $load] [nets_below $cell]
+                }
             }
         }
     }
@@ -244,8 +299,12 @@ proc even_round {register_band macro_band reach limit} {
             -filter "direction == output"]]]
         set best ""
         set best_excess $excess
+        set below {}
+        if {[dict exists $::clock_even_subtrees $input]} {
+            set below [dict get $::clock_even_subtrees $input]
+        }
         dict for {name points} $taps {
-            if {$name eq $feed || $name eq $own} {
+            if {$name eq $feed || $name eq $own || [dict exists $below $name]} {
                 continue
             }
             set nearest ""
@@ -277,12 +336,21 @@ proc even_round {register_band macro_band reach limit} {
         }
     }
 
-    # the groups farthest out first, up to the limit of the round
-    foreach choice [lsort -real -decreasing -index 2 $chosen] {
+    # the groups farthest out first, up to the limit of the round; a tree
+    # input goes ahead of the groups below it, which then stay where they are
+    set order [lsort -real -decreasing -index 2 $chosen]
+    set trees [lmap choice $order {expr {[dict exists $::clock_even_subtrees [lindex $choice 0]] ? $choice : [continue]}}]
+    set others [lmap choice $order {expr {[dict exists $::clock_even_subtrees [lindex $choice 0]] ? [continue] : $choice}}]
+    set moved_below {}
+    foreach choice [concat $trees $others] {
         lassign $choice input feed excess offsets best own
         lassign $best name score shift
-        if {[llength $moves] >= $limit || [dict exists $targets $own] || [dict exists $moved_outputs $name]} {
+        if {[llength $moves] >= $limit || [dict exists $targets $own] || [dict exists $moved_outputs $name]
+            || [dict exists $moved_below $feed]} {
             continue
+        }
+        if {[dict exists $::clock_even_subtrees $input]} {
+            set moved_below [dict merge $moved_below [dict get $::clock_even_subtrees $input]]
         }
         set range [lindex $offsets [expr {[llength [lindex $offsets 0]] ? 0 : 1}]]
         lappend moves [list $input $feed $name [expr {([lindex $range 0] + [lindex $range 1]) / 2.0 + $shift}]]
@@ -344,8 +412,12 @@ proc even_clock_arrivals {register_band macro_band reach rounds before after} {
             $round [llength $moves] $new_spread $new_macro_worst]
 
         # A round that loses is taken back, and the next one moves half as
-        # many groups, down to one.
-        if {$new_spread > $spread + 0.5 || $new_macro_worst > max($macro_worst, $macro_band) + 0.5} {
+        # many groups, down to one. Where tree inputs move, a round may put the
+        # worst macro out by no more than it narrows the register spread,
+        # because the macro taps are sized again on the routed wires.
+        set macro_loss [expr {$new_macro_worst - max($macro_worst, $macro_band)}]
+        set macro_traded [expr {$::clock_even_tree && $macro_loss <= $spread - $new_spread}]
+        if {$new_spread > $spread + 0.5 || ($macro_loss > 0.5 && !$macro_traded)} {
             {*}$before
             undo_moves $moves
             {*}$after $moves

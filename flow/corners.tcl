@@ -154,7 +154,8 @@ proc mean_register_arrival {corner} {
 }
 
 # Registers on paths from the data inputs or to the outputs, as a dict of cell
-# names. scan_en is left out, since sign-off holds it constant in every mode.
+# names. scan_en is left out, since sign-off holds it at 0 in the func mode,
+# whose port budgets these registers serve.
 proc port_registers {} {
     set found {}
     set inputs [get_ports -filter "direction == input && name != scan_en"]

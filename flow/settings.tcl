@@ -104,6 +104,7 @@ set clock_register_band 14       ;# ps either side
 set clock_macro_band    12       ;# ps either side
 set clock_feed_reach    30       ;# um from a moved clock input to its new net
 set clock_even_rounds   8
+set clock_even_tree     0        ;# 1: tree buffers that feed buffers move too
 set clock_macro_limit   25       ;# ps, a routed macro tap beyond it is sized again
 
 # Margins of the routed repairs. Sign-off's extraction read 8 ps less setup

@@ -23,6 +23,12 @@ set row_edge_density    70       ;# percent
 # gave 34.7 ps, and 24.6 ps once the strips kept a column for their leaves.
 set cluster_span        50       ;# um
 
+# The west strip's level-5 buffer stands mid-strip in its clock column and
+# feeds level-6 buffers up to 50 um away, whose stage-1 registers arrived 25
+# to 29 ps after the mean. Moving a leaf alone loads the nets it lands on, so
+# the level-6 inputs move too.
+set clock_even_tree     1
+
 # ------------------------------------------------------------------------------
 # Routed repair
 # ------------------------------------------------------------------------------
