@@ -292,18 +292,18 @@ Chains 2, 5 and 7 invert.
 The chains of release 1.7, read from its final netlist, are listed below in
 the same form.
 
-======  =====  ==========  =========================================================  ========================================================
-Chain   Flops  Polarity    First flop                                                 Last flop
-======  =====  ==========  =========================================================  ========================================================
-0       1,607  inverting   ``u_segment_table.gen_group[2].group_placement[0][3]``     ``u_segment_table.gen_group[10].group_valid[12]``
-1       1,607  inverting   ``u_segment_table.gen_group[10].group_valid[11]``          ``u_segment_table.gen_group[13].group_placement[6][3]``
-2       1,608  true        ``u_segment_table.gen_group[13].group_placement[13][3]``   ``u_read_lanes.gen_record[6].record[56]``
-3       1,607  inverting   ``u_read_lanes.gen_record[3].record[56]``                  ``u_range_walker.u_ack_port.head_data[5]``
-4       1,607  inverting   ``spare_29_flop_0``                                        ``u_sample_arith.s7_info[4]``
-5       1,608  true        ``u_sample_arith.s7_info[0]``                              ``u_range_walker.u_send_port.head_data[72]``
-6       1,607  inverting   ``u_range_walker.u_send_port.tail_data[71]``               ``u_sample_arith.sequence_count[6]``
-7       1,608  true        ``u_sample_arith.sequence_count[2]``                       ``u_sample_queue.next_data[138]``
-======  =====  ==========  =========================================================  ========================================================
+======  =====  ==========  ========================================================  =======================================================
+Chain   Flops  Polarity    First flop                                                Last flop
+======  =====  ==========  ========================================================  =======================================================
+0       1,607  inverting   ``u_segment_table.gen_group[2].group_placement[0][3]``    ``u_segment_table.gen_group[9].group_placement[7][6]``
+1       1,607  inverting   ``u_segment_table.gen_group[9].group_placement[5][4]``    ``u_segment_table.gen_group[13].group_placement[6][3]``
+2       1,608  true        ``u_segment_table.gen_group[13].group_placement[13][3]``  ``u_read_lanes.gen_record[6].record[56]``
+3       1,607  inverting   ``u_read_lanes.gen_record[3].record[56]``                 ``u_range_walker.u_ack_port.head_data[5]``
+4       1,607  inverting   ``spare_29_flop_0``                                       ``u_sample_arith.s7_info[4]``
+5       1,608  true        ``u_sample_arith.s7_info[0]``                             ``u_range_walker.u_send_port.head_data[72]``
+6       1,607  inverting   ``u_range_walker.u_send_port.tail_data[71]``              ``u_sample_queue.sample_data[144]``
+7       1,608  true        ``u_sample_queue.sample_data[143]``                       ``u_sample_queue.next_data[5]``
+======  =====  ==========  ========================================================  =======================================================
 
 A full load of release 1.7 takes 1,608 shift cycles, 16.08 us at 100 MHz.
 Chains 0, 1, 3, 4 and 6 invert. The chip's test controller must allow for

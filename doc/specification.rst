@@ -1936,7 +1936,10 @@ the top 5.4 um of the band to 70% cell density during global placement.
 The routed repair also keeps a margin of 20% on the slew limit, because the
 transmit-bus repeaters over the bank row drive spans of 180 um and
 sign-off's extraction reads their far inputs 14 to 17% slower than the
-flow's.
+flow's. The tree's level-5 buffer of the west strip stands mid-strip and
+feeds level-6 buffers up to 50 um away, so the clock feeds also move the
+inputs of buffers that drive leaf buffers, which holds the register spread
+at SS to 26.7 ps (run r29).
 
 The level is judged against its own limits (``signoff/drs_wide.limits.toml``),
 the limits of ``drs`` with the power figure of the one macro type that it

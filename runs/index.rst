@@ -16,7 +16,8 @@ outline, whose area column is sign-off's cell area with the macros, and
 from r18 on those of release 1.5 with the spare-cell kit, and from r21 on
 those of release 1.6, the ECO's layout (``drs_eco2``), and from r25 on those
 of release 1.7 (``drs_wide``). Runs r25 and r26 left its power and drop open
-because the level included the limits of ``drs``. The first rows of r13 are placed timing of the
+because the level included the limits of ``drs``. Run r29 laid out all three
+levels again with the round-start fix and has a row for each. The first rows of r13 are placed timing of the
 release 1.2 RTL at 800 ps and of the measures, and r13a is the first
 layout, whose routed repair had the flow's old margin.
 Slack figures before the clock tree use ideal clocks.
@@ -55,4 +56,7 @@ r25     3b1dd19         sign-off OPEN, 1.7  +23.4     0           +15.2     0   
 r26     3b1dd19         release FAIL, 1.7   +23.4     0           +15.2     0         0      22,896        r26_release_1_7.rst (1.5, 1.6 PASS; as r25)
 r27     3b78a8a         sign-off PASS, 1.7  +23.4     0           +15.2     0         0      22,896        r27_wide_signoff.rst (own limits, r26 layout)
 r28     3b78a8a         release PASS, 1.7   +23.4     0           +15.2     0         0      22,896        r28_release_1_7.rst (all three levels)
+r29     d9f09a6         sign-off PASS, 1.5  +16.0     0           +12.8     0         0      22,832        r29_round_start.rst (round-start fix)
+r29     d9f09a6         sign-off PASS, 1.6  +15.1     0           +12.1     0         0      22,804        r29_round_start.rst (own layout)
+r29     d9f09a6         sign-off PASS, 1.7  +26.3     0           +17.4     0         0      23,044        r29_round_start.rst (macro clock at FF open)
 ======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================
