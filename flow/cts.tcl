@@ -186,6 +186,36 @@ foreach pin $state_clocks {
     lappend state_taps [list $pin $buffer $feeds]
 }
 
+# The channel keep-outs bar the legalizer from the whole channel, so where a
+# level sets clock_gate_pocket, each keep-out is opened around the bank clock
+# pins that stand in it, for the gate and the macro buffers.
+if {$clock_gate_pocket > 0} {
+    set block [ord::get_db_block]
+    set depth [ord::microns_to_dbu $clock_gate_pocket]
+    set reach [ord::microns_to_dbu 2.16]
+    dict for {gate pins} $bank_gates {
+        foreach pin $pins {
+            lassign [pin_location $pin] x y
+            foreach blockage [$block getBlockages] {
+                set box [$blockage getBBox]
+                if {[$blockage getMaxDensity] != $channel_density || $y < [$box yMin] || $y > [$box yMax]
+                    || $x < [$box xMin] - $reach || $x > [$box xMax] + $reach} {
+                    continue
+                }
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+                odb::dbBlockage_destroy $blockage
+                foreach {part_y0 part_y1} [list $y0 [expr {$y - $depth}] [expr {$y + $depth}] $y1] {
+                    if {$part_y1 > $part_y0} {
+                        [odb::dbBlockage_create $block $x0 $part_y0 $x1 $part_y1] setMaxDensity $channel_density
+                    }
+                }
+                puts [format "channel keep-out opened at %s, y %.2f to %.2f um" [get_full_name $pin] \
+                    [ord::dbu_to_microns [expr {max($y0, $y - $depth)}]] [ord::dbu_to_microns [expr {min($y1, $y + $depth)}]]]
+            }
+        }
+    }
+}
+
 set bank_taps {}
 dict for {gate pins} $bank_gates {
     set buffers {}

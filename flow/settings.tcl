@@ -96,6 +96,7 @@ set cluster_span        80       ;# um
 # each placed
 set clock_macro_buffers {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
 set clock_bank_gates    {ICGx2_ASAP7_75t_L ICGx4_ASAP7_75t_L}
+set clock_gate_pocket   0        ;# um of channel keep-out opened each side of a bank clock pin
 
 # Register and macro clock pins are kept within these bands of the register
 # mean at SS, so that the spread stays under 35 ps and every macro within

@@ -29,6 +29,13 @@ set cluster_span        50       ;# um
 # the level-6 inputs move too.
 set clock_even_tree     1
 
+# The bank clock pins stand at the top of their channels, inside the channel
+# keep-outs, which the legalizer treats as full. The gates and their macro
+# buffers were pushed into the bus strips, up to 75 um from their pins, and
+# the wire then made bank 3's pin 16 ps later against the register mean at
+# FF than at SS. A pocket of eight rows at each pin holds them.
+set clock_gate_pocket   2.16     ;# um
+
 # ------------------------------------------------------------------------------
 # Routed repair
 # ------------------------------------------------------------------------------
