@@ -1387,18 +1387,13 @@ It has the outline, pins, supply straps and abstract of release 1.4 and the
 compare of section 4.2. The flow places the kit in every layout that it
 makes, so releases 1.6 and 1.7 carry kits of their own.
 
-Release 1.6 (ECO 2, section 4.5) was first delivered as such a change, by
-wiring spare cells on the routed release 1.5 layout. That change is kept in
-``flow/eco2_patch.py``, ``flow/eco_spares.tcl`` and ``eco/eco2/patch.txt``,
-and it is built at commit ``35ad927``. It is not part of the build. The fix
-of the round-start compare gave release 1.5 a new layout, and the change
-derived again on that layout missed setup by 56.8 ps at the operand
-registers of figure bits 0 to 3. For bits 0 and 1 the slack into and out of
-the register summed to -16 and -13 ps, so no place of the register could
-close them. Release 1.6 is therefore no longer a metal-only change of
-release 1.5. It is laid out by the flow on its patched sources in release
-1.5's floorplan and abstract (section 4.5), and the frozen base and the
-metal-only goals do not apply to it.
+Release 1.6 (ECO 2, section 4.5) is laid out by the flow on its patched
+sources, in release 1.5's floorplan and abstract, so the frozen base and the
+metal-only goals do not apply to it. The metal-only form of the change,
+which wires spare cells on the routed release 1.5 layout, stays in the tree
+in ``flow/eco2_patch.py``, ``flow/eco_spares.tcl`` and
+``eco/eco2/patch.txt``. It is not part of the build, and it builds at
+commit ``35ad927``.
 
 18.1 Kit
 --------
