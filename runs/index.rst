@@ -17,7 +17,9 @@ from r18 on those of release 1.5 with the spare-cell kit, and from r21 on
 those of release 1.6, the ECO's layout (``drs_eco2``), and from r25 on those
 of release 1.7 (``drs_wide``). Runs r25 and r26 left its power and drop open
 because the level included the limits of ``drs``. Run r29 laid out all three
-levels again with the round-start fix and has a row for each. The first rows of r13 are placed timing of the
+levels again with the round-start fix and has a row for each, as has run
+r30, which laid out release 1.7 again and signed off all three from a
+clean checkout. The first rows of r13 are placed timing of the
 release 1.2 RTL at 800 ps and of the measures, and r13a is the first
 layout, whose routed repair had the flow's old margin.
 Slack figures before the clock tree use ideal clocks.
@@ -59,4 +61,7 @@ r28     3b78a8a         release PASS, 1.7   +23.4     0           +15.2     0   
 r29     d9f09a6         sign-off PASS, 1.5  +16.0     0           +12.8     0         0      22,832        r29_round_start.rst (round-start fix)
 r29     d9f09a6         sign-off PASS, 1.6  +15.1     0           +12.1     0         0      22,804        r29_round_start.rst (own layout)
 r29     d9f09a6         sign-off PASS, 1.7  +26.3     0           +17.4     0         0      23,044        r29_round_start.rst (macro clock at FF open)
+r30     b446005         sign-off PASS, 1.5  +16.0     0           +12.8     0         0      22,832        r30_bank_gates.rst (clean checkout, as r29)
+r30     b446005         sign-off PASS, 1.6  +15.1     0           +12.1     0         0      22,804        r30_bank_gates.rst (clean checkout, as r29)
+r30     b446005         sign-off PASS, 1.7  +17.4     0           +18.7     0         0      22,996        r30_bank_gates.rst (bank gates in channels)
 ======  ==============  ==================  ========  ==========  ========  ========  =====  ============  ==========================================

@@ -229,7 +229,7 @@ Setup at SS, shift mode            +5137 ps        +5024 ps        +5164 ps
 Power at TT, sustained workload    86.8 mW         86.5 mW         72.7 mW
 Static drop, VDD / VSS             2.22% / 2.04%   2.13% / 2.06%   2.26% / 2.03%
 Clock slew at TT                   48.6 ps         46.4 ps         37.0 ps
-Port skew at SS                    19.4 ps         20.0 ps         16.3 ps
+Port skew, sign-off figure         19.4 ps         20.0 ps         16.3 ps
 Register spread at SS              34.1 ps         33.4 ps         26.7 ps
 Macro clock pins from the mean     -5.8 to +13.3   -18.7 to +10.6  -16.2 to +31.0
 Cells placed                       51,700          51,804          57,186
@@ -237,6 +237,12 @@ Wire length                        751,762 um      748,441 um      663,361 um
 Coverage, lines / branches         99.6% / 98.2%   99.7% / 98.2%   99.7% / 98.2%
 Mutants, all / control             100% / 100%     100% / 100%     100% / 100%
 =================================  ==============  ==============  ==============
+
+The port skew row gives sign-off's figure, the worst of its port-skew
+items over both modes and three corners. For releases 1.5 and 1.6 that is
+the shift mode at SS, whose bound is 0.5 ns. In the ``func`` mode at SS,
+against the 40 ps bound, the same layouts read 14.3 ps and 14.4 ps (read
+in run r30, which rebuilt them equal by SHA-256).
 
 The release 1.5 and 1.6 layouts of both runs are equal by SHA-256 (DEF
 ``667bed6e...`` and ``43e57cf0...``, netlist ``6533cafe...`` and

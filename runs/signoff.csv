@@ -32,15 +32,15 @@ drs_eco2,wire_length_um,748441
 drs_wide,bench_ack_to_sample_cycles,10
 drs_wide,bench_cycles,10856
 drs_wide,bench_records_per_cycle,8
-drs_wide,cell_area_um2,8999.04
+drs_wide,cell_area_um2,8950.92
 drs_wide,core_area_um2,35347.5
 drs_wide,die_area_um2,37094.3
 drs_wide,excepted_endpoints,0
 drs_wide,exceptions,1
-drs_wide,hold_slack_ns,0.017426
+drs_wide,hold_slack_ns,0.018703
 drs_wide,period_ns,0.8
-drs_wide,power_mw,72.7288
-drs_wide,setup_slack_ns,0.026266
+drs_wide,power_mw,71.9407
+drs_wide,setup_slack_ns,0.01743
 drs_wide,synth_cells,42699
 drs_wide,timed_endpoints,68524
-drs_wide,wire_length_um,663361
+drs_wide,wire_length_um,630421
