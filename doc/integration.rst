@@ -29,7 +29,8 @@ release 1.4 changes against release 1.3: the abstract, the pin positions,
 the supply pins and the timing models. Sections 13 and 14 give releases 1.5
 and 1.6, and section 15 the derivative of release 1.7, which holds ten
 256 x 128 macros in place of the eighteen. Section 16 gives the round-start
-fix, which gave releases 1.5, 1.6 and 1.7 new layouts.
+fix, which gave releases 1.5, 1.6 and 1.7 new layouts, and section 17 the
+later layout of release 1.7 with its bank clock gates in their channels.
 
 
 1. Views
@@ -295,8 +296,8 @@ the same form.
 ======  =====  ==========  ========================================================  =======================================================
 Chain   Flops  Polarity    First flop                                                Last flop
 ======  =====  ==========  ========================================================  =======================================================
-0       1,607  inverting   ``u_segment_table.gen_group[2].group_placement[0][3]``    ``u_segment_table.gen_group[9].group_placement[7][6]``
-1       1,607  inverting   ``u_segment_table.gen_group[9].group_placement[5][4]``    ``u_segment_table.gen_group[13].group_placement[6][3]``
+0       1,607  inverting   ``u_segment_table.gen_group[2].group_placement[0][3]``    ``u_segment_table.gen_group[10].group_valid[12]``
+1       1,607  inverting   ``u_segment_table.gen_group[10].group_valid[11]``         ``u_segment_table.gen_group[13].group_placement[6][3]``
 2       1,608  true        ``u_segment_table.gen_group[13].group_placement[13][3]``  ``u_read_lanes.gen_record[6].record[56]``
 3       1,607  inverting   ``u_read_lanes.gen_record[3].record[56]``                 ``u_range_walker.u_ack_port.head_data[5]``
 4       1,607  inverting   ``spare_29_flop_0``                                       ``u_sample_arith.s7_info[4]``
@@ -1245,3 +1246,23 @@ The chip must allow for the following changes.
 * Sign-off's scan mode now times ``scan_en`` as a free input, with its
   paths to every scan select and clock-gate test enable in one 10 ns cycle
   (section 6).
+
+
+17. Release 1.7: Bank Clock Gates in Their Channels
+===================================================
+
+In release 1.7 each bank's clock gate and macro clock buffer stand in the
+bank's pin channel next to the macro's clock pin, at the top of the
+channel. The layout is new, with the function, outline, pins, pin order,
+supply straps and abstract unchanged, so the LEF still equals release
+1.5's. Releases 1.5 and 1.6 are not affected.
+
+The chip must allow for the following changes.
+
+* The GDS, the netlist, the timing models, the SDC and the SPEF of
+  release 1.7 are new, and the chip must time the block with the new
+  models. The clock insertion at the registers is shorter, so the models'
+  clock-to-output and setup arcs move.
+* The scan chains are stitched on the new layout. Chains 0 and 1 meet at
+  other flops than before, with the same lengths and polarities (section
+  6), and test patterns are generated from the new netlist.

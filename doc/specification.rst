@@ -1873,6 +1873,7 @@ SLVT cells                                at most 32%
 ACK-to-sample latency                     at most 12 cycles from every bank
 Retire rate                               at least 7.9 records per cycle
 Bank macro clock pins                     within 30 ps of the register mean at SS
+                                          and FF
 Register spread at SS                     at most 35 ps
 Region share after placement              at most 65%
 Die area                                  37,094 to 37,095 um2
@@ -1933,8 +1934,12 @@ transmit-bus repeaters over the bank row drive spans of 180 um and
 sign-off's extraction reads their far inputs 14 to 17% slower than the
 flow's. The tree's level-5 buffer of the west strip stands mid-strip and
 feeds level-6 buffers up to 50 um away, so the clock feeds also move the
-inputs of buffers that drive leaf buffers, which holds the register spread
-at SS to 26.7 ps (run r29).
+inputs of buffers that drive leaf buffers. The bank clock pins stand at the
+top of the channels, inside the channel keep-outs, which the legalizer
+treats as full, so the clock-tree step opens each keep-out for 2.16 um
+around the pins, and each bank's gate and macro buffer stand beside the
+pin. The register spread at SS is 24.4 ps and the macros lie within -12.0
+and +14.6 ps of the register mean at SS and FF (run r30).
 
 The level is judged against its own limits (``signoff/drs_wide.limits.toml``),
 the limits of ``drs`` with the power figure of the one macro type that it
