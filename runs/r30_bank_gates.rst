@@ -51,6 +51,15 @@ The gates now stand at the tops of their channels (bank 3's at 82.4,
 133.4 um). The routed step that sizes a macro tap beyond 25 ps found
 nothing to size.
 
+The opened keep-outs stay open through the later repairs, which placed 488
+cells in them beside the macros' command pins. A second form closed each
+pocket again once the gates were sized and placed, around the box of the
+cells in it. The gates and buffers of a channel's two banks stood at the
+two ends of its top two rows, so the box spanned the pocket's width and
+the repairs filled those rows with 209 cells. Bank 3's tap then routed
+99.9 ps after the mean at SS, and the routed tap sizing brought it only to
++98.9 ps. That form was not kept.
+
 3. Results
 ==========
 
